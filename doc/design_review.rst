@@ -1,0 +1,159 @@
+..
+   ==================================================================
+   design_review.rst : review findings on the enargite_enc plan
+   ==================================================================
+
+============================
+enargite_enc Design Review
+============================
+
+1 Review of the plan
+====================
+
+Before design work the plan was read, against the requirements alone, by readers who had no part in it. Concrete cases were worked through it step by step. Each finding below was shown with its failing case, and the plan now carries its fix. The last column names the testbench run of the enargite_enc Design Specification, section 14, or the layout run that covers the finding.
+
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| ID     | Failing case                      | Severity    | Fix                               | Covered by             |
++========+===================================+=============+===================================+========================+
+| DR-1   | Random bytes give six tables of   | High        | Packages stored pre-paired        | workload               |
+|        | about 258 leaves. The fourteen    |             | (DR-9), fourteen merges (DR-2)    | (block_cycles), worst  |
+|        | merges alone take 445 cycles a    |             | and one table store write a row   | (block_cycles_worst)   |
+|        | table at 16 items a cycle, and    |             | in the code pass (DR-8). The      |                        |
+|        | with serial gathering a block     |             | cycle formula of each step is     |                        |
+|        | takes about 10,500 cycles against |             | published. The throughput goal    |                        |
+|        | 7,168.                            |             | binds the mean over the sustained |                        |
+|        |                                   |             | workload, and the worst case is   |                        |
+|        |                                   |             | published and tracked beside it.  |                        |
+|        |                                   |             | Gathering table t+1 during the    |                        |
+|        |                                   |             | merges of table t was withdrawn,  |                        |
+|        |                                   |             | and the tables are processed in   |                        |
+|        |                                   |             | series (DR-16).                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-2   | One table holds all 258 symbols,  | High        | Decisions for fourteen merges     | directed (all 258      |
+|        | so each list keeps 514 positions, |             | only, 9 words of 64 bits each,    | symbols in one table   |
+|        | more than 512 decision bits a     |             | 126 of the 128 words of u_merge.  | at table limit 1)      |
+|        | level. A fifteenth merge would    |             |                                   |                        |
+|        | also allow 16-bit codes.          |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-3   | EOB in every block and            | High        | Two 128-bit flop rows beside      | Every run (EOB),       |
+|        | move-to-front value 255 have no   |             | u_table, addressed as rows 256    | directed (byte 0xFF    |
+|        | row in the 256-row table memory,  |             | and 257 by every unit.            | first used late in a   |
+|        | and a truncated address codes EOB |             |                                   | block)                 |
+|        | as RUNB.                          |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-4   | in_ready or out_valid is 1 when   | High        | Replaced by DR-15. Both outputs   | resets (core reset in  |
+|        | core_rst_n falls, and a           |             | are cleared on the edge at which  | each cycle of a        |
+|        | synchronous reset keeps it 1      |             | the synchronized reset asserts,   | transfer on both       |
+|        | until the next edge, so a         |             | one edge before the core is       | streams)               |
+|        | transfer completes while the      |             | cleared, and the Interface        |                        |
+|        | logic is in reset.                |             | Specification, section 8.1 gives  |                        |
+|        |                                   |             | the last edge that can complete a |                        |
+|        |                                   |             | transfer.                         |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-5   | The core acknowledged only        | High        | The core acknowledges at once     | ring (updates in every |
+|        | between blocks, so a second       |             | into its pending register, which  | phase of the           |
+|        | ring_update reloaded the shadow   |             | applies at the next block start.  | configuration          |
+|        | under a raised request and the    |             | An update during a transfer waits | handshake)             |
+|        | core could capture a mix of two   |             | in the holding register (DR-18),  |                        |
+|        | configurations.                   |             | and the status shows              |                        |
+|        |                                   |             | config_pending.                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-6   | 4,096 equal bytes give 14         | Medium      | A block has min(ceil(N / 128),    | directed (all-equal    |
+|        | symbols. With 32 fixed groups the |             | 32) groups, the last taking the   | block at threshold 0   |
+|        | empty groups can found a table    |             | remainder, so no group or table   | and table limit 6)     |
+|        | with no leaves, and 2n - 2        |             | is empty. A table with one leaf   |                        |
+|        | underflows.                       |             | gets length 1.                    |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-7   | A core reset after beat 300 makes | Medium      | The beat count restarts after a   | resets (core reset in  |
+|        | the intake take beat 301 as beat  |             | reset and fragments are dropped   | mid-block on each      |
+|        | 1, and an open output block ends  |             | (DR-14). A one-beat reset marker  | stream), framing       |
+|        | without out_last.                 |             | is the first output after every   |                        |
+|        |                                   |             | core reset, and a block's last    |                        |
+|        |                                   |             | beat keeps bit 63 at 0 (DR-17).   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-8   | The code pass read each row's     | Medium      | The sorter keeps each table's     | workload               |
+|        | counts and then wrote the codes   |             | lengths by symbol in u_leaf, so   | (count_cycles,         |
+|        | over them, about 520 cycles       |             | the code pass only writes the     | sort_cycles,           |
+|        | instead of 300.                   |             | table store, one access a row.    | code_cycles)           |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-9   | A table of 128 leaves of count 1. | Medium      | Each merge's write stage stores   | worst                  |
+|        | A 16-item word of the previous    |             | the next merge's packages as pair | (block_cycles_worst)   |
+|        | list gives only 8 packages, so    |             | sums, 16 a word.                  |                        |
+|        | package-only stretches run at 8 a |             |                                   |                        |
+|        | cycle, about 660 instead of 445   |             |                                   |                        |
+|        | cycles at 258 symbols.            |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-10  | A leaf key of a 13-bit count and  | Medium      | Leaves are sorted as 32-bit       | directed (all 258      |
+|        | a 9-bit symbol needs 22 bits, but |             | items, 8 a word, with the sort    | symbols in one table,  |
+|        | leaves were stored as 16-bit      |             | time budgeted. The merges read    | equal counts with      |
+|        | items.                            |             | the weights 16 a word (DR-19).    | different symbols)     |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-11  | The macros have a typical view    | Medium      | A hold-repair line in the cell    | Placement and routing  |
+|        | only and need about 50 ps of hold |             | and area budgets, and room for    | runs, with cell counts |
+|        | at every input at every corner.   |             | buffers in front of every macro   | split into logic, hold |
+|        | With scan shift hold, 3,700 to    |             | pin edge.                         | buffers and clock tree |
+|        | 10,800 buffers were not budgeted. |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-12  | out_ready went only into flops,   | Medium      | out_ready drives the enables of   | stalls (random stalls, |
+|        | so the output register could not  |             | the output register and of its    | a stall on every other |
+|        | decide on the same edge whether   |             | two-entry skid buffer directly.   | cycle and on a last    |
+|        | to hold or advance, and a stall   |             |                                   | beat)                  |
+|        | lost or repeated a beat.          |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-13  | Two symbols alternate with a      | Medium,     | None in hardware, because each    | directed (period-2     |
+|        | phase that shifts by one between  | compression | histogram memory's port is busy   | block, with its table  |
+|        | groups. The half-histogram        | only        | with the read and the write-back. | count recorded)        |
+|        | distance between groups of equal  |             | The distance is defined over the  |                        |
+|        | histograms is then the largest    |             | two half-histograms and its       |                        |
+|        | possible, and an extra table is   |             | effect is stated.                 |                        |
+|        | founded.                          |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+
+2 Review of the revised plan
+============================
+
+The revised plan was read again in the same way, without running anything. Each case below held for the revised plan and has been fixed in the enargite_enc Design Specification and the enargite_enc Interface Specification.
+
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| ID     | Failing case                      | Severity    | Fix                               | Covered by             |
++========+===================================+=============+===================================+========================+
+| DR-14  | After a reset and after a short   | High        | The beat count restarts at beat 1 | framing, resets (a     |
+|        | block, the intake dropped beats   |             | after a reset and after every     | whole block right      |
+|        | up to and including the next      |             | block or fragment. A short        | after a core reset)    |
+|        | in_last, so the first complete    |             | fragment is dropped alone. Only a |                        |
+|        | block that followed was lost.     |             | block that reaches beat 1,024     |                        |
+|        |                                   |             | without in_last is dropped up to  |                        |
+|        |                                   |             | the next in_last.                 |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-15  | The asynchronous gating of        | High        | Synchronized assertion and        | resets, port timing at |
+|        | in_ready and out_valid by the     |             | release of both resets. in_ready  | sign-off               |
+|        | reset changes them inside the     |             | and out_valid come straight from  |                        |
+|        | stream switch's setup window, 35  |             | flops and are cleared by a clock  |                        |
+|        | ps from the west edge to the      |             | edge.                             |                        |
+|        | north edge, which no timing       |             |                                   |                        |
+|        | constraint can cover.             |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-16  | The sorter cannot prepare table   | Medium      | Tables are processed in series.   | workload, worst        |
+|        | t+1 while table t merges, because |             | The cycle formulas of every step  |                        |
+|        | u_leaf holds 33 words of leaves   |             | and the worst case are published, |                        |
+|        | and 25 of lengths and the merge   |             | and the worst case is tracked     |                        |
+|        | unit is busy. At width 16 six     |             | beside the sustained figure.      |                        |
+|        | tables of 258 leaves take about   |             |                                   |                        |
+|        | 868 cycles each and the block     |             |                                   |                        |
+|        | about 9,865 cycles against 7,168. |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-17  | A block cut by a reset and closed | High        | Bit 63 of a block's last beat is  | resets (core reset     |
+|        | by the one-beat marker looks      |             | always 0, because at least one    | during output, cut     |
+|        | complete, since any 64-bit value  |             | padding bit follows the data. The | block recognized)      |
+|        | can be a legal last beat.         |             | marker has bit 63 set.            |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-18  | A ring update that has to wait    | High        | The update copies the             | ring                   |
+|        | loses its configuration, because  |             | configuration into a holding      |                        |
+|        | the status capture overwrites the |             | register, which is sent when the  |                        |
+|        | segment, its only copy.           |             | transfer is idle. A later update  |                        |
+|        |                                   |             | replaces a waiting one.           |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
+| DR-19  | u_leaf supplies leaves as 32-bit  | Medium      | Leaf weights are stored 16 to a   | worst, workload        |
+|        | items, 8 a cycle, so the merge is |             | word for the merges.              |                        |
+|        | limited to 8 leaves a cycle.      |             |                                   |                        |
++--------+-----------------------------------+-------------+-----------------------------------+------------------------+
