@@ -1,0 +1,98 @@
+# ==================================================================
+# Makefile : enargite_enc build from RTL to sign-off
+# ==================================================================
+
+TOP           = enargite_enc
+TECH_DIR      = build/tech
+SYNTH_DIR     = build/synth
+FUNC_SDC      = constraints/$(TOP)_func.sdc
+SHIFT_SDC     = constraints/$(TOP)_shift.sdc
+CONSTRAINTS   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SIGNOFF_TOML  = signoff/$(TOP).toml
+SIGNOFF_CORES = 3
+
+include flow/settings.mk
+include tools/tools.mk
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/$(PLATFORM)
+KIT_FILES     = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*.lib* $(PLATFORM_DIR)/lef/*.lef \
+                 $(PLATFORM_DIR)/gds/*.gds $(PDK_ROOT)/$(PLATFORM)/netlist/*.cdl) \
+                 $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))' 2>/dev/null)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+.DELETE_ON_ERROR:
+.PHONY: all setup synth layout early clean-tech clean-synth FORCE
+
+all: synth layout
+
+# A stamp holds the command and the hashes of its inputs. It is written
+# again only when they change, so make rebuilds on content, not on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,flow/tech_setup.py flow/settings.mk $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT))
+
+TECH_FILES = $(addprefix $(TECH_DIR)/,cells.tsv dont_use_synthesis.txt dont_use_layout.txt \
+               tech.tcl tech.mk layer_rc.tcl settings.tcl settings.json)
+
+$(TECH_FILES) &: $(TECH_DIR)/inputs.sha256
+	python3 flow/tech_setup.py --settings flow/settings.mk --out $(TECH_DIR)
+
+setup: $(TECH_FILES)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+SYNTH_INPUTS = $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS) $(TECH_DIR)/inputs.sha256 \
+               $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_synthesis.txt)
+
+$(SYNTH_DIR)/inputs.sha256: $(TECH_FILES) FORCE
+	$(if $(RTL_FILES),,$(error design.json names no RTL files))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_COMMAND))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@rm -f $@ $(SYNTH_DIR)/cells.txt
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells.txt
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# flow/layout.mk adds its targets to LAYOUT_TARGETS and may point
+# EARLY_INPUT at its placed DEF.
+LAYOUT_TARGETS =
+EARLY_INPUT    = $(SYNTH_NETLIST)
+
+-include flow/layout.mk
+
+layout: $(LAYOUT_TARGETS)
+
+# ------------------------------------------------------------------
+# Early sign-off of the constraints
+# ------------------------------------------------------------------
+
+early: $(EARLY_INPUT)
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT)
+
+# ------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------
+
+clean-tech:
+	rm -rf $(TECH_DIR)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
