@@ -1,0 +1,117 @@
+# ==================================================================
+# floorplan_settings.tcl : outline, macro slots, channels and pins
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+set core_utilization     0.52
+set core_aspect          1.15
+set core_aspect_min      1.0
+set core_aspect_max      1.3
+set core_margin          2.16
+set core_step_x          0.432
+set core_step_y          2.16
+set core_site            asap7sc7p5t
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Every kit macro has its signal pins on the left edge, so N puts them
+# west and FN puts them east.
+set macro_slots {
+  u_symbuf0  fakeram7_2048x39  FN
+  u_symbuf1  fakeram7_2048x39  N
+  u_hist0    fakeram7_256x256  FN
+  u_hist1    fakeram7_256x256  N
+  u_table    fakeram_256x128   N
+  u_leaf     fakeram7_64x256   FN
+  u_pkg0     fakeram7_64x256   FN
+  u_pkg1     fakeram7_64x256   N
+  u_merge    fakeram7_128x64   N
+}
+
+# Origins snap to 2.16 um in y, a multiple of both the row height and
+# the M4 track pitch, so that the mirrored copies keep their pins on
+# tracks.
+set macro_step_x         0.108
+set macro_step_y         2.16
+set macro_halo           2.16
+
+# A strip in front of each pin edge is held at half density, so that the
+# hold buffers on the macro inputs find room beside the pins.
+set hold_room_depth      4.32
+set hold_room_density    50
+
+# ------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------
+
+set channel_center       40.0
+set channel_symbuf_min   20.0
+set channel_table_min    20.0
+set stack_gap            4.32
+set band_gap             8.64
+set north_band_min       21.6
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# North edge, west to east, in the stream switch's order
+set north_in_pins {
+  in_valid       1
+  in_ready       1
+  in_data        32
+  in_last        1
+  in_origin      12
+}
+set north_out_pins {
+  out_valid      1
+  out_ready      1
+  out_data       64
+  out_last       1
+}
+
+# West edge, north to south, above u_symbuf0
+set west_pins {
+  ring_in        1
+  ring_out       1
+  ring_shift     1
+  ring_update    1
+  ring_rst_n     1
+  ring_clk       1
+  core_clk       1
+  core_rst_n     1
+  scan_mode      1
+  scan_en        1
+  scan_in        8
+  scan_out       8
+}
+
+set north_pin_layer      M5
+set west_pin_layer       M4
+set pin_pitch            1.44
+set pin_length           0.24
+set north_in_centre      0.28
+set north_out_centre     0.70
+set west_pin_top_gap     2.16
+
+# ------------------------------------------------------------------
+# Layers and taps
+# ------------------------------------------------------------------
+
+set signal_layer_min     M2
+set signal_layer_max     M7
+set clock_layer_min      M4
+set supply_pin_layer     M9
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_chain_count     8

@@ -1,0 +1,97 @@
+# ==================================================================
+# layout.mk : floorplan, power grid and placement stages
+# ==================================================================
+
+# Taken from the including Makefile: TOP, TECH_DIR, SYNTH_NETLIST,
+# FUNC_SDC, CONSTRAINTS, PLATFORM_DIR and content_stamp. Taken from
+# tools/tools.mk: PNR, the place-and-route binary, which runs a script
+# as $(PNR) -exit SCRIPT, PNR_VERSION and PNR_THREADS.
+
+PNR            ?= $(PNR_TOOL)
+OPENROAD       ?= openroad
+LAYOUT_DIR      = build/layout
+LAYOUT_THREADS  = $(or $(PNR_THREADS),4)
+LAYOUT_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+LAYOUT_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) \
+                  LAYOUT_TECH_DIR=$(TECH_DIR) \
+                  LAYOUT_THREADS=$(LAYOUT_THREADS) \
+                  LAYOUT_NETLIST=$(SYNTH_NETLIST) \
+                  LAYOUT_SDC=$(FUNC_SDC) \
+                  LAYOUT_TRACKS=$(LAYOUT_TRACKS)
+
+.PHONY: floorplan pdn place layout-check clean-layout
+
+# A stage runs again when its stamp changes, that is when its scripts,
+# settings or the database before it change in content.
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) $(TECH_DIR)/tech.tcl FORCE
+	$(call content_stamp,flow/floorplan.tcl flow/floorplan_settings.tcl $(SYNTH_NETLIST) \
+	  $(TECH_DIR)/tech.tcl $(LAYOUT_TRACKS),$(PNR_VERSION) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
+	$(call layout_stage,floorplan)
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+# ------------------------------------------------------------------
+# Scan swap and power grid
+# ------------------------------------------------------------------
+
+$(LAYOUT_DIR)/pdn.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
+	$(call content_stamp,flow/pdn.tcl flow/scan_swap.tcl flow/floorplan_settings.tcl \
+	  $(LAYOUT_DIR)/floorplan.def,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha256
+	$(call layout_stage,pdn)
+
+pdn: $(LAYOUT_DIR)/pdn.odb
+
+# ------------------------------------------------------------------
+# Placement and scan stitching
+# ------------------------------------------------------------------
+
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/pdn.odb FORCE
+	$(call content_stamp,flow/place.tcl flow/scan_stitch.tcl flow/floorplan_settings.tcl \
+	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) \
+	  $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt),$(PNR_VERSION))
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha256
+	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt: $(LAYOUT_DIR)/place.odb
+
+place: $(LAYOUT_DIR)/place.odb
+
+# ------------------------------------------------------------------
+# Picture and checks
+# ------------------------------------------------------------------
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH_DIR=$(TECH_DIR) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/place.def \
+	  LAYOUT_PICTURE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
+	python3 scripts/check_layout.py \
+	  --floorplan $(LAYOUT_DIR)/floorplan.def \
+	  --placed    $(LAYOUT_DIR)/place.def \
+	  --chains    $(LAYOUT_DIR)/scan_chains.rpt \
+	  --settings  flow/floorplan_settings.tcl \
+	  --tech      $(TECH_DIR) \
+	  --limits    signoff/$(TOP).limits.toml
+
+LAYOUT_TARGETS += $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/placed.png layout-check
+EARLY_INPUT     = $(LAYOUT_DIR)/place.def
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
