@@ -1,0 +1,23 @@
+// ==================================================================
+// enc_sram_128x64.sv : 128 x 64 single-port SRAM wrapper
+// ==================================================================
+
+module enc_sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
