@@ -3,7 +3,7 @@
 // ==================================================================
 
 module enargite_enc #(
-  parameter int MERGE_WIDTH = 16
+  parameter int MERGE_WIDTH = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
