@@ -45,3 +45,32 @@ SIM_TOOL       = poppy
 # ------------------------------------------------------------------
 
 EQUIV_TOOL     = eqcheck
+EQUIV_THREADS  = 4
+EQUIV_WALL_S   = 600
+EQUIV_JOB      = tools/equiv_job.yaml
+EQUIV_NETLIST  = $(LAYOUT_DIR)/place.v
+EQUIV_REMOVED_PORTS = scan_out
+
+# eqcheck refuses a path through a symbolic link, so the folder is
+# resolved, and build may be a link.
+EQUIV_DIR      = $(shell realpath -m build/equiv)
+EQUIV_STAGES   = $(EQUIV_DIR)/in/stages
+
+# Synthesis runs again with the same words and its own output folder,
+# to write the stages that guide the search. Without them eqcheck finds
+# no relation between the registers of the placed netlist.
+EQUIV_SYNTH_COMMAND = $(subst $(SYNTH_SCRIPT),tools/equiv_stages.tcl $(EQUIV_STAGES) $(SYNTH_SCRIPT),\
+                        $(subst $(SYNTH_DIR),$(EQUIV_DIR)/synth,$(SYNTH_COMMAND)))
+
+define EQUIV_COMMAND
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/synth $(EQUIV_DIR)/in
+	$(EQUIV_SYNTH_COMMAND) > $(EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth.log; exit 1; }
+	cmp $(EQUIV_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) \
+	  || { echo "equiv: the stages run gave another netlist than $(SYNTH_NETLIST)"; exit 1; }
+	python3 tools/equiv.py --work $(EQUIV_DIR) --top $(TOP) --tech-mk $(TECH_DIR)/tech.mk \
+	  --netlist $(EQUIV_NETLIST) --job $(EQUIV_JOB) --parameter MERGE_WIDTH=$(MERGE_WIDTH) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+	  --budget-wall-s $(EQUIV_WALL_S) --synth-tool $(SYNTH_TOOL) --equiv-tool $(EQUIV_TOOL) \
+	  $(RTL_FILES)
+endef
