@@ -88,6 +88,17 @@ early: $(EARLY_INPUT)
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT)
 
 # ------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ------------------------------------------------------------------
+
+# Scan enable and scan mode are held at 0, and the scan outputs are left
+# out on both sides. Only a full proof passes.
+.PHONY: equiv
+
+equiv: $(LAYOUT_DIR)/place.odb
+	$(EQUIV_COMMAND)
+
+# ------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------
 
