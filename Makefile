@@ -85,7 +85,31 @@ layout: $(LAYOUT_TARGETS)
 # ------------------------------------------------------------------
 
 early: $(EARLY_INPUT)
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT)
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT) --out build/signoff-early
+
+# ------------------------------------------------------------------
+# Function: bench and mutants on the RTL
+# ------------------------------------------------------------------
+
+.PHONY: bench ci
+
+BENCH_CHECKS = lock,design,bench,mutants
+
+bench:
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The RTL checks, the flow through placement with its own checks, the
+# equivalence of the placed netlist and the early constraint checks.
+ci: bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) layout-check
+	$(MAKE) equiv
+	$(MAKE) early
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL

@@ -30,7 +30,7 @@ set macro_slots {
   u_leaf     fakeram7_64x256   FN
   u_pkg0     fakeram7_64x256   FN
   u_pkg1     fakeram7_64x256   N
-  u_merge    fakeram7_128x64   N
+  u_merge    fakeram7_128x64   FN
 }
 
 # Origins snap to 2.16 um in y, a multiple of both the row height and

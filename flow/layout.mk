@@ -81,6 +81,9 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	  LAYOUT_PICTURE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+$(LAYOUT_DIR)/place_loops.rpt: $(LAYOUT_DIR)/place.odb flow/report_place.tcl
+	$(call layout_stage,report_place)
+
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
 	python3 scripts/check_layout.py \
 	  --floorplan $(LAYOUT_DIR)/floorplan.def \
@@ -90,7 +93,7 @@ layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
 	  --tech      $(TECH_DIR) \
 	  --limits    signoff/$(TOP).limits.toml
 
-LAYOUT_TARGETS += $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/placed.png layout-check
+LAYOUT_TARGETS += $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place_loops.rpt $(LAYOUT_DIR)/placed.png layout-check
 EARLY_INPUT     = $(LAYOUT_DIR)/place.def
 
 clean-layout:
