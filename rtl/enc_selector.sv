@@ -49,11 +49,13 @@ module enc_selector (
 
   // Carry-save tree of 3:2 compressors over 32 masked eight-bit values,
   // then one adder. The sum never exceeds 4,097, so 13 bits hold it.
+  // Each level turns every three operands into two: 32, 22, 15, 10, 7,
+  // 5, 4, 3 and 2.
   localparam int LEVELS = 8;
-  localparam int OPERANDS [LEVELS + 1] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
   function automatic logic [12:0] masked_sum(input logic [255:0] values, input logic [31:0] mask);
     logic [12:0] operand [LEVELS + 1][32];
+    int          count;
     int          triples;
     for (int level = 0; level <= LEVELS; level++) begin
       for (int k = 0; k < 32; k++) begin
@@ -63,17 +65,19 @@ module enc_selector (
     for (int g = 0; g < 32; g++) begin
       operand[0][g] = mask[g] ? {5'd0, values[8 * g +: 8]} : 13'd0;
     end
+    count = 32;
     for (int level = 0; level < LEVELS; level++) begin
-      triples = OPERANDS[level] / 3;
+      triples = count / 3;
       for (int k = 0; k < triples; k++) begin
         operand[level + 1][2 * k]     = operand[level][3 * k] ^ operand[level][3 * k + 1] ^ operand[level][3 * k + 2];
         operand[level + 1][2 * k + 1] = ((operand[level][3 * k] & operand[level][3 * k + 1])
                                        | (operand[level][3 * k] & operand[level][3 * k + 2])
                                        | (operand[level][3 * k + 1] & operand[level][3 * k + 2])) << 1;
       end
-      for (int k = 0; k < OPERANDS[level] - 3 * triples; k++) begin
-        operand[level + 1][2 * triples + k] = operand[level][3 * triples + k];
+      for (int k = 3 * triples; k < count; k++) begin
+        operand[level + 1][k - triples] = operand[level][k];
       end
+      count = count - triples;
     end
     return operand[LEVELS][0] + operand[LEVELS][1];
   endfunction
@@ -245,7 +249,8 @@ module enc_selector (
 
   always_ff @(posedge clk) begin
     if (stage2_valid & stage2_end) begin
-      row256_done <= row256_previous;
+      row256_done[0] <= row256_previous[0];
+      row256_done[1] <= row256_previous[1];
     end
   end
 
