@@ -34,6 +34,9 @@ PNR_TOOL       = laypnr
 PNR_VERSION    = $(shell $(PNR_TOOL) -version 2>/dev/null)
 PNR_THREADS    = 3
 
+# Fails a layout stage whose log shows a constraint that matches nothing
+PNR_LOG_CHECK  = tools/pnr_log_check.sh
+
 # ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
