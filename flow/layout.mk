@@ -28,6 +28,7 @@ define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(LAYOUT_DIR)/$(1).log
 endef
 
 # ------------------------------------------------------------------
@@ -61,7 +62,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 # ------------------------------------------------------------------
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/pdn.odb FORCE
-	$(call content_stamp,flow/place.tcl flow/scan_stitch.tcl flow/floorplan_settings.tcl \
+	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl flow/floorplan_settings.tcl \
 	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) \
 	  $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt),$(PNR_VERSION))
 

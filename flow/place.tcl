@@ -95,6 +95,9 @@ detailed_placement
 check_placement
 global_connect
 
+# Macro legality
+source $flow_dir/check_macros.tcl
+
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
