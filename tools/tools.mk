@@ -42,6 +42,11 @@ PNR_LOG_CHECK  = tools/pnr_log_check.sh
 # ------------------------------------------------------------------
 
 SIM_TOOL       = poppy
+SIM_SEED       = 1
+
+# Every run of design.json's bench, four-state, from the project root.
+# $(1) is the file list, $(2) the plusargs of one run.
+SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # ------------------------------------------------------------------
 # Equivalence
