@@ -98,13 +98,34 @@ BENCH_CHECKS = lock,design,bench,mutants
 bench:
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
 
+# The same runs in the team's simulator, in four states.
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_DIR         = build/sim
+
+.PHONY: sim
+
+sim:
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(d["files"] + ["rtl/models/" + m + ".sv" for m in d["macros"]] + d["bench"]["files"]))' \
+	  > $(SIM_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(SIM_DIR)/runs.txt
+	@while IFS= read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(call SIM_RUN,$(SIM_DIR)/files.f,$$run) > $(SIM_DIR)/$$name.log 2>&1; \
+	  if tail -1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS'; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run (see $(SIM_DIR)/$$name.log)"; exit 1; fi; \
+	done < $(SIM_DIR)/runs.txt
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 # The RTL checks, the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early constraint checks.
-ci: bench
+ci: bench sim
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) layout-check
