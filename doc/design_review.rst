@@ -17,7 +17,7 @@ Before design work the plan was read, against the requirements alone, by readers
 +========+===================================+=============+===================================+========================+
 | DR-1   | Random bytes give six tables of   | High        | Packages stored pre-paired        | workload               |
 |        | about 258 leaves. The fourteen    |             | (DR-9), fourteen merges (DR-2)    | (block_cycles), worst  |
-|        | merges alone take 445 cycles a    |             | and one table store write a row   | (block_cycles_worst)   |
+|        | merges alone take 445 cycles a    |             | and one table store access a row  | (block_cycles_worst)   |
 |        | table at 16 items a cycle, and    |             | in the code pass (DR-8). The      |                        |
 |        | with serial gathering a block     |             | cycle formula of each step is     |                        |
 |        | takes about 10,500 cycles against |             | published. The throughput goal    |                        |
@@ -27,7 +27,13 @@ Before design work the plan was read, against the requirements alone, by readers
 |        |                                   |             | Gathering table t+1 during the    |                        |
 |        |                                   |             | merges of table t was withdrawn,  |                        |
 |        |                                   |             | and the tables are processed in   |                        |
-|        |                                   |             | series (DR-16).                   |                        |
+|        |                                   |             | series (DR-16). The measured      |                        |
+|        |                                   |             | worst case is over the target,    |                        |
+|        |                                   |             | 14,780 cycles against 10,240 at   |                        |
+|        |                                   |             | MERGE_WIDTH 8 in bench run B1 and |                        |
+|        |                                   |             | 11,704 against 7,168 at 16 in     |                        |
+|        |                                   |             | bench run B0. The sustained mean  |                        |
+|        |                                   |             | of run B1 is 5,220 cycles.        |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-2   | One table holds all 258 symbols,  | High        | Decisions for fourteen merges     | directed (all 258      |
 |        | so each list keeps 514 positions, |             | only, 9 words of 64 bits each,    | symbols in one table   |
@@ -43,12 +49,11 @@ Before design work the plan was read, against the requirements alone, by readers
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-4   | in_ready or out_valid is 1 when   | High        | Replaced by DR-15. Both outputs   | resets (core reset in  |
 |        | core_rst_n falls, and a           |             | are cleared on the edge at which  | each cycle of a        |
-|        | synchronous reset keeps it 1      |             | the synchronized reset asserts,   | transfer on both       |
-|        | until the next edge, so a         |             | one edge before the core is       | streams)               |
-|        | transfer completes while the      |             | cleared, and the Interface        |                        |
-|        | logic is in reset.                |             | Specification, section 8.1 gives  |                        |
-|        |                                   |             | the last edge that can complete a |                        |
-|        |                                   |             | transfer.                         |                        |
+|        | synchronous reset keeps it 1      |             | the domain reset rises, one edge  | transfer on both       |
+|        | until the next edge, so a         |             | before the core is cleared, and   | streams)               |
+|        | transfer completes while the      |             | the Interface Specification,      |                        |
+|        | logic is in reset.                |             | section 8.1 gives the last edge   |                        |
+|        |                                   |             | that can complete a transfer.     |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-5   | The core acknowledged only        | High        | The core acknowledges at once     | ring (updates in every |
 |        | between blocks, so a second       |             | into its pending register, which  | phase of the           |
@@ -73,8 +78,12 @@ Before design work the plan was read, against the requirements alone, by readers
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-8   | The code pass read each row's     | Medium      | The sorter keeps each table's     | workload               |
 |        | counts and then wrote the codes   |             | lengths by symbol in u_leaf, so   | (count_cycles,         |
-|        | over them, about 520 cycles       |             | the code pass only writes the     | sort_cycles,           |
-|        | instead of 300.                   |             | table store, one access a row.    | code_cycles)           |
+|        | over them, about 520 cycles       |             | the code pass makes one table     | sort_cycles,           |
+|        | instead of 300.                   |             | store access a row, a write. The  | code_cycles)           |
+|        |                                   |             | last table's lengths take one     |                        |
+|        |                                   |             | extra scan, which only reads the  |                        |
+|        |                                   |             | table store, about 266 cycles a   |                        |
+|        |                                   |             | block.                            |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-9   | A table of 128 leaves of count 1. | Medium      | Each merge's write stage stores   | worst                  |
 |        | A 16-item word of the previous    |             | the next merge's packages as pair | (block_cycles_worst)   |
@@ -83,16 +92,23 @@ Before design work the plan was read, against the requirements alone, by readers
 |        | cycle, about 660 instead of 445   |             |                                   |                        |
 |        | cycles at 258 symbols.            |             |                                   |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-10  | A leaf key of a 13-bit count and  | Medium      | Leaves are sorted as 32-bit       | directed (all 258      |
-|        | a 9-bit symbol needs 22 bits, but |             | items, 8 a word, with the sort    | symbols in one table,  |
-|        | leaves were stored as 16-bit      |             | time budgeted. The merges read    | equal counts with      |
-|        | items.                            |             | the weights 16 a word (DR-19).    | different symbols)     |
+| DR-10  | A leaf key of a 13-bit count and  | Medium      | The sort carries the 16-bit       | directed (all 258      |
+|        | a 9-bit symbol needs 22 bits, but |             | counts only, 16 a word, and no    | symbols in one table,  |
+|        | leaves were stored as 16-bit      |             | symbols. Ties between equal       | equal counts with      |
+|        | items.                            |             | counts are resolved by symbol     | different symbols)     |
+|        |                                   |             | order in the length scan, and the |                        |
+|        |                                   |             | merges read the weights 16 a word |                        |
+|        |                                   |             | (DR-19).                          |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-11  | The macros have a typical view    | Medium      | A hold-repair line in the cell    | Placement and routing  |
 |        | only and need about 50 ps of hold |             | and area budgets, and room for    | runs, with cell counts |
 |        | at every input at every corner.   |             | buffers in front of every macro   | split into logic, hold |
-|        | With scan shift hold, 3,700 to    |             | pin edge.                         | buffers and clock tree |
-|        | 10,800 buffers were not budgeted. |             |                                   |                        |
+|        | With scan shift hold, 3,700 to    |             | pin edge. Placement run P2 placed | buffers and clock tree |
+|        | 10,800 buffers were not budgeted. |             | 64,489 standard cells. The split  |                        |
+|        |                                   |             | of the placed count into logic,   |                        |
+|        |                                   |             | hold buffers and clock tree is to |                        |
+|        |                                   |             | come with the clock tree and      |                        |
+|        |                                   |             | routing runs.                     |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-12  | out_ready went only into flops,   | Medium      | out_ready drives the enables of   | stalls (random stalls, |
 |        | so the output register could not  |             | the output register and of its    | a stall on every other |
@@ -112,48 +128,59 @@ Before design work the plan was read, against the requirements alone, by readers
 2 Review of the revised plan
 ============================
 
-The revised plan was read again in the same way, without running anything. Each case below held for the revised plan and has been fixed in the enargite_enc Design Specification and the enargite_enc Interface Specification.
+The revised plan was read again in the same way, without running anything. Each case below held for the revised plan, and its fix is carried in the enargite_enc Design Specification and the enargite_enc Interface Specification. The Status column gives the state of each case in the implementation.
 
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| ID     | Failing case                      | Severity    | Fix                               | Covered by             |
-+========+===================================+=============+===================================+========================+
-| DR-14  | After a reset and after a short   | High        | The beat count restarts at beat 1 | framing, resets (a     |
-|        | block, the intake dropped beats   |             | after a reset and after every     | whole block right      |
-|        | up to and including the next      |             | block or fragment. A short        | after a core reset)    |
-|        | in_last, so the first complete    |             | fragment is dropped alone. Only a |                        |
-|        | block that followed was lost.     |             | block that reaches beat 1,024     |                        |
-|        |                                   |             | without in_last is dropped up to  |                        |
-|        |                                   |             | the next in_last.                 |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-15  | The asynchronous gating of        | High        | Synchronized assertion and        | resets, port timing at |
-|        | in_ready and out_valid by the     |             | release of both resets. in_ready  | sign-off               |
-|        | reset changes them inside the     |             | and out_valid come straight from  |                        |
-|        | stream switch's setup window, 35  |             | flops and are cleared by a clock  |                        |
-|        | ps from the west edge to the      |             | edge.                             |                        |
-|        | north edge, which no timing       |             |                                   |                        |
-|        | constraint can cover.             |             |                                   |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-16  | The sorter cannot prepare table   | Medium      | Tables are processed in series.   | workload, worst        |
-|        | t+1 while table t merges, because |             | The cycle formulas of every step  |                        |
-|        | u_leaf holds 33 words of leaves   |             | and the worst case are published, |                        |
-|        | and 25 of lengths and the merge   |             | and the worst case is tracked     |                        |
-|        | unit is busy. At width 16 six     |             | beside the sustained figure.      |                        |
-|        | tables of 258 leaves take about   |             |                                   |                        |
-|        | 868 cycles each and the block     |             |                                   |                        |
-|        | about 9,865 cycles against 7,168. |             |                                   |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-17  | A block cut by a reset and closed | High        | Bit 63 of a block's last beat is  | resets (core reset     |
-|        | by the one-beat marker looks      |             | always 0, because at least one    | during output, cut     |
-|        | complete, since any 64-bit value  |             | padding bit follows the data. The | block recognized)      |
-|        | can be a legal last beat.         |             | marker has bit 63 set.            |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-18  | A ring update that has to wait    | High        | The update copies the             | ring                   |
-|        | loses its configuration, because  |             | configuration into a holding      |                        |
-|        | the status capture overwrites the |             | register, which is sent when the  |                        |
-|        | segment, its only copy.           |             | transfer is idle. A later update  |                        |
-|        |                                   |             | replaces a waiting one.           |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
-| DR-19  | u_leaf supplies leaves as 32-bit  | Medium      | Leaf weights are stored 16 to a   | worst, workload        |
-|        | items, 8 a cycle, so the merge is |             | word for the merges.              |                        |
-|        | limited to 8 leaves a cycle.      |             |                                   |                        |
-+--------+-----------------------------------+-------------+-----------------------------------+------------------------+
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| ID     | Failing case                 | Severity  | Fix                          | Status                       | Covered by       |
++========+==============================+===========+==============================+==============================+==================+
+| DR-14  | After a reset and after a    | High      | The beat count restarts at   | Fixed                        | framing, resets  |
+|        | short block, the intake      |           | beat 1 after a reset and     |                              | (a whole block   |
+|        | dropped beats up to and      |           | after every block or         |                              | right after a    |
+|        | including the next in_last,  |           | fragment. A short fragment   |                              | core reset)      |
+|        | so the first complete block  |           | is dropped alone. Only a     |                              |                  |
+|        | that followed was lost.      |           | block that reaches beat      |                              |                  |
+|        |                              |           | 1,024 without in_last is     |                              |                  |
+|        |                              |           | dropped up to the next       |                              |                  |
+|        |                              |           | in_last.                     |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-15  | The asynchronous gating of   | High      | Synchronized assertion and   | Fixed. Transfers can         | resets, port     |
+|        | in_ready and out_valid by    |           | release of both resets.      | complete up to edge 3 of the | timing at        |
+|        | the reset changes them       |           | in_ready and out_valid come  | reset and none from edge 4.  | sign-off         |
+|        | inside the stream switch's   |           | straight from flops and are  |                              |                  |
+|        | setup window, 35 ps from the |           | cleared by a clock edge.     |                              |                  |
+|        | west edge to the north edge, |           |                              |                              |                  |
+|        | which no timing constraint   |           |                              |                              |                  |
+|        | can cover.                   |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-16  | The sorter cannot prepare    | Medium    | Tables are processed in      | Open. block_cycles_worst is  | workload, worst  |
+|        | table t+1 while table t      |           | series. The cycle formulas   | 14,780 at MERGE_WIDTH 8      |                  |
+|        | merges, because u_leaf holds |           | of every step and the worst  | (bench run B1) and 11,704 at |                  |
+|        | 33 words of leaves and 25 of |           | case are published, and the  | 16 (bench run B0), against   |                  |
+|        | lengths and the merge unit   |           | worst case is tracked beside | 10,240 and 7,168. The        |                  |
+|        | is busy. At width 16 six     |           | the sustained figure.        | sustained mean of 5,220 in   |                  |
+|        | tables of 258 leaves take    |           |                              | run B1 meets the goal.       |                  |
+|        | about 868 cycles each and    |           |                              |                              |                  |
+|        | the block about 9,865 cycles |           |                              |                              |                  |
+|        | against 7,168.               |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-17  | A block cut by a reset and   | High      | Bit 63 of a block's last     | Fixed                        | resets (core     |
+|        | closed by the one-beat       |           | beat is always 0, because at |                              | reset during     |
+|        | marker looks complete, since |           | least one padding bit        |                              | output, cut      |
+|        | any 64-bit value can be a    |           | follows the data. The marker |                              | block            |
+|        | legal last beat.             |           | has bit 63 set.              |                              | recognized)      |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-18  | A ring update that has to    | High      | The update copies the        | Fixed                        | ring             |
+|        | wait loses its               |           | configuration into a holding |                              |                  |
+|        | configuration, because the   |           | register, which is sent when |                              |                  |
+|        | status capture overwrites    |           | the transfer is idle. A      |                              |                  |
+|        | the segment, its only copy.  |           | later update replaces a      |                              |                  |
+|        |                              |           | waiting one.                 |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-19  | u_leaf supplies leaves as    | Medium    | Leaf weights are stored 16   | Fixed differently. The sort  | worst, workload  |
+|        | 32-bit items, 8 a cycle, so  |           | to a word for the merges.    | carries counts only, and the |                  |
+|        | the merge is limited to 8    |           |                              | leaf weights are stored 16   |                  |
+|        | leaves a cycle.              |           |                              | to a word in u_leaf words 0  |                  |
+|        |                              |           |                              | to 16, so a merge takes up   |                  |
+|        |                              |           |                              | to MERGE_WIDTH leaves a      |                  |
+|        |                              |           |                              | cycle.                       |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+

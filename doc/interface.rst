@@ -96,9 +96,17 @@ The streams abut the stream switch. After the 30 ps setup uncertainty, about 770
 
 A block is 1,024 beats of four bytes. Byte i of beat j (i = 0 to 3, beats counted from 1) is byte 4(j - 1) + i of the block and is carried in bits 8i + 7 : 8i of in_data. A beat transfers on a rising edge of core_clk at which in_valid and in_ready are both 1. in_data and in_last are used only on a transfer, and in_origin only on a transfer with in_last on beat 1,024.
 
-in_ready does not depend on in_valid in the same cycle. The encoder takes at most one beat in any four consecutive cycles, because move-to-front codes one byte a cycle. in_ready can fall without a transfer, at a reset or when the encoder cannot start the next block. The encoder places no rule on in_valid, which may rise and fall in any cycle.
+in_ready comes from a flop and does not depend on in_valid. It is a pulse one cycle long and is never 1 on two consecutive cycles. After a transfer, in_ready rises again four cycles later at the earliest, so the next transfer comes four edges after it at the earliest. The encoder thus takes at most one beat in any four consecutive cycles, since move-to-front codes one byte a cycle. A pulse that finds in_valid at 0 passes without a transfer, and while no beat is offered in_ready may pulse every other cycle. The encoder places no rule on in_valid, which may rise and fall in any cycle.
 
-in_ready stays 0 while the core is in reset and until a configuration has arrived after it, between blocks while the pending configuration has enable at 0, and while the encoder has no room for the next block.
+in_ready stays 0 in the following cases:
+
+- while the core is in reset, and after it until a configuration has arrived (section 8),
+- for the first beat of a block, while the pending configuration has enable at 0,
+- while the encoder has no room for the next block.
+
+Beats that are discarded after a beat 1,024 without in_last (section 3.2) are taken even while enable is 0, because they belong to the block in progress.
+
+The intake of a block starts when the previous block has been counted and passed to the sorter. That count waits until the emitter has released the block before it, as the enargite_enc Design Specification, section 3 gives. Until the intake starts, the encoder takes at most the first two beats of the block and then holds in_ready at 0.
 
 3.2 Framing
 -----------
@@ -124,7 +132,7 @@ A dropped fragment leaves no trace in the output and is not counted in blocks_do
 3.3 Configuration of a block
 ----------------------------
 
-The configuration fields enable, table_limit and threshold (section 6.2) are latched at the first beat of each block and apply to the whole block. A block starts only while the pending configuration has enable at 1. Blocks leave the encoder in the order they arrived.
+The configuration fields enable, table_limit and threshold (section 6.2) are latched at the first beat of each block and apply to the whole block. The pending configuration is taken as it stood before the edge on which the first beat transfers. in_ready rises for the first beat of a block only while the pending configuration has enable at 1. Blocks leave the encoder in the order they arrived.
 
 4 Encoding
 ==========
@@ -327,7 +335,7 @@ The counters are kept on core_clk and reach the ring by the status transfer, whi
 
 When the configuration transfer is idle and the holding register holds a configuration, the ring side moves it into the shadow and raises the request. The core copies the shadow into its pending configuration at once and acknowledges, and the intake latches the pending configuration at the next block's first beat. An update that arrives while a transfer is in progress waits in the holding register, and the latest update wins. Shifting never disturbs the holding register, the shadow or a transfer.
 
-After a core reset the core asks for a configuration through the status transfer, and the ring side sends the holding register if it holds a configuration and the shadow otherwise. After a ring reset the ring side sends the default shadow once. config_pending is 1 from an update, or from such a request, until that transfer has returned to idle.
+After a core reset the core asks for a configuration through the status transfer, and the ring side sends the holding register if it holds a configuration and the shadow otherwise. After a ring reset the ring side sends the defaults once, from the holding register. config_pending is 1 from an update, or from such a request, until that transfer has returned to idle.
 
 6.4 Crossing times
 ------------------
@@ -384,8 +392,9 @@ The table gives the outcome wherever two requests meet on one resource, or state
 | Output stalled while input     | The encoder fills and in_ready stays 0. No beat is lost or       |
 | continues                      | repeated.                                                        |
 +--------------------------------+------------------------------------------------------------------+
-| Core reset during a transfer   | Transfers complete up to edge 2 of the reset (section 8.1). None |
-| on either stream               | completes later until the reset has ended.                       |
+| Core reset during a transfer   | Transfers complete up to edge 3 of the reset (section 8.1). None |
+| on either stream               | completes later until the reset has ended and the port has risen |
+|                                | again.                                                           |
 +--------------------------------+------------------------------------------------------------------+
 | Core reset during a            | After the reset the core can capture the configuration being     |
 | configuration transfer         | offered, which is complete and stable. Otherwise it asks for     |
@@ -395,7 +404,7 @@ The table gives the outcome wherever two requests meet on one resource, or state
 | Core reset while a reset       | The marker is withdrawn, and the marker of the new reset follows |
 | marker waits                   | it.                                                              |
 +--------------------------------+------------------------------------------------------------------+
-| Ring reset during ring_shift   | The shift or update is lost. An update taken on edge 1 of the    |
+| Ring reset during ring_shift   | The shift or update is lost. An update taken on edge 2 of the    |
 | or ring_update                 | reset or earlier can still reach the core, and blocks that start |
 |                                | before the defaults arrive use it.                               |
 +--------------------------------+------------------------------------------------------------------+
@@ -409,14 +418,14 @@ The table gives the outcome wherever two requests meet on one resource, or state
 8.1 Synchronization and transfers
 ---------------------------------
 
-Each reset pin is sampled by a two-flop synchronizer on its own clock, and both assertion and release are synchronized. For assertion, edge 1 is the first edge of the domain's clock at which the synchronizer samples the pin low, and edge 2 is the next.
+Each reset pin is sampled by a synchronizer of two stages on its own clock, followed by the domain's reset register, and both assertion and release are synchronized. For assertion, edge 1 is the first edge of the domain's clock at which the synchronizer samples the pin low, and edges 2, 3 and 4 follow it.
 
-- On the core side, in_ready and out_valid are cleared by edge 2. A transfer on either stream can still complete on edge 2 and on any earlier edge, and it belongs to the traffic that the reset cuts. No transfer completes after edge 2 until the reset has ended. The core logic is cleared on edge 3.
-- On the ring side, a ring_shift or ring_update on edge 2 or earlier acts, but edge 3 clears the segment and the holding register.
+- On the core side, in_ready and out_valid are cleared by edge 3, the edge at which the domain reset rises. A transfer on either stream can still complete on edges 1, 2 and 3, and it belongs to the traffic that the reset cuts. An input beat taken on any of these edges, edge 3 included, is dropped with its block. No transfer completes from edge 4 until the reset has been released and in_ready or out_valid has risen again. The core logic is cleared on edge 4.
+- On the ring side, a ring_shift or ring_update on edge 3 or earlier acts, and edge 4 clears the segment and the holding register.
 
-When the pin falls at least a setup time before an edge, that edge is edge 1, so the second edge after the fall is the last on which a transfer can complete. A fall inside the first flop's setup and hold window can move edge 1 to the following edge.
+When the pin falls at least a setup time before an edge, that edge is edge 1, so the third edge after the fall is the last on which a transfer can complete. A fall inside the first flop's setup and hold window can move edge 1, and every edge after it, one edge later.
 
-For release, edge 1 is the first edge at which the synchronizer samples the pin high. The synchronized reset ends on edge 2, and the logic runs from edge 3. While the core is in reset, in_ready and out_valid are 0. While the ring is in reset, ring_out is 0 and ring_shift and ring_update are ignored.
+For release, edge 1 is the first edge at which the synchronizer samples the pin high. The domain reset falls on edge 3, and the logic runs from edge 4. While the core is in reset, in_ready and out_valid are 0. While the ring is in reset, ring_out is 0 and ring_shift and ring_update are ignored.
 
 8.2 Effect of each reset
 ------------------------
@@ -435,12 +444,13 @@ A reset of one domain clears that domain alone. The table gives the outcome of e
 |                    | rises after it arrives. The segment, the holding register and the shadow     |
 |                    | keep their contents.                                                         |
 +--------------------+------------------------------------------------------------------------------+
-| Ring reset alone   | The segment is cleared to 0, a partial shift is lost, and the holding        |
-|                    | register and the shadow return to the defaults. The defaults are sent to the |
-|                    | core once and replace its pending configuration, so blocks that start after  |
-|                    | their arrival use enable 1, table limit 6 and threshold 128. Blocks in the   |
-|                    | encoder and the core's counters are not affected. The status in the ring     |
-|                    | side is 0 until the next status transfer arrives.                            |
+| Ring reset alone   | The segment is cleared to 0 and a partial shift is lost. The holding         |
+|                    | register returns to the defaults, which are sent to the core once and        |
+|                    | replace its pending configuration, so blocks that start after their arrival  |
+|                    | use enable 1, table limit 6 and threshold 128. The shadow takes the defaults |
+|                    | through that transfer. Blocks in the encoder and the core's counters are not |
+|                    | affected. The status in the ring side is 0 until the next status transfer    |
+|                    | arrives.                                                                     |
 +--------------------+------------------------------------------------------------------------------+
 | Both resets        | The core behaves as for a core reset and the ring as for a ring reset. The   |
 |                    | core receives the defaults whatever the order of the releases.               |
@@ -458,4 +468,4 @@ core_rst_n and ring_rst_n must each be held low for at least 4 ring_clk cycles (
 8.4 First access after a reset
 ------------------------------
 
-After a core reset the first output is the reset marker, and out_valid rises with it on edge 3 of the release or later. in_ready rises only after a configuration has arrived since the reset and only while its enable is 1. A beat offered in the first cycle after the reset therefore waits, and the first beat taken is beat 1 of a block. After a ring reset the first ring_shift or ring_update that acts is the one on edge 3 of the release. The segment then reads 0, and an update taken before the first status transfer has arrived captures 0 in the fields that the status transfer carries.
+After a core reset the first output is the reset marker, and out_valid rises with it on edge 4 of the release or later. in_ready rises only after a configuration has arrived since the reset and only while its enable is 1. A beat offered in the first cycle after the reset therefore waits, and the first beat taken is beat 1 of a block. After a ring reset the first ring_shift or ring_update that acts is the one on edge 4 of the release. The segment then reads 0, and an update taken before the first status transfer has arrived captures 0 in the fields that the status transfer carries.

@@ -12,7 +12,7 @@ enargite_enc Design Specification
 
 enargite_enc is the block-sort entropy encoder of the inline storage compression chip, which carries sixteen copies of it. It takes one sorted 4 KB block from the block-sort engine on a 32-bit valid/ready stream and returns it compressed on a 64-bit valid/ready stream. The block is coded with move-to-front and zero-run coding, its symbols are split into groups of 128, and the groups are assigned to up to six code tables. Package-merge gives each table canonical codes limited to 15 bits, and the encoder emits a header followed by the coded symbols. The ports, the stream formats and the configuration ring are specified in the enargite_enc Interface Specification.
 
-The level is implemented flat as one hardened block on ASAP7. It holds about 50,000 standard cells after placement and nine SRAM macros. MERGE_WIDTH, the number of items the sorter merges a cycle, sets most of its size (section 13).
+The level is implemented flat as one hardened block on ASAP7. It holds about 60,000 standard cells and nine SRAM macros. MERGE_WIDTH, the number of items the sorter merges a cycle, sets most of its size and is 8 (section 13).
 
 The design targets are listed below.
 
@@ -28,13 +28,15 @@ The design targets are listed below.
 | Modes                        | func, and shift at 100 MHz on eight balanced scan chains                 |
 +------------------------------+--------------------------------------------------------------------------+
 | Throughput                   | Mean block period over the sustained workload at most 4,096 + 49,152 /   |
-|                              | MERGE_WIDTH cycles, which is 7,168 cycles (about 460 MB/s) at 16 and     |
-|                              | 10,240 cycles at 8                                                       |
+|                              | MERGE_WIDTH cycles, which is 10,240 cycles at 8 and 7,168 cycles (about  |
+|                              | 460 MB/s) at 16                                                          |
 +------------------------------+--------------------------------------------------------------------------+
 | Throughput limit at sign-off | bench_block_cycles at most 10,240                                        |
 +------------------------------+--------------------------------------------------------------------------+
-| Cells                        | About 50,000 placed. SLVT at most 35% of the cells, LVT unrestricted, no |
-|                              | xp33 drive strengths                                                     |
+| Worst-case block period      | Published as block_cycles_worst and tracked, not bound (section 3.3)     |
++------------------------------+--------------------------------------------------------------------------+
+| Cells                        | About 60,000 at MERGE_WIDTH 8. SLVT at most 35% of the cells, LVT        |
+|                              | unrestricted, no xp33 drive strengths                                    |
 +------------------------------+--------------------------------------------------------------------------+
 | Macros                       | Nine single-port SRAMs (section 4)                                       |
 +------------------------------+--------------------------------------------------------------------------+
@@ -62,14 +64,16 @@ The units follow the data. The table gives the instance, module and work of each
 |              |               | in 2,048 flops and zero-run coding at one byte a cycle, and writes the      |
 |              |               | symbols into the symbol buffer of the block's bank                          |
 +--------------+---------------+-----------------------------------------------------------------------------+
-| u_counter    | enc_counter   | Counts each symbol into the histogram lane of its group, even stream        |
-|              |               | positions in u_hist0 and odd ones in u_hist1                                |
+| u_counter    | enc_counter   | Counts each symbol from 0 to 255 into the histogram lane of its group, even |
+|              |               | stream positions in u_hist0 and odd ones in u_hist1                         |
 +--------------+---------------+-----------------------------------------------------------------------------+
-| u_selector   | enc_selector  | Assigns each group to a table as the group completes, then runs the count   |
-|              |               | pass that writes the table counts into the table store                      |
+| u_selector   | enc_selector  | Assigns each group to a table as the group completes, counts symbols 256    |
+|              |               | and 257 per table, then runs the count pass that writes the table counts    |
+|              |               | into the table store                                                        |
 +--------------+---------------+-----------------------------------------------------------------------------+
-| u_sorter     | enc_sorter    | Gathers and sorts each table's leaves, runs package-merge limited to 15     |
-|              |               | bits, and writes the canonical codes and lengths in the code pass           |
+| u_sorter     | enc_sorter    | Scans the table store for each table's counts, sorts them, runs             |
+|              |               | package-merge limited to 15 bits, derives the code lengths by symbol, and   |
+|              |               | writes the canonical codes and lengths in the code pass                     |
 +--------------+---------------+-----------------------------------------------------------------------------+
 | u_emitter    | enc_emitter   | Sends the header and then one coded symbol a cycle into the bit packer,     |
 |              |               | which holds the 64-bit output register and a two-entry skid buffer          |
@@ -79,17 +83,17 @@ The units follow the data. The table gives the instance, module and work of each
 |              |               | the same module on core_clk)                                                |
 +--------------+---------------+-----------------------------------------------------------------------------+
 
-The intake takes at most one beat every four cycles and handles one byte a cycle, byte 0 first. Move-to-front compares the byte with all 256 list entries, forms the thermometer of the match position and shifts the list in the same cycle. The zero-run coder emits the RUNA and RUNB digits of a run when the run ends, and EOB after the last byte. Four symbols are collected into each word of the symbol buffer, so that memory sees one write every four symbols.
+The intake takes at most one beat every four cycles and handles one byte a cycle, byte 0 first. Move-to-front compares the byte with all 256 list entries, forms the thermometer of the match position and shifts the list in the same cycle. The zero-run coder emits the RUNA and RUNB digits of a run when the run ends, and EOB after the last byte. A nonzero index or EOB waits while the digits of the run before it are still being sent. Four symbols are collected into each word of the symbol buffer, so that memory sees one write every four symbols.
 
-The counter sends even stream positions to u_hist0 and odd ones to u_hist1. A memory reads the row of the symbol on one cycle and writes it back incremented on the next, and because positions alternate, no two updates of one memory overlap. Each memory has 256 row-valid flops that are cleared at the block start, and an invalid row reads as zero, so no clearing pass is needed. Symbols 256 and 257 are counted in flop rows of 32 lanes, one set per parity.
+The counter sends even stream positions to u_hist0 and odd ones to u_hist1. A memory reads the row of the symbol on one cycle and writes it back incremented on the next, and because positions alternate, no two updates of one memory overlap. Each memory has 256 row-valid flops, and an invalid row reads as zero, so no clearing pass is needed. The flags are cleared once the count pass has read the last row, and when a fragment is dropped. Symbols 256 and 257 have no memory row and are counted in the selector.
 
-The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. After the last symbol the count pass reads both histogram memories and their flop rows row by row, adds the lanes of the groups of each table, and writes the six counts of the row into the table store.
+The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. Symbol 256, move-to-front index 255, is counted per parity for the current group, for the previous group and for each leader, so it enters the distance like any other symbol. Its two parities are added to a total per table when each group is decided. Symbol 257, EOB, occurs once, so its count is 1 in the table of the last group and 0 in the others. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. After the last symbol the count pass reads both histogram memories row by row, adds the lanes of the groups of each table, takes rows 256 and 257 from the totals, and writes the six counts of each row into the table store.
 
-The sorter takes the block's table store when the count pass is done and processes the tables one after another (section 5). Its code pass writes each row once with the six codes and lengths and streams the header's length fields to the emitter in the same pass. The emitter sends the fixed header fields and selectors as soon as it has the block's metadata, then the length fields, then one symbol a cycle. It reads the symbol buffer once every four symbols and the table store once a symbol.
+The sorter takes the block's table store on the block handshake at the end of the count pass and processes the tables one after another (section 5). Its code pass writes each row once with the six codes and lengths and streams the header's length fields to the emitter in the same pass. The emitter sends the fixed header fields and the selectors as 24-bit items, one a cycle, as soon as it has the block's metadata, then the length fields, one transfer a cycle, then one symbol a cycle. It reads the symbol buffer once every four symbols and the table store once a symbol.
 
 The top level holds the two reset synchronizers, the table store owner register with its port multiplexer, the bank multiplexers of the symbol buffers, the nine macro wrappers and the six units. The table store passes from the count pass to the sorter on the block handshake, from the sorter to the emitter on codes_done, and back to the next count pass on table_release. Block k uses symbol buffer bank k mod 2. A buffer takes the intake's write when the intake writes its bank and otherwise serves the emitter's read.
 
-The intake of block k+1 overlaps the sorter and emission of block k, and its count pass starts when the emitter releases the table store. The histogram memories are free once the count pass has read them, so the intake of block k+2 starts only then. By that time the emitter of block k has read its last symbol, so bank k mod 2 is free again. The encoder therefore holds at most two blocks, one in the front end and one in the sorter and emitter.
+The intake of block k+1 overlaps the sorter and emission of block k, and its count pass starts when the emitter releases the table store. The intake of block k+2 starts after block k+1 has passed to the sorter on the block handshake, about 6 cycles after its count pass ends when the sorter takes it at once. Until then the first beats of block k+2 wait in the intake's port and beat registers. By that time the emitter of block k has read its last symbol, so bank k mod 2 is free again. The encoder therefore holds at most two blocks, one in the front end and one in the sorter and emitter.
 
 3 Block schedule
 ================
@@ -97,102 +101,109 @@ The intake of block k+1 overlaps the sorter and emission of block k, and its cou
 3.1 Steps
 ---------
 
-The duration of each step is given below. N is the block's symbol count, n the number of leaves of the table in hand, and T the number of tables. D is the number of symbols left to count after the last byte has been coded (the digits of a pending zero run and EOB). The L terms are the pipeline latencies of the steps, which the RTL sets, and L_emit includes the padded last beat. The Holds column names the resources the step keeps busy.
+The duration of each step is given below. N is the block's symbol count. The intake and count pass figures were measured on the front end's unit bench, and the sorter's phases are given in section 5.1. The Holds column names the resources the step keeps busy.
 
-+------------------------+--------------------------+--------------------------------------------------------+
-| Step                   | Holds                    | Cycles                                                 |
-+========================+==========================+========================================================+
-| Intake                 | Histogram memories,      | 4 a beat, 4,096 for a block sent at full rate, then    |
-|                        | symbol buffer bank       | D + L_front until the last symbol is counted and the   |
-|                        |                          | last group decided                                     |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Count pass             | Histogram memories,      | C_count = 258 + L_count                                |
-|                        | table store              |                                                        |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Gather, per table      | Table store, u_leaf      | C_gather = 258 + L_gather                              |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Leaf sort, per table   | u_leaf, merge unit       | C_sort(n), at least ceil(n / 8) a pass over the leaves |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Merges, per table      | u_leaf, u_pkg0, u_pkg1,  | C_merge(n) = sum over l = 2 to 15 of (ceil(m_l /       |
-|                        | u_merge                  | MERGE_WIDTH) + L_merge), and 0 for n = 1               |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Length pass, per table | u_merge, u_leaf          | C_length(n), at most 126 decision word reads, then the |
-|                        |                          | length writes                                          |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Code pass              | Table store, u_leaf      | C_code = 258 + L_code                                  |
-+------------------------+--------------------------+--------------------------------------------------------+
-| Emission               | Table store, symbol      | C_emit = N + L_emit                                    |
-|                        | buffer bank              |                                                        |
-+------------------------+--------------------------+--------------------------------------------------------+
++--------------+------------------------+----------------------------------------------------------------+
+| Step         | Holds                  | Cycles                                                         |
++==============+========================+================================================================+
+| Intake       | Histogram memories,    | C_intake, at least 4,096 at one byte a cycle, plus the cycles  |
+|              | symbol buffer bank     | lost while run digits are sent. Measured 4,102 for the byte    |
+|              |                        | pattern 0, x, 0, x, 4,112 to 4,120 for random bytes, 4,720 to  |
+|              |                        | 4,737 for sorted text and 5,739 for the run coder's worst      |
+|              |                        | case, move-to-front indices 0, 0, 0, x, y                      |
++--------------+------------------------+----------------------------------------------------------------+
+| Count pass   | Histogram memories,    | C_count = 258 rows + 3 = 261. From EOB to the block handshake  |
+|              | table store            | offer, 267 when the table store is free                        |
++--------------+------------------------+----------------------------------------------------------------+
+| Sorter       | Table store, u_leaf,   | C_sorter (section 5.1)                                         |
+|              | u_pkg0, u_pkg1,        |                                                                |
+|              | u_merge                |                                                                |
++--------------+------------------------+----------------------------------------------------------------+
+| Emission     | Table store, symbol    | Table store held for N + 5. The last beat follows N + 12       |
+|              | buffer bank            | cycles after the later of the last length transfer and         |
+|              |                        | codes_done                                                     |
++--------------+------------------------+----------------------------------------------------------------+
 
-The merged list lengths of a table with n leaves follow from the algorithm of the Interface Specification, section 4.3::
+The tables are processed in series, so one block occupies the table store for about::
 
-    m_1 = n
-    m_l = min(n + floor(m_(l-1) / 2), 2n - 2)        for l = 2 to 15
+    P_store = C_count + C_sorter + N + 5
 
-The tables are processed in series, so one block occupies the table store for::
-
-    P_store = C_count + sum over t < T of C_table(n_t) + C_code + C_emit
-    C_table(n) = C_gather + C_sort(n) + C_merge(n) + C_length(n)
+plus a few cycles of hand-over between the owners.
 
 3.2 Block period
 ----------------
 
-In steady state the block period is the larger of the table store's occupancy and the front end's cycle. The front end of the next block waits for the count pass to free the histogram memories, so::
+In steady state the block period is the larger of the table store's occupancy and the front end's cycle. The intake of the next block starts about 6 cycles after the block handshake, so::
 
-    P_front = 4,096 + D + L_front + C_count
+    P_front = C_intake + 267 + 6      (about)
     P       = max(P_front, P_store)
 
-P_front is at least 4,354 cycles. For a block of N = 4,097 symbols the sustained target of 4,096 + 49,152 / MERGE_WIDTH cycles leaves 49,152 / MERGE_WIDTH - 517 cycles for the sorter and all latencies, which is 2,555 cycles at MERGE_WIDTH = 16 and 5,627 at 8. The throughput target is the mean of P over the sustained workload, which the workload run measures as block_cycles.
+P_front is at least about 4,370 cycles. The throughput target is the mean of P over the sustained workload, 4,096 + 49,152 / MERGE_WIDTH cycles, which is 10,240 at MERGE_WIDTH 8. Bench run B1 meets it with a wide margin (section 3.4). Bench run B0 at MERGE_WIDTH 16 measured 5,093 against 7,168.
 
 3.3 Worst case
 --------------
 
-P is largest for a block whose six tables each hold about 258 leaves, as random-like data gives. Its 32 groups found six tables, and each table then collects most of the 257 symbols other than EOB, which falls in one of them. For n = 258 the merged lists hold 387, 451, 483, 499, 507, 511 and 513 items for l = 2 to 8 and 514 items from l = 9 on, 6,949 items in all. The merges then take 445 cycles a table at MERGE_WIDTH = 16 and 878 at 8, before the latencies.
-
-The fixed terms of P_store alone exceed the sustained target at both widths, as the table shows for n = 258 and N = 4,097.
+P is largest for a block whose six tables each hold about 258 leaves, as random-like data gives, because the sorter then dominates P_store. Its 32 groups found six tables, and each table collects most of the 257 symbols other than EOB, which falls in one of them. For n = 258 the lists hold 387, 451, 483, 499, 507, 511 and 513 items for l = 2 to 8 and 514 items from l = 9 on, 6,949 items in all. The formulas of section 5.1 then give the cycles per table below.
 
 +------------------------------------+--------------------+--------------------+
-| Term                               | MERGE_WIDTH = 16   | MERGE_WIDTH = 8    |
+| Phase, n = 258                     | MERGE_WIDTH = 16   | MERGE_WIDTH = 8    |
 +====================================+====================+====================+
-| Count pass                         | 258                | 258                |
+| Scan                               | 266                | 266                |
 +------------------------------------+--------------------+--------------------+
-| Gathers, six tables                | 1,548              | 1,548              |
+| Sort, five passes                  | 155                | 235                |
 +------------------------------------+--------------------+--------------------+
-| Merges, six tables of 258 leaves   | 2,670              | 5,268              |
+| Merges                             | 585                | 1,018              |
 +------------------------------------+--------------------+--------------------+
-| Code pass                          | 258                | 258                |
+| Length count                       | 82                 | 82                 |
 +------------------------------------+--------------------+--------------------+
-| Emission, N = 4,097                | 4,097              | 4,097              |
+| Limits and code bases              | 20 to 28           | 20 to 28           |
 +------------------------------------+--------------------+--------------------+
-| Fixed terms                        | 8,831              | 11,429             |
-+------------------------------------+--------------------+--------------------+
-| Sustained target                   | 7,168              | 10,240             |
+| Table, about                       | 1,112              | 1,625              |
 +------------------------------------+--------------------+--------------------+
 
-The leaf sorts, the length passes and the latencies come on top of these figures. The worst run publishes the measured period as block_cycles_worst beside the sustained figure, and the figure is tracked from run to run. It does not bind the throughput goal, which is the mean over the sustained workload.
+Six such tables, the last scan and the code pass give about 7,200 cycles at MERGE_WIDTH 16 and 10,270 at 8. The block period then follows from P_store, as the table shows for N = 4,097. The sorter row is the measurement of the sorter's unit bench, and the last rows are measured on the worst run.
+
++----------------------------------------------+----------------------+----------------------+
+| Term                                         | MERGE_WIDTH = 16     | MERGE_WIDTH = 8      |
++==============================================+======================+======================+
+| Count pass                                   | 261                  | 261                  |
++----------------------------------------------+----------------------+----------------------+
+| Sorter, six tables of 258 leaves, unit bench | 7,219                | 10,261               |
++----------------------------------------------+----------------------+----------------------+
+| Table store held by the emission, N = 4,097  | 4,102                | 4,102                |
++----------------------------------------------+----------------------+----------------------+
+| Sum                                          | 11,582               | 14,624               |
++----------------------------------------------+----------------------+----------------------+
+| block_cycles_worst                           | 11,704, bench run B0 | 14,780, bench run B1 |
++----------------------------------------------+----------------------+----------------------+
+| Sustained target                             | 7,168                | 10,240               |
++----------------------------------------------+----------------------+----------------------+
+
+The worst case is over the sustained target, by 4,540 cycles (44%) at MERGE_WIDTH 8 and by 4,536 cycles at 16. The remaining difference between the sum and the measured period is the hand-over between the owners and the pipeline latencies. The worst case stays open. It is published as block_cycles_worst beside the sustained figure and tracked from run to run, and it does not bind the throughput goal, which is the mean over the sustained workload. That mean is 5,220 cycles in bench run B1, under the target of 10,240.
 
 3.4 Cycle figures
 -----------------
 
-The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed fields and selectors fill beats 0 and 1 (130 bits), so that beat 2 is the first to wait for the code pass.
+The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed fields and selectors fill beats 0 and 1 (130 bits), so that beat 2 is the first to wait for the code pass. The last column gives the values of bench run B1 at MERGE_WIDTH 8.
 
-+----------------------+------------------------------------------------------------------+------------+
-| Figure               | Definition                                                       | Run        |
-+======================+==================================================================+============+
-| count_cycles         | From the cycle in which in_last is accepted to the first output  | workload   |
-|                      | beat of the block                                                |            |
-+----------------------+------------------------------------------------------------------+------------+
-| sort_cycles          | From the first beat of the block to beat 2, the first beat that  | workload   |
-|                      | holds length fields beyond bit 128                               |            |
-+----------------------+------------------------------------------------------------------+------------+
-| code_cycles          | From beat 2 to the first beat that holds a bit of a coded symbol | workload   |
-+----------------------+------------------------------------------------------------------+------------+
-| block_cycles         | Mean distance in cycles between consecutive out_last beats in    | workload   |
-|                      | the steady state of the sustained workload                       |            |
-+----------------------+------------------------------------------------------------------+------------+
-| block_cycles_worst   | The same distance on a stream of worst-case blocks (section 3.3) | worst      |
-+----------------------+------------------------------------------------------------------+------------+
++----------------------+------------------------------------------------------+---------------+----------+
+| Figure               | Definition                                           | Testbench run | Run B1   |
++======================+======================================================+===============+==========+
+| count_cycles         | From the cycle in which in_last is accepted to the   | workload      | 291      |
+|                      | first output beat of the block                       |               |          |
++----------------------+------------------------------------------------------+---------------+----------+
+| sort_cycles          | From the first beat of the block to beat 2, the      | workload      | 2,341    |
+|                      | first beat that holds length fields beyond bit 128   |               |          |
++----------------------+------------------------------------------------------+---------------+----------+
+| code_cycles          | From beat 2 to the first beat that holds a bit of a  | workload      | 267      |
+|                      | coded symbol                                         |               |          |
++----------------------+------------------------------------------------------+---------------+----------+
+| block_cycles         | Mean distance in cycles between consecutive out_last | workload      | 5,219.8  |
+|                      | beats in the steady state of the sustained workload  |               |          |
++----------------------+------------------------------------------------------+---------------+----------+
+| block_cycles_worst   | The same distance on a stream of worst-case blocks   | worst         | 14,780   |
+|                      | (section 3.3)                                        |               |          |
++----------------------+------------------------------------------------------+---------------+----------+
 
 4 Memories
 ==========
@@ -215,89 +226,136 @@ The nine macros are the kit's single-port memories without write mask. The table
 | u_table      | enc_sram_256x128 | fakeram_256x128  | 256 x 128 | 16.72 x 84.00  | Table counts, then codes   |
 |              |                  |                  |           |                | and lengths, rows 0 to 255 |
 +--------------+------------------+------------------+-----------+----------------+----------------------------+
-| u_leaf       | enc_sram_64x256  | fakeram7_64x256  | 64 x 256  | 33.25 x 46.80  | Leaf items, leaf weights   |
-|              |                  |                  |           |                | and code lengths           |
+| u_leaf       | enc_sram_64x256  | fakeram7_64x256  | 64 x 256  | 33.25 x 46.80  | Sorted leaf weights and    |
+|              |                  |                  |           |                | code lengths by symbol     |
 +--------------+------------------+------------------+-----------+----------------+----------------------------+
-| u_pkg0,      | enc_sram_64x256  | fakeram7_64x256  | 64 x 256  | 33.25 x 46.80  | Package lists, read and    |
-| u_pkg1       |                  |                  |           |                | written alternately by the |
-|              |                  |                  |           |                | merges                     |
+| u_pkg0,      | enc_sram_64x256  | fakeram7_64x256  | 64 x 256  | 33.25 x 46.80  | Sorted runs of counts,     |
+| u_pkg1       |                  |                  |           |                | then package lists, read   |
+|              |                  |                  |           |                | and written alternately    |
 +--------------+------------------+------------------+-----------+----------------+----------------------------+
 | u_merge      | enc_sram_128x64  | fakeram7_128x64  | 128 x 64  | 16.72 x 21.60  | Merge decision bits        |
 +--------------+------------------+------------------+-----------+----------------+----------------------------+
 
 Each wrapper has the ports clk, ce, we, addr, wd and rd. Read data is valid on the cycle after the read, and rd after a write is not used. Inside each wrapper the macro instance is named u_macro and keeps the kit's pin names (clk, ce_in, we_in, addr_in, wd_in, rd_out). A write replaces the whole word. The simulation models of the five macro types replace the word on a write, return the old word on a read and hold rd_out while ce_in is 0.
 
-Rows 256 and 257 of the table store are two 128-bit flop rows. They sit with u_table in enc_table_store, which takes a 9-bit address and keeps the one-cycle read timing. The macro access time is 218 ps in the kit's Liberty, which has a typical view only. Sign-off adds a 10% derate, so 240 ps is budgeted, and every timing figure that rests on the macros is an estimate.
+The sorter reads some words ahead and uses them cycles later, so it relies on rd_out holding while ce_in is 0. The kit's own behavioural models drive X on rd_out in that state, so the hold is a requirement on every view of the macros used for simulation or sign-off.
+
+Rows 256 and 257 of the table store are two 128-bit flop rows. They sit with u_table in enc_table_store, which takes a 9-bit address and keeps the one-cycle read timing. The histograms have no such rows, because the selector counts symbols 256 and 257 (section 2). The macro access time is 218 ps in the kit's Liberty, which has a typical view only. Sign-off adds a 10% derate, so 240 ps is budgeted, and every timing figure that rests on the macros is an estimate.
 
 4.2 Word layouts
 ----------------
 
 The word layouts are given below. Fields of tables t that the block does not use, and the codes and lengths of absent symbols, are written as zero.
 
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| Memory           | Word                        | Field                          | Bits                  |
-+==================+=============================+================================+=======================+
-| u_symbuf0,       | Word p / 4 (rounded down)   | Symbol p                       | 9(p mod 4) + 8 : 9(p  |
-| u_symbuf1        | of the block's bank, words  |                                | mod 4)                |
-|                  | 0 to 1,024                  |                                |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Unused                         | 38:36                 |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_hist0, u_hist1 | Row s, symbol value 0 to    | Count of group g at the        | 8g + 7 : 8g, g = 0 to |
-|                  | 255                         | memory's parity, 8 bits        | 31                    |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| Histogram flop   | Rows 256 and 257, one set   | As the memory rows             | 8g + 7 : 8g           |
-| rows             | per parity                  |                                |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_table and its  | Row r, 0 to 257             | count_t[r], 13 bits            | 13t + 12 : 13t, t = 0 |
-| flop rows, count |                             |                                | to 5                  |
-| pass             |                             |                                |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Zero                           | 127:78                |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_table and its  | Row r, 0 to 257             | Code of symbol r in table t,   | 15t + 14 : 15t, t = 0 |
-| flop rows, code  |                             | right-aligned, not reversed    | to 5                  |
-| pass             |                             |                                |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Length of symbol r in table t, | 90 + 4t + 3 : 90 + 4t |
-|                  |                             | 0 when absent                  |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Zero                           | 127:114               |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_leaf, leaf     | 8 items a word, item j      | Count                          | 32j + 21 : 32j + 9    |
-| items            |                             |                                |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Symbol                         | 32j + 8 : 32j         |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-|                  |                             | Zero                           | 32j + 31 : 32j + 22   |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_leaf, leaf     | 16 weights a word, weight j | Weight of the leaf, in sorted  | 16j + 15 : 16j        |
-| weights          |                             | order                          |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_pkg0, u_pkg1   | 16 weights a word, weight j | Package weight, a pair sum of  | 16j + 15 : 16j        |
-|                  |                             | the previous list              |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
-| u_merge          | Word 9(l - 2) + w, l = 2 to | Decision of list position      | Bit b                 |
-|                  | 15, w = 0 to 8              | 64w + b of merge l, 1 for a    |                       |
-|                  |                             | leaf and 0 for a package       |                       |
-+------------------+-----------------------------+--------------------------------+-----------------------+
++--------------------+----------------------------+------------------------------+------------------------+
+| Memory             | Word                       | Field                        | Bits                   |
++====================+============================+==============================+========================+
+| u_symbuf0,         | Word p / 4 (rounded down)  | Symbol p                     | 9(p mod 4) + 8 : 9(p   |
+| u_symbuf1          | of the block's bank, words |                              | mod 4)                 |
+|                    | 0 to 1,024                 |                              |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Unused                       | 38:36                  |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_hist0, u_hist1   | Row s, symbol value 0 to   | Count of group g at the      | 8g + 7 : 8g, g = 0 to  |
+|                    | 255                        | memory's parity, 8 bits      | 31                     |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_table and its    | Row r, 0 to 257            | count_t[r], 13 bits          | 13t + 12 : 13t, t = 0  |
+| flop rows, count   |                            |                              | to 5                   |
+| pass               |                            |                              |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Zero                         | 127:78                 |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_table and its    | Row r, 0 to 257            | Code of symbol r in table t, | 15t + 14 : 15t, t = 0  |
+| flop rows, code    |                            | right-aligned, not reversed  | to 5                   |
+| pass               |                            |                              |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Length of symbol r in table  | 90 + 4t + 3 : 90 + 4t  |
+|                    |                            | t, 0 when absent             |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Zero                         | 127:114                |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_pkg0, u_pkg1,    | Word j, run j of 16 counts | Count i of the run           | 16i + 12 : 16i         |
+| sort               | in ascending order         |                              |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Zero                         | 16i + 15 : 16i + 13    |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_pkg0, u_pkg1,    | 16 weights a word, weight  | Package weight, a pair sum   | 16j + 15 : 16j         |
+| merges             | j                          | of the previous list         |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_leaf, leaf       | Words 0 to 16, weight j of | Weight of sorted leaf 16w +  | 16j + 15 : 16j         |
+| weights            | word w                     | j                            |                        |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_leaf, code       | Word 38 + floor(r / 10), r | Length of symbol r in table  | 24(r mod 10) + 4t + 3  |
+| lengths            | = 0 to 257                 | t                            | : 24(r mod 10) + 4t    |
++--------------------+----------------------------+------------------------------+------------------------+
+|                    |                            | Zero                         | 255:240                |
++--------------------+----------------------------+------------------------------+------------------------+
+| u_merge            | Word 9(l - 2) + w, l = 2   | Decision of list position    | Bit b                  |
+|                    | to 15, w = 0 to 8          | 64w + b of merge l, 1 for a  |                        |
+|                    |                            | leaf and 0 for a package     |                        |
++--------------------+----------------------------+------------------------------+------------------------+
 
-A histogram lane counts at most 65 symbols, since a group holds at most 129 and a lane holds one parity. A table count is at most 4,097 and fits 13 bits. A leaf item compares as a 22-bit integer in the sort order of the Interface Specification, section 4.3. Leaf and package weights are 16 bits, and the reference model checks on every block that no weight overflows.
+Words 17 to 37 of u_leaf are not used. A histogram lane counts at most 65 symbols, since a group holds at most 129 and a lane holds one parity. A table count is at most 4,097 and fits 13 bits. Leaf and package weights are 16 bits, and the reference model checks on every block that no weight overflows.
 
 5 Sorter microarchitecture
 ==========================
 
-The sorter processes the tables of a block in series. Each table goes through five steps.
+5.1 Phases
+----------
 
-- The gather reads the 258 rows of the table store and writes the symbols with a nonzero count in table t into u_leaf as 32-bit leaf items, 8 a word.
-- The leaf sort orders the items by count and symbol with the merge unit, 8 items a cycle, and stores the sorted weights 16 a word.
-- Fourteen merges, for l = 2 to 15, each read the leaf weights and the previous list's packages and merge MERGE_WIDTH items a cycle. Each write stage stores the next merge's packages already paired as pair sums, 16 a word, in the other package memory, and writes one decision bit a list position to u_merge.
-- The length pass reads the decision words from merge 15 down to merge 2, counts the leaves chosen in each list, and writes the code lengths of the table by symbol into u_leaf.
-- A table with one leaf skips the sort, the merges and the length pass and gets length 1.
+The sorter processes the tables of a block in series, each through the first five phases below, and ends the block with the last two. n is the number of leaves of the table, W is MERGE_WIDTH, and the list lengths are L_1 = n and L_l = min(2n - 2, n + floor(L_(l-1) / 2)) for l = 2 to 15. m_l is the number of items of list l that the length count takes, as the Interface Specification, section 4.3 defines.
 
-The code pass follows the last table. It computes the next codes of each table from its length counts, writes each table store row once with six codes and six lengths, and sends the row's length fields to the emitter.
++---------------+------------------+----------------------------------------------+-------------------------+
+| Phase         | Memories         | Work                                         | Cycles                  |
++===============+==================+==============================================+=========================+
+| Scan of table | Table store,     | Reads rows 0 to 257 once. Table t's nonzero  | About 266               |
+| t             | u_pkg0, u_leaf   | counts pass through a 16-entry insertion     |                         |
+|               |                  | sorter, and each sorted run of 16 is written |                         |
+|               |                  | as one word of u_pkg0. The same pass         |                         |
+|               |                  | computes the code lengths of table t - 1 by  |                         |
+|               |                  | symbol                                       |                         |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Sort          | u_pkg0, u_pkg1,  | Merge-sort passes alternate between u_pkg0   | P passes of about       |
+|               | u_leaf           | and u_pkg1. The last pass writes the sorted  | ceil(n / W) + 14, P =   |
+|               |                  | weights to u_leaf words 0 to 16 and the pair | max(1, ceil(log2(ceil(n |
+|               |                  | sums of list 1 to the other package memory   | / 16))))                |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Merges, l = 2 | u_leaf, u_pkg0,  | Leaves from u_leaf and pair sums of list l - | Sum over l of (ceil(L_l |
+| to 15         | u_pkg1, u_merge  | 1 from one package memory. The pair sums of  | / W) + 10)              |
+|               |                  | list l go to the other, and the decision     |                         |
+|               |                  | bits to u_merge                              |                         |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Length count  | u_merge          | Counts top-down, from list 15, the leaves    | Sum over l of (ceil(m_l |
+|               |                  | chosen among the first m_l items of each     | / 64) + 2), 82 at n =   |
+|               |                  | list                                         | 258                     |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Limits and    | None             | Per-list limits for the next scan and the    | 20 to 28                |
+| code bases    |                  | canonical code bases of the table            |                         |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Last scan     | Table store,     | Reads the table store once more for the last | About 266               |
+|               | u_leaf           | table's code lengths                         |                         |
++---------------+------------------+----------------------------------------------+-------------------------+
+| Code pass     | Table store,     | 258 rows, one table store write and one      | 258, plus the cycles    |
+|               | u_leaf           | len_data transfer a row, then codes_done     | with len_ready at 0     |
++---------------+------------------+----------------------------------------------+-------------------------+
 
-Table t+1 cannot be gathered while table t merges. The merge unit is busy, and u_leaf holds the leaf items of table t and the lengths of every finished table. For 258 leaves the items take 33 words, the weights 17 and the lengths of six tables 25. These 75 words exceed the 64 of u_leaf, so the leaf items cannot all stay in u_leaf through the merges beside the weights and lengths. The leaf sort, the step pipelines and the region map of u_leaf are left to the sorter's design within these memories and rates.
+A table with one leaf goes through the scan, one sort pass and the limits, skips the merges and the length count, and gets length 1. The sorter's unit bench measured, from the block handshake to codes_done, 1,655 cycles at MERGE_WIDTH 16 and 2,166 at 8 for one table of 258 leaves, and 828 cycles for one table of one leaf. The figures for six tables are given in section 3.3.
+
+The tables are processed in series. The merge engine and the package memories serve one table at a time, and the scan of table t + 1 needs the limits of table t to compute its lengths.
+
+5.2 Sort and code lengths
+-------------------------
+
+The sort carries the 13-bit counts only, as 16-bit items 16 to a word, and no symbols. The symbols are recovered in the scan, which reads the table store in row order, so the symbols of equal count arrive in ascending order. For each list l the limits phase keeps a limit count c_l, the count of the last leaf that list l holds, and a number j_l of leaves of that count that it holds. A symbol of count below c_l is in list l. A symbol of count c_l is in list l while fewer than j_l earlier symbols, in row order, had that count. The length of a symbol is the number of lists that hold it. This gives exactly the (count, symbol) order of the Interface Specification, section 4.3.
+
+The lengths of all tables live in u_leaf words 38 to 63. A word holds ten rows, each row the six 4-bit lengths of one symbol in 24 bits, which is exactly one len_data transfer. The scan updates a word by read-modify-write every ten rows. The scan of table t writes the lengths of table t - 1, so the last table's lengths need the one more scan of the last phase. That scan only reads the table store, and the code pass then makes one table store access a row, a write.
+
+5.3 Merge loop
+--------------
+
+A merge step takes up to W items from two streams, the leaf weights and the pair sums of the previous list. W comparisons, leaf[i] <= package[W - 1 - i], give a thermometer whose length is the number of leaves taken, and a tie goes to the leaf. The take counts drive a log shifter of each stream's window buffer. Reads are prefetched with one outstanding word a stream, so the macros stay outside the loop. The leaf weights are stored 16 to a word, so a step can take up to W leaves.
+
+Five pipeline stages follow the decision: the lane register, two registers of the bitonic network that orders the taken items, the packer register and the write register. The packer writes the pair sums of the new list 16 to a word and one decision bit a list position, 1 for a leaf, to u_merge word 9(l - 2) + w. The sort passes use the same engine, with the two runs of a pair read from one package memory.
 
 6 Clocks, resets and modes
 ==========================
@@ -307,14 +365,17 @@ Table t+1 cannot be gathered while table t merges. The merge unit is busy, and u
 
 The two clocks are asynchronous in func mode and meet only at the two crossings. The table gives their periods and loads.
 
-+-----------+--------------+---------------+----------------+----------------------------------------+
-| Clock     | Period, func | Period, shift | Uncertainty,   | Sinks                                  |
-|           |              |               | setup / hold   |                                        |
-+===========+==============+===============+================+========================================+
-| core_clk  | 1.25 ns      | 10 ns         | 30 / 8 ps      | About 9,000 flops and the nine macros  |
-+-----------+--------------+---------------+----------------+----------------------------------------+
-| ring_clk  | 10 ns        | 10 ns         | 30 / 8 ps      | About 300 flops                        |
-+-----------+--------------+---------------+----------------+----------------------------------------+
++-----------+--------------+---------------+----------------+----------------------------------------------+
+| Clock     | Period, func | Period, shift | Uncertainty,   | Sinks                                        |
+|           |              |               | setup / hold   |                                              |
++===========+==============+===============+================+==============================================+
+| core_clk  | 1.25 ns      | 10 ns         | 30 / 8 ps      | The nine macros and all flops outside the    |
+|           |              |               |                | ring domain, most of the 10,955 flops of     |
+|           |              |               |                | synthesis run S4                             |
++-----------+--------------+---------------+----------------+----------------------------------------------+
+| ring_clk  | 10 ns        | 10 ns         | 30 / 8 ps      | The ring segment, the ring halves of both    |
+|           |              |               |                | crossings and the ring reset synchronizer    |
++-----------+--------------+---------------+----------------+----------------------------------------------+
 
 6.2 Crossings
 -------------
@@ -324,14 +385,18 @@ The configuration moves from ring_clk to core_clk and the status back, each thro
 - Either side starts a transfer only from idle, with its own level at 0 and the synchronized level of the other side at 0.
 - The handshake synchronizers have no reset, so they always show the other side's real level.
 - The status payload register is loaded only when the core raises its request and is not cleared by a core reset. The ring side can still be sampling it for up to three ring_clk cycles after the request falls.
-- A ring reset may set the shadow to its defaults while the request is high. The core captures the shadow within three core_clk cycles of the request's rise, well before the next ring_clk edge.
+- A ring reset puts the defaults into the holding register and leaves the shadow alone. The shadow changes only through an idle handshake, so it is stable whenever the core may sample it.
 
 The core acknowledges a configuration at once into its pending register, so a transfer never waits for a block. The status is sent continuously, one transfer after another.
 
 6.3 Resets
 ----------
 
-Each reset pin goes through a two-flop synchronizer (enc_reset_sync) in its own domain. The synchronizer output is the domain's reset, active high, and every control flop uses it synchronously. The design has no asynchronous reset, because the ASAP7 scan flops have none. Assertion and release are both synchronized, so no output changes inside the stream switch's setup window. The in_ready and out_valid flops take the first stage of the core synchronizer as their clear. They act as second stages of the synchronizer and fall on the edge at which its output rises, one edge before the rest of the core is cleared, so no transfer completes on the edge that clears the core. In scan_mode the synchronizer is bypassed and the domain reset follows the inverted pin, so the tester controls it. The outcome of each reset at the ports is given in the Interface Specification, section 8.
+Each reset pin goes through a reset synchronizer (enc_reset_sync) in its own domain. It has three flops, two synchronizer stages and the domain reset register behind them, and the first stage drives nothing but the second. The domain reset, active high, is the output of the third flop, and every control flop uses it synchronously. The design has no asynchronous reset, because the ASAP7 scan flops have none. Assertion and release are both synchronized, so no output changes inside the stream switch's setup window.
+
+The in_ready and out_valid flops are cleared by the output of the second stage. They fall on the edge at which the domain reset register rises, one edge before the rest of the core is cleared. Counting as edge 1 the first core_clk edge that samples the low pin, a transfer can still complete on edges 1, 2 and 3, and none completes from edge 4 until the reset has been released and the port raised again. On release the domain reset falls on the third edge after core_rst_n rises. The testbench asserts that no transfer completes from the fourth edge after the fall.
+
+In scan_mode the synchronizer is bypassed and the domain reset follows the inverted pin, so the tester controls it. The outcome of each reset at the ports is given in the Interface Specification, section 8.
 
 6.4 Modes
 ---------
@@ -361,22 +426,27 @@ At SS the cycle is spent as below, with 5% OCV on cells and nets.
 
 The port budgets of the Interface Specification, section 2.2 leave about 770 ps inside the block for an input path and about 660 ps for an output path. The stream ports are therefore driven from flops and received into flops.
 
-Three loops cannot be pipelined. Each is placed as a compact cluster beside its macros, and the recomputed estimates below keep each one within the 1,000 ps of logic and wire.
+Three loops cannot be pipelined. Each is placed as a compact cluster beside its macros. The table gives the worst slack of each loop in placement run P2, at SS with ideal clocks, placement-estimated wires, 5% derates and 30 ps of uncertainty, with the scan flops and clock gates in.
 
-+--------------------+----------------------------------------------------------------+----------------+
-| Loop               | Path                                                           | Estimate (ps)  |
-+====================+================================================================+================+
-| Move-to-front      | From the byte register through the 256-entry compare, the      | About 980      |
-|                    | thermometer of the match position and the shift of 2,048 flops |                |
-+--------------------+----------------------------------------------------------------+----------------+
-| Histogram update   | From the macro output (240 ps access) through the 8-bit        | About 730      |
-|                    | increment back to the same macro's inputs                      |                |
-+--------------------+----------------------------------------------------------------+----------------+
-| Merge              | From the current window's tail keys to the next read address,  | About 930      |
-|                    | through the macros and the hold buffers on their inputs        |                |
-+--------------------+----------------------------------------------------------------+----------------+
++--------------------+----------------------------------------------------------------+------------------+
+| Loop               | Path                                                           | Worst slack, run |
+|                    |                                                                | P2 (ps)          |
++====================+================================================================+==================+
+| Move-to-front      | From the 2,048 list flops through the 256-entry compare, the   | +425.5           |
+|                    | thermometer of the match position and the shift back into the  |                  |
+|                    | list, u_intake.recency to u_intake.recency                     |                  |
++--------------------+----------------------------------------------------------------+------------------+
+| Histogram update   | From the macro output (240 ps access) through the 8-bit        | +335.3           |
+|                    | increment back to the same macro's inputs                      | (u_hist0),       |
+|                    |                                                                | +361.0 (u_hist1) |
++--------------------+----------------------------------------------------------------+------------------+
+| Merge              | From a stream's head through the W comparisons and the take    | +258.6           |
+|                    | counts to its window buffer, u_sorter.u_merge.u_stream_a       |                  |
++--------------------+----------------------------------------------------------------+------------------+
 
-Every other path is pipelined, including the symbol buffer and table store accesses. The macros have a typical view only, so every macro input needs about 50 ps of hold at every corner. The nine macros have 1,639 signal inputs besides their clocks, and scan shift adds more hold buffers, so the cell budget carries a hold-repair line (section 13) and each macro's pin edge keeps room for those buffers.
+Every other path is pipelined, including the symbol buffer and table store accesses. Run P2 has a worst slack of +113.4 ps, +13.4 ps after the 100 ps placement margin, and no negative slack. Its worst path is the selector's count-pass adder tree, from blk_select to tf_wd. Of its 64,489 placed standard cells, taps excluded, 14.4% are LVT, 78.7% RVT and 6.8% SLVT, against the limit of 35% SLVT. Placement repair moves cells off the critical paths to RVT.
+
+The macros have a typical view only, so every macro input needs about 50 ps of hold at every corner. The nine macros have 1,639 signal inputs besides their clocks, and scan shift adds more hold buffers, so the cell budget carries a hold-repair line (section 13) and each macro's pin edge keeps room for those buffers.
 
 Each stage of the flow times with the setup margin below, which tightens toward sign-off.
 
@@ -405,7 +475,23 @@ The core is sized from the area of the macros and the synthesized cells at the s
     width  = sqrt(A_core * r)
     height = sqrt(A_core / r)          r = width / height, 1.0 to 1.3
 
-A_macros is 18,800 um2, from the kit's sizes of the nine macros (18,794 um2). A_cells is the synthesized cell area. Until synthesis has run, the current figure is the estimate of about 8,000 um2, and the core is about 26,800 / 0.52 = 51,500 um2, for example 245 x 210 um at r = 1.17. These dimensions are an estimate. The synthesized area replaces it, and the outline is frozen as a die-area goal at RTL freeze.
+A_macros is 18,794 um2, the outlines of the nine macros of section 4.1. A_cells is 7,324 um2, the cell area of synthesis run S4 at MERGE_WIDTH 8. The core is then about 26,118 / 0.52 = 50,230 um2. Placement run P2 took r = 1.107 and snapped the outline to the row and site grid, which gives the figures below.
+
++--------------------------------+----------------------------------------------+
+| Item                           | Run P2                                       |
++================================+==============================================+
+| Core                           | 236.736 x 213.840 um (50,624 um2)            |
++--------------------------------+----------------------------------------------+
+| Die                            | 241.056 x 218.160 um                         |
++--------------------------------+----------------------------------------------+
+| Aspect ratio                   | 1.107                                        |
++--------------------------------+----------------------------------------------+
+| Utilization at the floorplan   | 51.6%                                        |
++--------------------------------+----------------------------------------------+
+| Utilization after placement    | 54.3%, cells, taps and macros over the core  |
++--------------------------------+----------------------------------------------+
+
+These are placed figures and are not yet frozen. The outline is frozen as a die-area goal at RTL freeze.
 
 9 Floorplan
 ===========
@@ -471,36 +557,49 @@ The core_clk tree is built from its pin on the west edge. The SRAM clock pins ha
 12 Scan
 =======
 
-Full scan uses eight balanced chains from scan_in[i] to scan_out[i], whose lengths differ by at most one flop. The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. scan_out is tied to 0 in the RTL, and the stitching connects the chains to it. The ring_clk flops form the head of one chain, and a lockup latch transparent while ring_clk is low passes that chain on to core_clk. No chain ends on the first stage of a synchronizer. scan_en is distributed by a buffer tree, and shift runs at 100 MHz.
+Full scan uses eight balanced chains from scan_in[i] to scan_out[i], whose lengths differ by at most one flop. The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. scan_out is tied to 0 in the RTL, and the stitching connects the chains to it. The ring_clk flops form the head of one chain, and a lockup latch transparent while ring_clk is low passes that chain on to core_clk. No chain ends on the first stage of a synchronizer. scan_en is distributed by a buffer tree, and shift runs at 100 MHz. Placement run P2 stitched 10,955 scan flops into eight chains of 1,369 or 1,370 flops.
 
 13 MERGE_WIDTH and the cell budget
 ==================================
 
-MERGE_WIDTH is a parameter of enc_sorter, 16 by default and legal from 8 to 16. A merge over m items takes ceil(m / MERGE_WIDTH) cycles, and the sustained target is 4,096 + 49,152 / MERGE_WIDTH cycles a block. The width is set once trial synthesis has counted the cells. The estimates below are for MERGE_WIDTH = 16.
+MERGE_WIDTH is a parameter of enargite_enc, passed to enc_sorter, and is legal from 8 to 16. A merge over L items takes about ceil(L / MERGE_WIDTH) + 10 cycles, and the sustained target is 4,096 + 49,152 / MERGE_WIDTH cycles a block. The width is chosen by a fixed rule: synthesize at 16 first, then take the width within 8 to 16 whose cell count is nearest 50,000. The synthesis runs are listed below. Each synthesized the whole level at SS with the func constraints, the 150 ps synthesis margin and the LVT and SLVT libraries.
 
-+----------------------------------------+----------------------------------------+
-| Unit                                   | Cells at MERGE_WIDTH = 16 (estimate)   |
-+========================================+========================================+
-| Intake                                 | 6,000                                  |
-+----------------------------------------+----------------------------------------+
-| Counter                                | 3,000                                  |
-+----------------------------------------+----------------------------------------+
-| Selector and count pass                | 8,000                                  |
-+----------------------------------------+----------------------------------------+
-| Sorter                                 | 15,000                                 |
-+----------------------------------------+----------------------------------------+
-| Emitter and bit packer                 | 5,000                                  |
-+----------------------------------------+----------------------------------------+
-| Ring, crossings, resets, clock gates   | 2,000                                  |
-+----------------------------------------+----------------------------------------+
-| Synthesis total                        | About 39,000                           |
-+----------------------------------------+----------------------------------------+
-| Hold repair and clock tree             | 4,000 to 10,000                        |
-+----------------------------------------+----------------------------------------+
-| Placed total                           | About 43,000 to 49,000                 |
-+----------------------------------------+----------------------------------------+
++------+--------------------+-------------+---------+---------+-----------------+------------+
+| Run  | RTL                | MERGE_WIDTH | Cells   | Flops   | Cell area (um2) | SLVT share |
++======+====================+=============+=========+=========+=================+============+
+| S1   | First complete RTL | 16          | 81,939  | 13,625  | 9,695           | 9.65%      |
++------+--------------------+-------------+---------+---------+-----------------+------------+
+| S2   | First complete RTL | 8           | 65,535  | 11,927  | 7,973           | 8.4%       |
++------+--------------------+-------------+---------+---------+-----------------+------------+
+| S3   | Current RTL        | 16          | 70,885  | 12,213  | 8,547           | 6.3%       |
++------+--------------------+-------------+---------+---------+-----------------+------------+
+| S4   | Current RTL        | 8           | 59,770  | 10,955  | 7,324           | 6.6%       |
++------+--------------------+-------------+---------+---------+-----------------+------------+
 
-The hold-repair line covers the buffers on the macro inputs and the scan shift hold buffers. Placement and routing runs record the cell counts split into logic, hold buffers and clock tree.
+No width in 8 to 16 reaches 50,000 cells, so MERGE_WIDTH is 8, which is the RTL default and the flow's setting. The planned size of about 50,000 cells is corrected to about 60,000. The function was neither padded nor cut to meet a cell count. Run S4 holds five clock gates and no latches besides the nine macros.
+
+The unit estimates at MERGE_WIDTH 8 are given below. They come from the units alone and are not a split of the flat count of run S4.
+
++----------------------------+----------------------------------------------------+
+| Unit                       | Cells, unit estimate                               |
++============================+====================================================+
+| Intake                     | About 13,000                                       |
++----------------------------+----------------------------------------------------+
+| Counter                    | About 4,100                                        |
++----------------------------+----------------------------------------------------+
+| Selector and count pass    | About 15,100                                       |
++----------------------------+----------------------------------------------------+
+| Sorter                     | About 35,000, and about 49,000 at MERGE_WIDTH 16   |
++----------------------------+----------------------------------------------------+
+| Emitter and bit packer     | About 3,700                                        |
++----------------------------+----------------------------------------------------+
+| Ring and crossings         | About 760                                          |
++----------------------------+----------------------------------------------------+
+| Table store with its flop  | About 910                                          |
+| rows                       |                                                    |
++----------------------------+----------------------------------------------------+
+
+The budget adds 4,000 to 10,000 cells for hold repair and the clock tree to the synthesized count. The hold-repair line covers the buffers on the macro inputs and the scan shift hold buffers. Placement run P2 placed 64,489 standard cells, taps excluded. The split of the placed count into logic, hold buffers and clock tree comes with the clock tree and routing runs.
 
 14 Verification runs
 ====================
@@ -532,3 +631,5 @@ The top-level testbench compares every output block with the reference model and
 |            | crossing transfer and from a random start state, each followed by an access in the   |
 |            | first cycle after the reset.                                                         |
 +------------+--------------------------------------------------------------------------------------+
+
+Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed.
