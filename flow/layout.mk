@@ -99,3 +99,73 @@ EARLY_INPUT     = $(LAYOUT_DIR)/place.def
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# ------------------------------------------------------------------
+# Clock tree, routing and fill
+# ------------------------------------------------------------------
+
+# These stages time both modes at SS and FF. Options that only one
+# place-and-route tool takes come from its hook file.
+LAYOUT_HOOKS  ?= tools/pnr_hooks.tcl
+LATE_SCRIPTS   = flow/floorplan_settings.tcl flow/route_settings.tcl flow/scenes.tcl \
+                 flow/stage_reports.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS)
+LATE_TECH      = $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt)
+LATE_STAGES    = $(addprefix $(LAYOUT_DIR)/,cts.odb route.odb final.odb)
+
+$(LATE_STAGES): private LAYOUT_ENV += LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+                               LAYOUT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: cts route finish gds
+
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.odb FORCE
+	$(call content_stamp,flow/cts.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/place.def $(CONSTRAINTS) $(LATE_TECH),\
+	  $(PNR_VERSION) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha256
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call content_stamp,flow/route.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/cts.def $(CONSTRAINTS) $(LATE_TECH) \
+	  $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha256
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb
+
+route: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route.odb FORCE
+	$(call content_stamp,flow/finish.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/route.def $(CONSTRAINTS) $(LATE_TECH) \
+	  $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256
+	$(call layout_stage,finish)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+finish: $(LAYOUT_DIR)/final.odb
+
+# ------------------------------------------------------------------
+# Stream and routed picture
+# ------------------------------------------------------------------
+
+LAYOUT_GDS = $(LAYOUT_DIR)/$(TOP).gds
+
+$(LAYOUT_GDS): $(LAYOUT_DIR)/final.def flow/gds.py $(TECH_DIR)/tech.mk
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --top $(TOP) --tech-mk $(TECH_DIR)/tech.mk \
+	  --platform $(PLATFORM_DIR) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+gds: $(LAYOUT_GDS)
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH_DIR=$(TECH_DIR) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/final.def \
+	  LAYOUT_PICTURE=$@ $(OPENROAD) -no_init -exit flow/picture_routed.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
+
+LAYOUT_TARGETS += $(LAYOUT_DIR)/final.odb $(LAYOUT_GDS) $(LAYOUT_DIR)/routed.png

@@ -1,0 +1,126 @@
+# ==================================================================
+# finish.tcl : fill, final database, netlist and timing
+# ==================================================================
+
+set flow_dir   [file dirname [file normalize [info script]]]
+set layout_dir $::env(LAYOUT_DIR)
+set tech_dir   $::env(LAYOUT_TECH_DIR)
+source $flow_dir/floorplan_settings.tcl
+source $flow_dir/route_settings.tcl
+source $flow_dir/stage_reports.tcl
+source $tech_dir/tech.tcl
+source $tech_dir/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+
+set ::clock_tree_built 1
+set stage_database $layout_dir/route.odb
+source $flow_dir/scenes.tcl
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Every gap in the rows is filled, beside the taps, which stay.
+set taps_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    incr taps_before
+  }
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set taps_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    incr taps_after
+  }
+}
+if {$taps_after != $taps_before} {
+  error "finish: $taps_before taps before fill, $taps_after after"
+}
+
+# Rows left with a gap. A macro counts with its halo, which stays free
+# of cells and fill alike.
+set dbu        [$block getDbUnitsPerMicron]
+set halo       [expr {round($macro_halo * $dbu)}]
+set rows       [$block getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set row_base   [[[lindex $rows 0] getBBox] yMin]
+foreach row $rows {
+  set box [$row getBBox]
+  set row_index [expr {([$box yMin] - $row_base) / $row_height}]
+  set row_extent($row_index) [list [$box xMin] [$box xMax]]
+  set row_spans($row_index) {}
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {[[$inst getMaster] isBlock]} {
+    lassign [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]] x1 y1 x2 y2
+  }
+  set first [expr {int(floor(double($y1 - $row_base) / $row_height))}]
+  set last  [expr {int(ceil(double($y2 - $row_base) / $row_height)) - 1}]
+  for {set row_index $first} {$row_index <= $last} {incr row_index} {
+    if {[info exists row_spans($row_index)]} {
+      lappend row_spans($row_index) [list $x1 $x2]
+    }
+  }
+}
+set gaps 0
+foreach row_index [array names row_extent] {
+  lassign $row_extent($row_index) edge row_end
+  foreach span [lsort -integer -index 0 $row_spans($row_index)] {
+    lassign $span x1 x2
+    if {$x1 - $edge >= $site_width} {
+      incr gaps
+    }
+    set edge [expr {max($edge, $x2)}]
+  }
+  if {$row_end - $edge >= $site_width} {
+    incr gaps
+  }
+}
+if {$gaps > 0} {
+  error "finish: $gaps gaps of a site or more are left in the rows after fill"
+}
+puts "finish: every row is filled"
+
+# ------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db      $layout_dir/final.odb
+write_def     $layout_dir/final.def
+write_verilog $layout_dir/final.v
+
+# ------------------------------------------------------------------
+# Timing at SS and FF
+# ------------------------------------------------------------------
+
+# Parasitics come from a SPEF given to the stage, or else from this
+# layout's own extraction.
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+  set spef $::env(LAYOUT_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(LAYOUT_RCX_RULES)
+  set spef $layout_dir/final.spef
+  write_spef $spef
+}
+read_spef $spef
+read_mode_constraints
+
+write_stage_summary $layout_dir/final_timing.rpt finish 0
+write_clock_report  $layout_dir/final_clock.rpt finish
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack > $layout_dir/final_paths_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack >> $layout_dir/final_paths_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/final_electrical.rpt
+report_wire_length -summary -detailed_route > $layout_dir/final_wires.rpt

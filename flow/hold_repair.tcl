@@ -1,0 +1,59 @@
+# ==================================================================
+# hold_repair.tcl : hold repair with a wider margin at the macros
+# ==================================================================
+
+# Clock pins of the macros
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# A hold uncertainty on the macro clock pins replaces that of the clock,
+# so it is set to the clock's own value plus the macros' extra margin for
+# the repair, and taken off after it. The constraints' values are read
+# back from the timer's copy of each mode.
+proc repair_hold {layout_dir stage} {
+  set pins [macro_clock_pins]
+  if {[llength $pins] == 0} {
+    error "$stage: no macro clock pin found"
+  }
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set constraints_copy $layout_dir/${stage}_constraints_$mode.sdc
+    write_sdc $constraints_copy
+    set copy [open $constraints_copy]
+    set clock_hold 0.0
+    foreach line [split [read $copy] "\n"] {
+      if {[regexp {^set_clock_uncertainty -hold ([0-9.]+) } $line -> value]} {
+        set clock_hold [expr {max($clock_hold, $value)}]
+      }
+    }
+    close $copy
+    set_clock_uncertainty -hold [expr {$clock_hold + $::macro_hold_margin_ps - $::hold_margin_ps}] $pins
+  }
+
+  set before [instance_names]
+  repair_timing -hold -hold_margin $::hold_margin_ps {*}[stage_options repair_hold]
+  set added [mark_new_instances $before hold]
+  puts "$stage: $added hold cells"
+
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_clock_uncertainty -hold $pins
+  }
+  set_mode [lindex $::timing_modes 0]
+}
