@@ -498,9 +498,15 @@ module enc_intake (
   // ------------------------------------------------------------------
 
   // Four symbols a word. Slots above the last symbol of a block are zero.
+  // Each slot is written at a constant offset, because the netlist form
+  // of a variable part-select write is simulated wrongly.
   always_comb begin
     word = {9'd0, pack};
-    word[9 * symbol_position[1:0] +: 9] = symbol_value;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (symbol_position[1:0] == 2'(slot)) begin
+        word[9 * slot +: 9] = symbol_value;
+      end
+    end
   end
 
   assign word_done = symbol_valid & (symbol_last | (&symbol_position[1:0]));

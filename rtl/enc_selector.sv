@@ -308,7 +308,13 @@ module enc_selector (
       table_active <= '0;
       blk_select   <= '0;
     end else if (stage3_decide) begin
-      blk_select[3 * stage3_group +: 3] <= choice;
+      // Constant offsets only: a write at a variable part-select offset
+      // simulates wrongly once converted to a netlist.
+      for (int g = 0; g < 32; g++) begin
+        if (stage3_group == 5'(g)) begin
+          blk_select[3 * g +: 3] <= choice;
+        end
+      end
       if (found) begin
         table_count               <= table_count + 3'd1;
         table_active[table_count] <= 1'b1;

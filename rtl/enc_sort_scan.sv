@@ -81,7 +81,7 @@ module enc_sort_scan (
     if (data_valid) begin
       count_row      <= data_row;
       count_current  <= table_data[13*table_index +: 13];
-      count_previous <= table_data[13*(table_index-3'd1) +: 13];
+      count_previous <= table_data[13*3'(table_index-3'd1) +: 13];
     end
   end
 
@@ -230,7 +230,13 @@ module enc_sort_scan (
     end
     nibble        = 6'(6 * row_in_word) + 6'(table_index - 3'd1);
     assembly_next = assembly_base;
-    assembly_next[4*nibble +: 4] = length;
+    // Each nibble is written at a constant offset, because the netlist
+    // form of a variable part-select write is simulated wrongly.
+    for (int n = 0; n < 60; n++) begin
+      if (nibble == 6'(n)) begin
+        assembly_next[4*n +: 4] = length;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
