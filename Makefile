@@ -94,9 +94,10 @@ early: $(EARLY_INPUT)
 .PHONY: bench ci
 
 BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CORES  = 12
 
 bench:
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
+	signoff run -j $(BENCH_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
 
 # The same runs in the team's simulator, in four states.
 BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
