@@ -24,6 +24,10 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 | P2  | placement                          | 8             | +113.4    | 0       | \-   | \-       | \-  | 8,508     |
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
+| S5  | synthesis, commit 3ccbd31          | 8             | \-        | \-      | \-   | \-       | \-  | 7,318     |
++-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
+| P3  | placement, commit 3ccbd31          | 8             | +156.2    | 0       | \-   | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
@@ -34,3 +38,7 @@ The bench runs are listed apart, since they time the RTL in cycles.
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
 | B1  | lock, design, bench                                   | 8           | 5,220        | 14,780       |
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B2  | lock, design, bench, mutants, commit 3ccbd31          | 8           | 5,220        | 14,780       |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
+
+S5, P3 and B2 are the continuous-integration run of commit 3ccbd31, which also proved the placed netlist equal to the RTL (1,731 of 1,731 points, run E1) and passed the early constraint checks on the placed layout (constrained, exceptions, sdc and taps, run X1). B2's mutation check caught 26 of 30 mutants over all modules and 17 of 20 in control logic; runs/bench.rst lists the survivors.
