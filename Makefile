@@ -121,6 +121,18 @@ sim:
 	done < $(SIM_DIR)/runs.txt
 
 # ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+.PHONY: signoff
+
+SIGNOFF_FULL_CORES = 8
+
+# The whole level, both modes, on the routed layout and its GDS.
+signoff: layout
+	signoff run -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_TOML)
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 

@@ -8,7 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/synth/enargite_enc.v"
 def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+gds   = "build/layout/enargite_enc.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -45,3 +45,45 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes between ring_clk and core_clk"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain reset from its pin"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.config_request", "u_ring.config_ack", "u_ring.status_request", "u_ring.status_ack"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.shadow_config", "u_ring.status_snapshot"]
+reason = "configuration and status words held stable while their request is high, taken on the synchronized request"
+
