@@ -166,12 +166,12 @@ foreach entry $macro_clocks {
   set leaf   [$best getInst]
   set master [$leaf getMaster]
   set name   [string map {. _} [$macro getName]]
-  set copy   [odb::dbInst_create $block $master clock_macro_$name]
+  set copy   [odb::dbInst_create $block $master clock_macro_buffer_$name]
   lassign [$leaf getLocation] x y
   $copy setLocation $x $y
   $copy setOrient [$leaf getOrient]
   $copy setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block clock_macro_$name]
+  set clock_net [odb::dbNet_create $block clock_macro_net_$name]
   $clock_net setSigType CLOCK
   foreach leaf_pin [$leaf getITerms] {
     set copy_pin [$copy findITerm [[$leaf_pin getMTerm] getName]]
