@@ -89,6 +89,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# A buffer at every data port, so that the outside driver and load meet
+# one cell and not the logic behind the port.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
