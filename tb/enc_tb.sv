@@ -232,9 +232,11 @@ module enc_tb;
   realtime     config_event    = 0.0;
   realtime     update_time     = 0.0;
   bit          request_stuck   = 1'b0;
+  bit          status_zero     = 1'b0;
   int          snap_pending    = -1;
   int          snap_busy       = -1;
   bit          snap_counters   = 1'b0;
+  bit          snap_zero       = 1'b0;
   int          snap_done       = 0;
   int          snap_errors     = 0;
   int          snap_last       = -1;
@@ -695,6 +697,7 @@ module enc_tb;
     core_release  = $realtime;
     config_event  = $realtime;
     request_stuck = 1'b0;
+    status_zero   = 1'b0;
   endtask
 
   task automatic ring_reset_assert();
@@ -709,6 +712,7 @@ module enc_tb;
     config_event = $realtime;
     seg_state    = SEG_CLEARED;
     if (core_rst_n === 1'b0 && $realtime - core_fall >= STUCK_NS) request_stuck = 1'b1;
+    status_zero = (core_rst_n === 1'b0 && $realtime - core_fall >= STUCK_NS);
   endtask
 
   // The next block is offered once the reset has acted, and stays offered
@@ -818,6 +822,7 @@ module enc_tb;
       snap_pending = -1;
     snap_busy     = -1;
     snap_counters = 1'b0;
+    snap_zero     = status_zero;
     if (core_rst_n === 1'b1 && now - core_release >= QUIET_NS && now - work_since >= QUIET_NS) begin
       if (work_now == WORK_BUSY) snap_busy = 1;
       if (work_now == WORK_IDLE) begin
@@ -850,6 +855,8 @@ module enc_tb;
           bench_fail($sformatf("%s, configuration pending should be %0d", text, snap_pending));
         if (snap_busy >= 0 && read[49] !== snap_busy[0])
           bench_fail($sformatf("%s, busy should be %0d", text, snap_busy));
+        if (snap_zero && {read[49], read[47:0]} !== 49'd0)
+          bench_fail($sformatf("%s, should be zero with no status transfer since the ring reset", text));
         if (snap_counters) begin
           if (read[15:0] !== snap_done[15:0] || read[47:32] !== snap_errors[15:0])
             bench_fail($sformatf("%s, expected done %0d errors %0d", text, snap_done, snap_errors));
@@ -997,12 +1004,13 @@ module enc_tb;
   endtask
 
   task automatic run_directed();
-    string names [9];
+    string names [11];
     int    slot;
     names = '{"dir_all258", "dir_late_ff", "dir_equal14", "dir_zero", "dir_period2",
-              "dir_equal_counts", "dir_random", "dir_limit0", "dir_limit7"};
+              "dir_equal_counts", "dir_random", "dir_limit0", "dir_limit7", "dir_deep_codes",
+              "dir_single_counts"};
     power_up(1'b0);
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < $size(names); index++) begin
       slot = index % 2;
 
       // previous input taken and this slot's last block checked
@@ -1015,7 +1023,7 @@ module enc_tb;
       load_input(names[index]);
       drv_hold = in_lines;
     end
-    wait_blocks(9);
+    wait_blocks($size(names));
     check_status_quiet();
   endtask
 
@@ -1225,6 +1233,47 @@ module enc_tb;
     // two whole blocks after it all
     wait_blocks(total_blocks + 2);
     drv_hold = ((drv_pos + BLOCK_BEATS - 1) / BLOCK_BEATS) * BLOCK_BEATS;
+    check_status_quiet();
+
+    // ring reset with the core held in reset, so no status transfer
+    // reaches the ring and its status reads zero
+    note("ring reset with the core held in reset");
+    core_reset_assert();
+    wait_ring(4);
+    ring_reset_assert();
+    #(RESET_NS);
+    ring_reset_release();
+    if (!status_zero) bench_fail("ring reset released too early to check the status");
+
+    // the segment shifts again from edge 4 of the release
+    wait_ring(4);
+    ring_access(CFG_DEFAULT, 1'b1);
+    ring_access(CFG_DEFAULT, 1'b0);
+    core_reset_release();
+    wait_quiet();
+
+    // core reset in test mode, where the pin acts without the synchronizer.
+    // out_ready stays low through the release window, as the marker may come
+    // sooner than from a synchronized release.
+    note("core reset with scan_mode at 1");
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    count_before = markers_seen;
+    core_reset_assert();
+    #(RESET_NS);
+    stall_left = 12;
+    core_reset_release();
+    for (int wait_cycles = 0; wait_cycles < 400 && markers_seen == count_before; wait_cycles++)
+      @(negedge core_clk);
+    if (markers_seen == count_before) bench_fail("no reset marker after a core reset in test mode");
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+
+    // a functional reset and one more block
+    pulse_core_reset();
+    if (drv_pos + BLOCK_BEATS > in_lines) bench_fail("resets case has no block left after test mode");
+    drv_hold = drv_pos + BLOCK_BEATS;
+    wait_blocks(total_blocks + 1);
     check_status_quiet();
   endtask
 

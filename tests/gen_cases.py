@@ -359,6 +359,37 @@ def equal_counts_block(rng):
     return from_mtf_indices(indices)
 
 
+def deep_codes_block(rng):
+    # Group 0 founds table 0 and the last ten groups found and share table
+    # 2. Groups 1 to 21 share table 1, whose counts 1, 1, 2, 3, 5 and on form
+    # a Fibonacci chain that gives codes of every length from 1 to 15 bits.
+    # The most frequent symbol fills the rest of those groups.
+    counts = [1, 1]
+    while len(counts) < 16:
+        counts.append(counts[-1] + counts[-2])
+    counts[-1] += 21 * 128 - sum(counts)
+    deep = []
+    for index, count in enumerate(counts):
+        deep += [index + 2] * count
+    rng.shuffle(deep)
+    symbols = [rng.randrange(200, 220) for _ in range(128)] + deep
+    symbols += [rng.randrange(150, 170) for _ in range(BLOCK_BYTES - len(symbols))]
+    return from_mtf_indices(symbols_to_indices(symbols))
+
+
+def single_counts_block(rng):
+    # Group 1 founds table 1 with one frequent symbol and 58 symbols seen
+    # once, so every code of two bits or more in that table has a count of
+    # one. The other groups share table 0, which holds EOB.
+    common = list(range(100, 120))
+    symbols = [rng.choice(common) for _ in range(128)]
+    single = [2] * 70 + list(range(3, 61))
+    rng.shuffle(single)
+    symbols += single
+    symbols += [rng.choice(common) for _ in range(BLOCK_BYTES - len(symbols))]
+    return from_mtf_indices(symbols_to_indices(symbols))
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -514,8 +545,23 @@ def main():
 
     # resets: blocks whose stream differs from any torn configuration
     case = Case("resets", CFG_A)
-    for data, origin in config_sensitive_blocks(rng, 18, [CFG_A], [CFG_A, CFG_Z], text_stream):
+    for data, origin in config_sensitive_blocks(rng, 22, [CFG_A], [CFG_A, CFG_Z], text_stream):
         case.add_block(data, origin, rng)
+    case.write(args.out)
+
+    # Codes of every length in table 1 of three, and a table whose codes
+    # beyond one bit all have a count of one, numbered right after the table
+    # that holds EOB. These come last, so the cases above keep their random
+    # draws.
+    case = Case("dir_deep_codes", CFG_A)
+    block = case.add_block(deep_codes_block(rng), 2222, rng)
+    assert block.n_tables == 3 and sorted(set(block.lengths[1])) == list(range(16))
+    case.write(args.out)
+
+    case = Case("dir_single_counts", CFG_A)
+    block = case.add_block(single_counts_block(rng), 1111, rng)
+    assert block.n_tables == 2 and block.counts[0][257] == 1
+    assert {block.counts[1][symbol] for symbol in range(258) if block.lengths[1][symbol] > 1} == {1}
     case.write(args.out)
 
 
