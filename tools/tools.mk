@@ -48,6 +48,11 @@ SIM_SEED       = 1
 # $(1) is the file list, $(2) the plusargs of one run.
 SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) $(2) +period_ns=$(BENCH_PERIOD_NS)
 
+# The same, with the design's registers and memories started from a
+# random two-state value drawn from seed $(3).
+SIM_RANDOM_RUN = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(3) --two-state=random:$(3) \
+                 --two-state-module $(TOP) $(2) +period_ns=$(BENCH_PERIOD_NS)
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
