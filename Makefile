@@ -103,6 +103,8 @@ bench:
 BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_DIR         = build/sim
+# The resets run also starts from random register and memory contents.
+RANDOM_START_SEEDS = 1 2 3
 
 .PHONY: sim
 
@@ -119,6 +121,11 @@ sim:
 	  if tail -1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS'; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run (see $(SIM_DIR)/$$name.log)"; exit 1; fi; \
 	done < $(SIM_DIR)/runs.txt
+	@for seed in $(RANDOM_START_SEEDS); do \
+	  $(call SIM_RANDOM_RUN,$(SIM_DIR)/files.f,+test=resets,$$seed) > $(SIM_DIR)/resets_random_$$seed.log 2>&1; \
+	  if tail -1 $(SIM_DIR)/resets_random_$$seed.log | grep -qx 'BENCH PASS'; then echo "pass  +test=resets from random start $$seed"; \
+	  else echo "FAIL  +test=resets from random start $$seed (see $(SIM_DIR)/resets_random_$$seed.log)"; exit 1; fi; \
+	done
 
 # ------------------------------------------------------------------
 # Sign-off
