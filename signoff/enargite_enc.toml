@@ -66,12 +66,6 @@ reason = "lockup latch where a scan chain passes between ring_clk and core_clk"
 # ------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain reset from its pin"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
@@ -86,4 +80,11 @@ reason = "four-phase request and acknowledge levels of the configuration and sta
 scheme = "qualified"
 from   = ["u_ring.shadow_config", "u_ring.status_snapshot"]
 reason = "configuration and status words held stable while their request is high, taken on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.*", "u_ring_reset.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the last flop of a scan chain drives its scan_out port, which carries data only in shift mode, where both clocks are timed as one"
 
