@@ -103,12 +103,12 @@ Before design work the plan was read, against the requirements alone, by readers
 | DR-11  | The macros have a typical view    | Medium      | A hold-repair line in the cell    | Placement and routing  |
 |        | only and need about 50 ps of hold |             | and area budgets, and room for    | runs, with cell counts |
 |        | at every input at every corner.   |             | buffers in front of every macro   | split into logic, hold |
-|        | With scan shift hold, 3,700 to    |             | pin edge. Placement run P2 placed | buffers and clock tree |
-|        | 10,800 buffers were not budgeted. |             | 64,489 standard cells. The split  |                        |
-|        |                                   |             | of the placed count into logic,   |                        |
-|        |                                   |             | hold buffers and clock tree is to |                        |
-|        |                                   |             | come with the clock tree and      |                        |
-|        |                                   |             | routing runs.                     |                        |
+|        | With scan shift hold, 3,700 to    |             | pin edge. Routed run L2 holds     | buffers and clock tree |
+|        | 10,800 buffers were not budgeted. |             | 64,721 logic cells, 123 setup     | (run L2)               |
+|        |                                   |             | repair cells, 3,362 hold buffers  |                        |
+|        |                                   |             | and 536 clock tree cells.         |                        |
+|        |                                   |             |                                   |                        |
+|        |                                   |             |                                   |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-12  | out_ready went only into flops,   | Medium      | out_ready drives the enables of   | stalls (random stalls, |
 |        | so the output register could not  |             | the output register and of its    | a stall on every other |

@@ -619,7 +619,8 @@ The top-level testbench compares every output block with the reference model and
 +------------+--------------------------------------------------------------------------------------+
 | directed   | Single blocks aimed at one case each, among them all 258 symbols in one table, equal |
 |            | counts with different symbols, byte 0xFF first used late in a block, 4,096 equal     |
-|            | bytes and a period-2 symbol pattern.                                                 |
+|            | bytes, a period-2 symbol pattern, a table with every code length from 1 to 15 bits,  |
+|            | and a table of single counts right after the table that holds EOB.                   |
 +------------+--------------------------------------------------------------------------------------+
 | framing    | Short blocks, blocks without in_last on beat 1,024 and in_last on every boundary     |
 |            | case, with the framing error count checked.                                          |
@@ -628,8 +629,9 @@ The top-level testbench compares every output block with the reference model and
 |            | together, and configuration changes close to block starts.                           |
 +------------+--------------------------------------------------------------------------------------+
 | resets     | Core, ring and both resets at the minimum length, in mid-traffic, in each cycle of a |
-|            | crossing transfer and from a random start state, each followed by an access in the   |
-|            | first cycle after the reset.                                                         |
+|            | crossing transfer, a ring reset while the core is held in reset, and a core reset in |
+|            | test mode, each followed by an access in the first cycle after the reset. The team's |
+|            | simulator also runs it from three random two-state start states.                     |
 +------------+--------------------------------------------------------------------------------------+
 
-Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed.
+Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed. The deep-code and single-count cases and the two reset steps were added after run B2 and catch the mutants that B2 left; in sign-off run F2 one mutant survived of the 50 drawn.

@@ -7,7 +7,7 @@
 enargite_enc runs
 =================
 
-Each run is named by an id that the documents and the README cite. Timing is at the SS corner with 5% derates and 30 ps of setup uncertainty. Placement timing uses ideal clocks and placement-estimated wires. Area is the standard-cell area of the netlist, without the 18,484 um2 of macros. A dash marks a figure that the stage does not give.
+Each run is named by an id that the documents and the README cite. Timing is at the SS corner with 5% derates and 30 ps of setup uncertainty. Placement timing uses ideal clocks and placement-estimated wires. Area is the standard-cell area of the netlist, without the 18,484 um2 of macros. L2's timing is the flow's own, on its own parasitics; F2's is sign-off's, on extracted parasitics, as the worst over both modes and the slow and fast corners. DRC is the router's count for L2 and the deck's judged rules for F2. A dash marks a figure that the stage does not give.
 
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 | Run | Stage reached                      | MERGE_WIDTH   | WNS (ps)  | TNS     | Hold | Overflow | DRC | Area um2  |
@@ -27,6 +27,10 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 | S5  | synthesis, commit 3ccbd31          | 8             | \-        | \-      | \-   | \-       | \-  | 7,318     |
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 | P3  | placement, commit 3ccbd31          | 8             | +156.2    | 0       | \-   | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
+| L2  | routed, filled, GDS streamed       | 8             | +79.6     | 0       | +7.2 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
+| F2  | sign-off of L2, crossings failed   | 8             | +107.0    | 0       | +6.4 | 0        | 0   | 8,803     |
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
