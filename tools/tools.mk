@@ -53,6 +53,12 @@ SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) $
 SIM_RANDOM_RUN = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(3) --two-state=random:$(3) \
                  --two-state-module $(TOP) $(2) +period_ns=$(BENCH_PERIOD_NS)
 
+# A gate-level bench on the routed netlist, four-state from X, with the
+# options of tools/netlist_sim.f. $(1) is the file list, $(2) the
+# bench's top and $(3) its plusargs.
+NETLIST_SIM_OPTIONS = tools/netlist_sim.f
+NETLIST_SIM_RUN     = $(SIM_TOOL) sim -f $(NETLIST_SIM_OPTIONS) -f $(1) --top $(2) $(3)
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
