@@ -135,9 +135,69 @@ sim:
 
 SIGNOFF_FULL_CORES = 8
 
-# The whole level, both modes, on the routed layout and its GDS.
+# The whole level, both modes, on the routed layout and its GDS, then the
+# project's own checks of the targets that the command does not measure.
+# Every part runs, and a failure of any one fails the target.
+OWN_CHECKS = own-checks scan-sim reset-xcheck
+
 signoff: layout
-	signoff run -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_TOML)
+	@status=0; \
+	signoff run -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_TOML) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Gate-level checks of the routed netlist
+# ------------------------------------------------------------------
+
+# Both checks read the routed netlist and chain report as they stand and
+# leave their rebuild to make layout. The kit models RVT cells only, so
+# each other flavour gets a renamed run-time copy.
+.PHONY: scan-sim reset-xcheck
+
+ROUTED_NETLIST      = $(LAYOUT_DIR)/final.v
+SCAN_CHAIN_REPORT   = $(LAYOUT_DIR)/scan_chains.rpt
+SCAN_CHAIN_COUNT    = 8
+NETLIST_SIM_DIR     = build/netlist-sim
+CHECKS_DIR          = build/checks
+NETLIST_SIM_LIMIT_S = 120
+CELL_MODELS         = $(addprefix $(NETLIST_SIM_DIR)/cells/asap7_,R.v L.v SL.v)
+MACRO_MODELS        = $(shell python3 -c 'import json; print(" ".join("rtl/models/" + m + ".sv" for m in json.load(open("design.json"))["macros"]))')
+NETLIST_SIM_CHECK   = python3 scripts/netlist_sim_check.py --limit-s $(NETLIST_SIM_LIMIT_S) --input $(ROUTED_NETLIST)
+
+$(CELL_MODELS) &: scripts/cell_models.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(NETLIST_SIM_DIR)/cells
+
+# Every chain shifts a flush and a random stream at 100 MHz in shift
+# mode, and each flop of the report is read at the end of each segment.
+SCAN_SIM_DIR = $(NETLIST_SIM_DIR)/scan-sim
+SCAN_SIM_TOP = scan_shift_tb
+
+scan-sim: $(CELL_MODELS) tb/$(SCAN_SIM_TOP).sv
+	@mkdir -p $(SCAN_SIM_DIR) $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/scan-sim.txt $(CHECKS_DIR)/scan-sim.rpt
+	python3 scripts/scan_chains.py --report $(SCAN_CHAIN_REPORT) --chains $(SCAN_CHAIN_COUNT) \
+	  --scope $(SCAN_SIM_TOP).dut --out $(SCAN_SIM_DIR)/scan_chain_table.sv \
+	  || { echo "FAIL scan-sim: the chain report $(SCAN_CHAIN_REPORT) was not read" > $(CHECKS_DIR)/scan-sim.txt; exit 1; }
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(ROUTED_NETLIST) \
+	  $(SCAN_SIM_DIR)/scan_chain_table.sv tb/$(SCAN_SIM_TOP).sv > $(SCAN_SIM_DIR)/files.f
+	$(NETLIST_SIM_CHECK) --name scan-sim --input $(SCAN_CHAIN_REPORT) --pass-line 'SCAN SHIFT PASS' --fail-line 'SCAN SHIFT FAIL' \
+	  --log $(SCAN_SIM_DIR)/sim.log --report $(CHECKS_DIR)/scan-sim.rpt --verdict $(CHECKS_DIR)/scan-sim.txt \
+	  -- $(call NETLIST_SIM_RUN,$(SCAN_SIM_DIR)/files.f,$(SCAN_SIM_TOP),+report=$(CHECKS_DIR)/scan-sim.rpt)
+
+# From X, both resets, the core's alone, the ring's alone and both again,
+# each at the minimum length, in functional mode.
+RESET_XCHECK_DIR = $(NETLIST_SIM_DIR)/reset-xcheck
+RESET_XCHECK_TOP = reset_xcheck_tb
+
+reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
+	@mkdir -p $(RESET_XCHECK_DIR) $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/reset-xcheck.txt $(CHECKS_DIR)/reset-xcheck.rpt
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(ROUTED_NETLIST) \
+	  tb/$(RESET_XCHECK_TOP).sv > $(RESET_XCHECK_DIR)/files.f
+	$(NETLIST_SIM_CHECK) --name reset-xcheck --pass-line 'RESET XCHECK PASS' --fail-line 'RESET XCHECK FAIL' \
+	  --log $(RESET_XCHECK_DIR)/sim.log --report $(CHECKS_DIR)/reset-xcheck.rpt --verdict $(CHECKS_DIR)/reset-xcheck.txt \
+	  -- $(call NETLIST_SIM_RUN,$(RESET_XCHECK_DIR)/files.f,$(RESET_XCHECK_TOP),+report=$(CHECKS_DIR)/reset-xcheck.rpt)
 
 # ------------------------------------------------------------------
 # Continuous integration

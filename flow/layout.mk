@@ -151,6 +151,36 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 finish: $(LAYOUT_DIR)/final.odb
 
 # ------------------------------------------------------------------
+# Checks of the final layout
+# ------------------------------------------------------------------
+
+# SLVT share, outline and utilization, and the clock tree in every mode
+# and corner, each from its own session. Every check runs and leaves its
+# report, and the target fails when any of them misses or cannot run.
+CHECKS_DIR   ?= build/checks
+CHECK_MODES   = func shift
+CHECK_SCENES  = $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)_,$(CORNERS)))
+CHECK_ENV     = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+                LAYOUT_CHECKS_DIR=$(CHECKS_DIR)
+
+# $(1) names the report, $(2) is the script and $(3) adds to its environment.
+define own_check
+$(CHECK_ENV) $(3) $(PNR) -exit flow/$(2).tcl > $(CHECKS_DIR)/$(1).log 2>&1 || status=1; grep -H -E '^(miss|result)' $(CHECKS_DIR)/$(1).rpt 2>/dev/null || { echo "$(1): no report"; tail -5 $(CHECKS_DIR)/$(1).log; status=1; };
+endef
+
+.PHONY: own-checks
+
+own-checks: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/vt_share.* $(CHECKS_DIR)/utilization.* $(CHECKS_DIR)/clock_tree_*
+	@status=0; \
+	$(call own_check,vt_share,check_vt_share) \
+	$(call own_check,utilization,check_utilization) \
+	$(foreach scene,$(CHECK_SCENES),$(call own_check,clock_tree_$(scene),check_clock_tree,\
+	  LAYOUT_CHECK_MODE=$(word 1,$(subst _, ,$(scene))) LAYOUT_CHECK_CORNER=$(word 2,$(subst _, ,$(scene))))) \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Stream and routed picture
 # ------------------------------------------------------------------
 
