@@ -32,6 +32,8 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 | F2  | sign-off of L2, crossings failed   | 8             | +107.0    | 0       | +6.4 | 0        | 0   | 8,803     |
 +-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
+| F3  | sign-off of L2, SIGNOFF PASS       | 8             | +107.0    | 0       | +6.4 | 0        | 0   | 8,803     |
++-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
