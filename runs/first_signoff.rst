@@ -3,7 +3,7 @@
    first_signoff.rst : runs F1 to F3, sign-off of the routed layout
    ==================================================================
 
-==============================================
+============================================
 Runs F1 to F3: sign-off of the routed layout
 ============================================
 
