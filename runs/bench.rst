@@ -53,3 +53,5 @@ The seven survivors of B2 are listed below. Each is open until a better test cat
 +-----+--------------------------------------------------------------------------------------+
 | 108 | enc_sort_scan: count_valid stuck at 1 in the seen update                             |
 +-----+--------------------------------------------------------------------------------------+
+
+Tests were then added for each survivor, from the port behaviour that the mutant changes. A case with a table holding every code length from 1 to 15 bits catches 0 and 27 (and mutant 30 of the redrawn set, in enc_sort_code). A table of single counts right after EOB's table catches 108. A ring reset while the core is held in reset, after which the status must read zero, catches 95. A core reset in test mode, after which the reset marker must still come, catches 19. Mutant 11 adds a read of u_hist1 whose data no later cycle uses, so the check set it aside by rule. Mutant 91 starts the merge engine's remaining count at 1 instead of 0 after reset. The engine's clock gate holds it from the end of reset until the first job, and the first job start reloads it before it is read, so it changes no port. It stays listed as a survivor. In sign-off runs F2 and F3 it was the only survivor of the 50 mutants drawn.
