@@ -46,7 +46,7 @@ The table gives each target against its measured figure.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the macros' behavioural models |
 | `model/` | bit-exact reference model of the encoder and its decoder |
 | `tests/` | case generator and the generated cases that the bench reads |
-| `tb/` | self-checking top-level testbench and `tb/pending` |
+| `tb/` | self-checking top-level testbench and the gate-level scan and reset benches |
 | `constraints/` | func and shift constraints |
 | `flow/` | technology set-up, stage settings and the layout stages |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
