@@ -199,3 +199,50 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture_routed.tcl
 	  || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 
 LAYOUT_TARGETS += $(LAYOUT_DIR)/final.odb $(LAYOUT_GDS) $(LAYOUT_DIR)/routed.png
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Abstract, Liberty and SPEF of each corner, netlist, constraints of each
+# mode and GDS, all from the final layout. Each Liberty is written in a
+# session of its own, from a copy of the functional constraints without
+# set_driving_cell, which the timing model would count into every arc of
+# the clock port. The kit's extraction rules hold one model, so every
+# corner's SPEF is the flow's extraction of the final layout.
+VIEWS_DIR      = build/views
+VIEWS_WORK     = build/views_work
+VIEWS_SDC      = $(VIEWS_WORK)/constraints/$(notdir $(FUNC_SDC))
+VIEWS_ENV      = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+                 LAYOUT_TOP=$(TOP) LAYOUT_VIEWS_DIR=$(VIEWS_DIR) LAYOUT_VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds _func.sdc _shift.sdc \
+                   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+
+# $(1) names the log, $(2) is the script and $(3) adds to its environment.
+define view_step
+	$(VIEWS_ENV) $(3) $(PNR) -exit flow/$(2).tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(VIEWS_WORK)/$(1).log
+
+endef
+
+.PHONY: views
+
+views: $(LAYOUT_DIR)/final.odb $(LAYOUT_GDS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/constraints
+	cp $(CONSTRAINTS) $(VIEWS_WORK)/constraints/
+	sed -i '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(VIEWS_WORK)/constraints/*
+	! grep -n set_driving_cell $(VIEWS_WORK)/constraints/*
+	$(call view_step,abstract,views_abstract)
+	$(call view_step,sdc,views_sdc)
+	$(foreach corner,$(CORNERS),$(call view_step,timing_$(corner),views_timing,LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_VIEW_CORNER=$(corner)))
+	for corner in $(CORNERS); do cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef || exit 1; done
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(LAYOUT_GDS) $(VIEWS_DIR)/$(TOP).gds
+	$(foreach view,lef $(CORNERS),$(call view_step,check_$(view),check_views,LAYOUT_VIEW_CHECK=$(view)))
+	@for file in $(VIEWS_FILES); do \
+	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@grep -h '^result' $(VIEWS_WORK)/check_*.log
+	@ls -l $(VIEWS_FILES)
