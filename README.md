@@ -73,5 +73,6 @@ early constraint checks on the placed layout.
 
 `make signoff` rebuilds the level to GDS, runs the whole sign-off command and then the project's own
 checks (`own-checks`, `scan-sim`, `reset-xcheck`); it takes about 40 minutes and up to 36 GB. Other
-targets: `make synth`, `make place`, `make layout`, `make layout-check`, `make equiv`, `make sim`,
+targets: `make synth`, `make place`, `make layout`, `make views` (hand-off LEF, Liberty, SPEF, netlist,
+SDC and GDS), `make layout-check`, `make equiv`, `make sim`,
 `make early`. Build output goes to `build/`.
