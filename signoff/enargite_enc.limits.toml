@@ -92,3 +92,17 @@ load_ff   = 10
 [[goal]]
 figure = "bench_block_cycles"
 max    = 10240
+
+# Cycles per 4 KB block on the worst-case block, at the same bound
+[[goal]]
+figure = "bench_block_cycles_worst"
+max    = 10240
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Frozen at RTL freeze: 241.056 x 218.160 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 52590
