@@ -26,6 +26,11 @@ BEAT_BITS     = 64
 BEAT_MASK     = (1 << BEAT_BITS) - 1
 RESET_MARKER  = 1 << 63
 
+MERGE_WIDTH   = 8
+MERGE_WIDTHS  = (8, 16)
+FIXED_CYCLES  = 5066
+BUDGET_MARGIN = 74
+
 FIELD_ORIGIN  = 12
 FIELD_SYMBOLS = 13
 FIELD_GROUPS  = 6
@@ -72,6 +77,9 @@ class EncodedBlock:
     header_bits: int
     total_bits: int
     beats: list
+    distinct: int = 0
+    founded: int = 0
+    merge_width: int = MERGE_WIDTH
 
     @property
     def n_symbols(self):
@@ -207,6 +215,66 @@ def _select(symbols, cfg):
 def select_tables(symbols, cfg):
     selectors, n_tables, _ = _select(symbols, cfg)
     return selectors, n_tables
+
+
+# ==================================================================
+# Sort budget and table fold
+# ==================================================================
+
+def check_merge_width(merge_width):
+    if merge_width not in MERGE_WIDTHS:
+        raise ValueError(f"MERGE_WIDTH {merge_width} has no sort budget, only {MERGE_WIDTHS}")
+
+
+def list_lengths(n):
+    lengths = [n]
+    for _ in range(2, MAX_LENGTH + 1):
+        lengths.append(min(2 * n - 2, n + lengths[-1] // 2))
+    return lengths
+
+
+def _ceil_div(a, b):
+    return -(-a // b)
+
+
+def table_cycles(n, merge_width=MERGE_WIDTH):
+    # Upper bound on the sorter's scan to limits for one table of n leaves.
+    check_merge_width(merge_width)
+    if not 1 <= n <= ALPHABET:
+        raise ValueError(f"a table has 1 to {ALPHABET} leaves, got {n}")
+    if n == 1:
+        return 266 + 15 + 28
+    runs = _ceil_div(n, 16)
+    passes = max(1, (runs - 1).bit_length())
+    merged = list_lengths(n)[1:]
+    return (266
+            + passes * (_ceil_div(n, merge_width) + 14)
+            + sum(_ceil_div(length, merge_width) + 10 for length in merged)
+            + sum(_ceil_div(length, 64) + 2 for length in merged)
+            + 28)
+
+
+def sort_budget(merge_width=MERGE_WIDTH):
+    check_merge_width(merge_width)
+    return BLOCK_BYTES + 49152 // merge_width - FIXED_CYCLES - BUDGET_MARGIN
+
+
+def tables_allowed(distinct, merge_width=MERGE_WIDTH):
+    return min(MAX_TABLES, max(1, sort_budget(merge_width) // table_cycles(distinct, merge_width)))
+
+
+def distinct_symbols(symbols):
+    return len(set(symbols))
+
+
+def fold_selectors(selectors, n_tables, allowed):
+    if n_tables <= allowed:
+        return list(selectors), n_tables
+    folded = [selector % allowed for selector in selectors]
+
+    # Table t below the allowed count keeps its leader, so none is left empty.
+    assert set(folded) == set(range(allowed)), "a folded table has no group"
+    return folded, allowed
 
 
 def table_counts(symbols, selectors, n_tables):
@@ -371,9 +439,10 @@ def header_bits(n_groups, n_tables):
 # Block encoder
 # ==================================================================
 
-def encode_block(data, origin, cfg=None, check=False):
+def encode_block(data, origin, cfg=None, check=False, merge_width=MERGE_WIDTH):
     if cfg is None:
         cfg = Config()
+    check_merge_width(merge_width)
     if not cfg.enable:
         raise ValueError("the encoder starts no block while enable is 0")
     if len(data) != BLOCK_BYTES:
@@ -385,9 +454,15 @@ def encode_block(data, origin, cfg=None, check=False):
     n_symbols = len(symbols)
     assert 2 <= n_symbols <= BLOCK_BYTES + 1
 
-    selectors, n_tables, distances = _select(symbols, cfg)
+    founded_selectors, founded, distances = _select(symbols, cfg)
+    distinct = distinct_symbols(symbols)
+    allowed = tables_allowed(distinct, merge_width)
+    selectors, n_tables = fold_selectors(founded_selectors, founded, allowed)
     n_groups = len(selectors)
     counts = table_counts(symbols, selectors, n_tables)
+    assert all(sum(1 for count in table if count) <= distinct for table in counts)
+    assert n_tables * table_cycles(distinct, merge_width) <= sort_budget(merge_width) \
+        or n_tables == 1
     lengths = [code_lengths(table, check) for table in counts]
     codes = [canonical_codes(table) for table in lengths]
 
@@ -415,4 +490,6 @@ def encode_block(data, origin, cfg=None, check=False):
                         n_tables=n_tables, selectors=selectors,
                         distances=distances, counts=counts,
                         lengths=lengths, codes=codes, header_bits=header,
-                        total_bits=len(writer.bits), beats=writer.beats())
+                        total_bits=len(writer.bits), beats=writer.beats(),
+                        distinct=distinct, founded=founded,
+                        merge_width=merge_width)

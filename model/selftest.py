@@ -11,8 +11,9 @@ from model.decoder import (decode_block, inverse_move_to_front,
 from model.encoder import (ALPHABET, BLOCK_BYTES, EOB, GROUP_SIZE, MAX_GROUPS,
                            MAX_TABLES, RESET_MARKER, RUNA, RUNB, Config,
                            canonical_codes, code_lengths, encode_block,
-                           half_distance, huffman_lengths, mtf_rle,
-                           select_tables)
+                           fold_selectors, half_distance, huffman_lengths,
+                           mtf_rle, select_tables, sort_budget, table_cycles,
+                           tables_allowed)
 
 
 # ==================================================================
@@ -170,6 +171,43 @@ def worst_case_symbols(seed):
     return symbols + [EOB]
 
 
+def distinct_symbols_block(seed, distinct):
+    # Six leaders found six tables as in the worst case, and the followers of every
+    # table cover symbol 256 and symbols 2 to distinct - 1, so each table has about
+    # distinct leaves and the block has exactly distinct symbols with EOB.
+    rng = random.Random(seed)
+    alphabet = list(range(2, distinct)) + [256]
+    assert MAX_TABLES < len(alphabet) < 255
+    data_symbols = BLOCK_BYTES
+    symbols = []
+    for table in range(MAX_TABLES):
+        symbols.extend([alphabet[table]] * GROUP_SIZE)
+
+    members = {table: [] for table in range(MAX_TABLES)}
+    for group in range(MAX_TABLES, MAX_GROUPS):
+        members[(group - MAX_TABLES) % MAX_TABLES].append(group)
+    contents = {}
+    for table, groups in members.items():
+        required = [symbol for symbol in alphabet if symbol != alphabet[table]]
+        rng.shuffle(required)
+        for index, symbol in enumerate(required):
+            contents.setdefault(groups[index % len(groups)], []).append(symbol)
+
+    for group in range(MAX_TABLES, MAX_GROUPS):
+        table = (group - MAX_TABLES) % MAX_TABLES
+        capacity = min(GROUP_SIZE, data_symbols - group * GROUP_SIZE) - 2
+        body = contents[group]
+        body += [rng.choice(alphabet[MAX_TABLES:]) for _ in range(capacity - len(body))]
+        rng.shuffle(body)
+        symbols.extend([alphabet[table]] * 2 + body)
+
+    assert len(symbols) == data_symbols
+    symbols.append(EOB)
+    block = block_from_symbols(symbols)
+    assert mtf_rle(block) == symbols
+    return block
+
+
 def worst_case_block(seed):
     symbols = worst_case_symbols(seed)
     block = block_from_symbols(symbols)
@@ -238,11 +276,18 @@ def case_records(seed):
     return lambda: text_case(record_text(seed))[1]
 
 
-def case_random():
-    text = random_bytes(11)
-    result, line = text_case(text)
-    assert result.n_tables == 6
-    return line
+def case_random(merge_width, tables):
+    def run():
+        text = random_bytes(11)
+        block, origin = sort_block(text)
+        result = encode_block(block, origin, Config(), check=True, merge_width=merge_width)
+        decoded_origin, decoded = decode_block(result.beats)
+        assert (decoded_origin, decoded) == (origin, block)
+        assert unsort_block(decoded, decoded_origin) == text
+        assert result.distinct > 203 and (result.founded, result.n_tables) == (6, tables), \
+            (result.distinct, result.founded, result.n_tables)
+        return describe(result, f" W={merge_width} D={result.distinct} founded {result.founded}")
+    return run
 
 
 def case_all_equal():
@@ -331,7 +376,7 @@ def case_limit_field_seven():
     block, origin = sort_block(text)
     six = encode_block(block, origin, Config(table_limit=6, threshold=0))
     seven = round_trip(block, origin, Config(table_limit=7, threshold=0), text)
-    assert seven.beats == six.beats and seven.n_tables == 6
+    assert seven.beats == six.beats and seven.founded == 6 and seven.n_tables == 3
     return describe(seven, " same stream as limit 6")
 
 
@@ -348,14 +393,63 @@ def case_worst(seed):
         block = worst_case_block(seed)
         result = round_trip(block, 4095, Config())
         leaves = result.leaf_counts
-        assert result.n_tables == 6 and sum(leaves) == 6 * 257 + 1, leaves
-        return describe(result, f" leaves={leaves} total={sum(leaves)}")
+        assert result.founded == 6 and result.n_tables == 3, (result.founded, result.n_tables)
+        assert sum(leaves) == 3 * 257 + 1, leaves
+        return describe(result, f" founded 6, leaves={leaves}")
+    return run
+
+
+def case_distinct(distinct, merge_width, tables):
+    def run():
+        block = distinct_symbols_block(distinct, distinct)
+        result = encode_block(block, distinct, Config(), check=True, merge_width=merge_width)
+        assert decode_block(result.beats) == (distinct, block)
+        assert result.distinct == distinct and result.founded == 6, (result.distinct, result.founded)
+        assert result.n_tables == tables, result.n_tables
+        assert max(result.leaf_counts) == distinct, result.leaf_counts
+        if tables < 6:
+            assert result.selectors[:6] == [table % tables for table in range(6)]
+        return describe(result, f" W={merge_width} D={distinct} leaves={result.leaf_counts}")
     return run
 
 
 # ==================================================================
 # Directed unit cases
 # ==================================================================
+
+def case_budget_table():
+    # Thresholds of the sort budget, from the design specification's table
+    expected = {
+        8:  [(1, 80, 6), (81, 121, 5), (122, 173, 4), (174, 258, 3)],
+        16: [(1, 1, 6), (2, 9, 4), (10, 65, 3), (66, 203, 2), (204, 258, 1)],
+    }
+    for width, ranges in expected.items():
+        for first, last, tables in ranges:
+            for distinct in range(first, last + 1):
+                assert tables_allowed(distinct, width) == tables, (width, distinct)
+    assert (sort_budget(8), sort_budget(16)) == (5100, 2028)
+    assert (table_cycles(258, 8), table_cycles(258, 16), table_cycles(1, 8)) == (1694, 1181, 309)
+    assert all(table_cycles(n + 1, width) >= table_cycles(n, width)
+               for width in (8, 16) for n in range(1, ALPHABET))
+    worst = max((tables_allowed(d, 8) * table_cycles(d, 8), d) for d in range(1, ALPHABET + 1))
+    assert worst == (5088, 173), worst
+    for width in (12, 32):
+        try:
+            tables_allowed(100, width)
+        except ValueError:
+            continue
+        raise AssertionError(f"MERGE_WIDTH {width} was accepted")
+    return "B_8 5100, B_16 2028, worst D 173 with 4 tables, widths 12 and 32 refused"
+
+
+def case_fold():
+    assert fold_selectors([0, 1, 2, 3, 4, 5, 0], 6, 6) == ([0, 1, 2, 3, 4, 5, 0], 6)
+    assert fold_selectors([0, 1, 2, 3, 4, 5, 5], 6, 4) == ([0, 1, 2, 3, 0, 1, 1], 4)
+    assert fold_selectors([0, 1, 2, 0], 3, 1) == ([0, 0, 0, 0], 1)
+    assert fold_selectors([0, 1, 0], 2, 3) == ([0, 1, 0], 2)
+    return "mod T_D only when T is over T_D"
+
+
 
 def case_tie_leaf_before_package():
     # Counts 1,1,2,2: a leaf ahead of the equal package gives 2,2,2,2 and not 3,3,2,1.
@@ -455,7 +549,8 @@ def main():
         runner.case(f"english_text_{seed}", case_english(seed))
     for seed in (1, 2):
         runner.case(f"records_{seed}", case_records(seed))
-    runner.case("random_bytes", case_random)
+    runner.case("random_bytes", case_random(8, 3))
+    runner.case("random_bytes_w16", case_random(16, 1))
     runner.case("all_equal", case_all_equal)
     runner.case("all_equal_threshold_0", case_all_equal_threshold_zero)
     runner.case("period_two", case_period_two)
@@ -469,6 +564,12 @@ def main():
     runner.case("length_limit", case_length_limit)
     for seed in (1, 2):
         runner.case(f"worst_case_{seed}", case_worst(seed))
+    for distinct, tables in ((80, 6), (81, 5), (121, 5), (122, 4), (173, 4), (174, 3)):
+        runner.case(f"distinct_{distinct}", case_distinct(distinct, 8, tables))
+    for distinct, tables in ((65, 3), (66, 2), (203, 2), (204, 1)):
+        runner.case(f"distinct_{distinct}_w16", case_distinct(distinct, 16, tables))
+    runner.case("budget_table", case_budget_table)
+    runner.case("fold", case_fold)
     runner.case("tie_leaf_before_package", case_tie_leaf_before_package)
     runner.case("tie_symbol_order", case_tie_symbol_order)
     runner.case("canonical_codes", case_canonical)

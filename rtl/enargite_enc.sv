@@ -257,7 +257,9 @@ module enargite_enc #(
     .update_count    (update_count)
   );
 
-  enc_selector u_selector (
+  enc_selector #(
+    .MERGE_WIDTH (MERGE_WIDTH)
+  ) u_selector (
     .clk               (core_clk),
     .rst               (core_rst),
     .scan_mode         (scan_mode),

@@ -2,7 +2,9 @@
 // enc_selector.sv : online table selection and table count pass
 // ==================================================================
 
-module enc_selector (
+module enc_selector #(
+  parameter int MERGE_WIDTH = 8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_mode,
@@ -37,6 +39,19 @@ module enc_selector (
 );
 
   localparam int TABLES = 6;
+
+  // Largest distinct-symbol count that allows six, five, four, three and
+  // two tables, from the sort budget of the width in use. A larger count
+  // allows one table.
+  localparam logic [8:0] LIMIT_SIX   = (MERGE_WIDTH == 16) ? 9'd1   : 9'd80;
+  localparam logic [8:0] LIMIT_FIVE  = (MERGE_WIDTH == 16) ? 9'd1   : 9'd121;
+  localparam logic [8:0] LIMIT_FOUR  = (MERGE_WIDTH == 16) ? 9'd9   : 9'd173;
+  localparam logic [8:0] LIMIT_THREE = (MERGE_WIDTH == 16) ? 9'd65  : 9'd258;
+  localparam logic [8:0] LIMIT_TWO   = (MERGE_WIDTH == 16) ? 9'd203 : 9'd258;
+
+  if (MERGE_WIDTH != 8 && MERGE_WIDTH != 16) begin : g_width_check
+    $fatal(1, "enc_selector: no sort budget for MERGE_WIDTH %0d, only 8 and 16", MERGE_WIDTH);
+  end
 
   typedef enum logic [1:0] {
     PHASE_COLLECT,
@@ -80,6 +95,19 @@ module enc_selector (
       count = count - triples;
     end
     return operand[LEVELS][0] + operand[LEVELS][1];
+  endfunction
+
+  // Table t of six folded into one of allowed tables, t mod allowed
+  function automatic logic [2:0] fold_table(input logic [2:0] table_index, input logic [2:0] allowed);
+    if (allowed == 3'd1) begin
+      return 3'd0;
+    end else if (allowed == 3'd2) begin
+      return {2'd0, table_index[0]};
+    end else if (table_index >= allowed) begin
+      return table_index - allowed;
+    end else begin
+      return table_index;
+    end
   endfunction
 
   // Tables
@@ -144,6 +172,19 @@ module enc_selector (
   logic [7:0] stage4_sum;
   logic       stage4_last;
   logic       stage4_abort;
+
+  // Distinct symbols and table fold
+  logic       clear_distinct;
+  logic       last_row_valid;
+  logic [7:0] last_row;
+  logic       row_seen;
+  logic       seen256;
+  logic       new_symbol;
+  logic [8:0] distinct;
+  logic [2:0] tables_allowed;
+  logic       fold;
+  logic [2:0] fold_source;
+  logic [2:0] fold_target;
 
   // Count pass
   logic [8:0]   issue_row;
@@ -319,6 +360,13 @@ module enc_selector (
         table_count               <= table_count + 3'd1;
         table_active[table_count] <= 1'b1;
       end
+    end else if (fold) begin
+      for (int g = 0; g < 32; g++) begin
+        if (blk_select[3 * g +: 3] == fold_source) begin
+          blk_select[3 * g +: 3] <= fold_target;
+        end
+      end
+      table_count <= fold_source;
     end
   end
 
@@ -369,14 +417,88 @@ module enc_selector (
       end
     end else if (stage4_apply) begin
       row256_total[stage4_choice] <= row256_total[stage4_choice] + {5'd0, stage4_sum};
+    end else if (fold) begin
+      for (int t = 0; t < TABLES; t++) begin
+        if (fold_target == 3'(t)) begin
+          row256_total[t] <= row256_total[t] + row256_total[fold_source];
+        end else if (fold_source == 3'(t)) begin
+          row256_total[t] <= '0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage4_apply & stage4_last) begin
       eob_table <= stage4_choice;
+    end else if (fold & (eob_table == fold_source)) begin
+      eob_table <= fold_target;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Distinct symbols
+  // ------------------------------------------------------------------
+
+  // The row-valid flags come from the read stage, so they miss a write of
+  // the same row by the update one cycle earlier. The last row updated
+  // closes that gap. The count starts at 1 for EOB and is cleared where the
+  // counter clears its flags, after the fold has used it.
+  assign clear_distinct = rst | update_abort | (pass_read & (&pass_row));
+
+  assign row_seen   = row_valid0 | row_valid1 | (last_row_valid & (last_row == update_symbol[7:0]));
+  assign new_symbol = update_valid & (update_symbol[8] ? (update_row256 & ~seen256) : ~row_seen);
+
+  always_ff @(posedge clk) begin
+    if (clear_distinct) begin
+      distinct       <= 9'd1;
+      seen256        <= 1'b0;
+      last_row_valid <= 1'b0;
+    end else if (update_valid) begin
+      if (new_symbol) begin
+        distinct <= distinct + 9'd1;
+      end
+      if (update_row256) begin
+        seen256 <= 1'b1;
+      end
+      if (~update_symbol[8]) begin
+        last_row_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid & ~update_symbol[8]) begin
+      last_row <= update_symbol[7:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Table fold
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (distinct <= LIMIT_SIX) begin
+      tables_allowed <= 3'd6;
+    end else if (distinct <= LIMIT_FIVE) begin
+      tables_allowed <= 3'd5;
+    end else if (distinct <= LIMIT_FOUR) begin
+      tables_allowed <= 3'd4;
+    end else if (distinct <= LIMIT_THREE) begin
+      tables_allowed <= 3'd3;
+    end else if (distinct <= LIMIT_TWO) begin
+      tables_allowed <= 3'd2;
+    end else begin
+      tables_allowed <= 3'd1;
+    end
+  end
+
+  // One table a cycle, the highest into its remainder, so that the cycle
+  // holds one adder. The target is below the allowance and never moves
+  // again. The count pass waits until the last table has moved.
+  assign fold        = (phase == PHASE_COUNTED) & (table_count > tables_allowed);
+  assign fold_source = table_count - 3'd1;
+  assign fold_target = fold_table(fold_source, tables_allowed);
 
   // ------------------------------------------------------------------
   // Block phase
@@ -397,7 +519,7 @@ module enc_selector (
           end
         end
         PHASE_COUNTED: begin
-          if (table_free) begin
+          if (table_free & ~fold) begin
             phase <= PHASE_PASS;
           end
         end
