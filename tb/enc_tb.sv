@@ -154,6 +154,7 @@ module enc_tb;
   int          in_blocks    = 0;
   int          in_errors    = 0;
   int          in_block_end [MAX_BLOCKS];
+  int          period_bound = 0;
 
   // input driver
   bit          drv_on       = 1'b0;
@@ -925,6 +926,23 @@ module enc_tb;
     load_input(name);
     slot_config[1] = 13'h1fff;
     drv_hold       = in_lines;
+    period_bound   = cfg_mem[7];
+  endtask
+
+  // Every block period from block first on, against the case's bound
+  task automatic check_periods(input int first);
+    longint period;
+    longint longest;
+    if (period_bound <= 0) bench_fail($sformatf("case %s gives no block period bound", slot_name[0]));
+    longest = 0;
+    for (int k = first; k < total_blocks; k++) begin
+      period = done_last[k] - done_last[k - 1];
+      if (period > longest) longest = period;
+      if (period > period_bound)
+        bench_fail($sformatf("block %0d of %s took %0d cycles, over the bound of %0d",
+                             k, slot_name[0], period, period_bound));
+    end
+    note($sformatf("longest block period %0d cycles, bound %0d", longest, period_bound));
   endtask
 
   task automatic apply_case_config();
@@ -958,20 +976,23 @@ module enc_tb;
     $display("FIGURE count_cycles %0d", count_cycles);
     $display("FIGURE sort_cycles %0d", sort_cycles);
     $display("FIGURE code_cycles %0d", code_cycles);
+    check_periods(3);
   endtask
 
-  task automatic run_worst();
+  // back-to-back blocks of one case, for the worst and random runs
+  task automatic run_stream(input string name, input string figure);
     real mean;
-    start_case("worst");
+    start_case(name);
     drv_hold = 0;
     power_up(1'b0);
     apply_case_config();
     drv_hold = in_lines;
     wait_blocks(in_blocks);
-    if (in_blocks < 3) bench_fail("worst case needs at least three blocks");
+    if (in_blocks < 3) bench_fail({name, " case needs at least three blocks"});
     mean = real'(done_last[in_blocks - 1] - done_last[1]) / real'(in_blocks - 2);
     check_status_quiet();
-    $display("FIGURE block_cycles_worst %0.1f", mean);
+    $display("FIGURE %s %0.1f", figure, mean);
+    check_periods(1);
   endtask
 
   // random gaps and stalls, every other cycle, long, and on last beats
@@ -1004,11 +1025,12 @@ module enc_tb;
   endtask
 
   task automatic run_directed();
-    string names [11];
+    string names [17];
     int    slot;
     names = '{"dir_all258", "dir_late_ff", "dir_equal14", "dir_zero", "dir_period2",
               "dir_equal_counts", "dir_random", "dir_limit0", "dir_limit7", "dir_deep_codes",
-              "dir_single_counts"};
+              "dir_single_counts", "dir_distinct_80", "dir_distinct_81", "dir_distinct_121",
+              "dir_distinct_122", "dir_distinct_173", "dir_distinct_174"};
     power_up(1'b0);
     for (int index = 0; index < $size(names); index++) begin
       slot = index % 2;
@@ -1296,7 +1318,8 @@ module enc_tb;
     note($sformatf("test %s seed %0d core_clk %0.3f ns", test, seed, 2.0 * core_half));
     case (test)
       "workload": run_workload();
-      "worst":    run_worst();
+      "worst":    run_stream("worst", "block_cycles_worst");
+      "random":   run_stream("random", "block_cycles_random");
       "stalls":   run_stalls(seed);
       "directed": run_directed();
       "framing":  run_framing();
