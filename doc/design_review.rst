@@ -152,13 +152,13 @@ The revised plan was read again in the same way, without running anything. Each 
 |        | which no timing constraint   |           |                              |                              |                  |
 |        | can cover.                   |           |                              |                              |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
-| DR-16  | The sorter cannot prepare    | Medium    | Tables are processed in      | Open. block_cycles_worst is  | workload, worst  |
-|        | table t+1 while table t      |           | series. The cycle formulas   | 14,780 at MERGE_WIDTH 8      |                  |
-|        | merges, because u_leaf holds |           | of every step and the worst  | (bench run B1) and 11,704 at |                  |
-|        | 33 words of leaves and 25 of |           | case are published, and the  | 16 (bench run B0), against   |                  |
-|        | lengths and the merge unit   |           | worst case is tracked beside | 10,240 and 7,168. The        |                  |
-|        | is busy. At width 16 six     |           | the sustained figure.        | sustained mean of 5,220 in   |                  |
-|        | tables of 258 leaves take    |           |                              | run B1 meets the goal.       |                  |
+| DR-16  | The sorter cannot prepare    | Medium    | Tables are processed in      | Fixed differently, by the    | workload, worst, |
+|        | table t+1 while table t      |           | series. The cycle formulas   | sort budget reviewed in      | random, mixed    |
+|        | merges, because u_leaf holds |           | of every step and the worst  | section 3. The worst block   |                  |
+|        | 33 words of leaves and 25 of |           | case are published, and the  | took 14,780 cycles at        |                  |
+|        | lengths and the merge unit   |           | worst case is tracked beside | MERGE_WIDTH 8 in bench run   |                  |
+|        | is busy. At width 16 six     |           | the sustained figure.        | B1 and takes 9,810 in run    |                  |
+|        | tables of 258 leaves take    |           |                              | B3, against 10,240.          |                  |
 |        | about 868 cycles each and    |           |                              |                              |                  |
 |        | the block about 9,865 cycles |           |                              |                              |                  |
 |        | against 7,168.               |           |                              |                              |                  |
@@ -184,3 +184,60 @@ The revised plan was read again in the same way, without running anything. Each 
 |        |                              |           |                              | to MERGE_WIDTH leaves a      |                  |
 |        |                              |           |                              | cycle.                       |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+
+3 Review of the sort budget
+===========================
+
+The sort budget changed the architecture after the RTL freeze, so that every block, and not only the mean over the workload, meets 4,096 + 49,152 / MERGE_WIDTH cycles. The changed sections (Design Specification, sections 3 and 5.1, and Interface Specification, section 4.2) were read against the requirements alone by a reader who had no part in them, who worked concrete cases through them with a script of the encoding of sections 4.1 and 4.2. The reader recomputed c(n), B_W, the T_D ranges and the predicted worst periods, and found them right. Each case below was shown with its failing case, and the specification carries its fix.
+
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| ID     | Failing case                 | Severity  | Fix                          | Status                       | Covered by       |
++========+==============================+===========+==============================+==============================+==================+
+| DR-20  | A short block (4,096 equal   | Medium    | The block period is defined  | Fixed                        | mixed, worst,    |
+|        | bytes, 13 symbols, table     |           | at the ports as the interval |                              | random, workload |
+|        | store held about 1,561       |           | between the first output     |                              |                  |
+|        | cycles) followed by the      |           | beats of consecutive blocks, |                              |                  |
+|        | worst block under the fold   |           | which is max(P_store(k),     |                              |                  |
+|        | puts about 12,783 cycles     |           | P_front(k + 1)) up to a      |                              |                  |
+|        | between their out_last       |           | fixed latency. The bench     |                              |                  |
+|        | beats, although each block   |           | checks it for every block.   |                              |                  |
+|        | meets the sort budget. The   |           |                              |                              |                  |
+|        | gap holds all of the second  |           |                              |                              |                  |
+|        | block's intake but only the  |           |                              |                              |                  |
+|        | first block's table-store    |           |                              |                              |                  |
+|        | time.                        |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-21  | The fixed part F was taken   | Medium    | The specification states the | Fixed                        | worst (block_cyc |
+|        | from bench run B1's worst    |           | block F was measured on (N = |                              | les_worst),      |
+|        | block, which the text called |           | 4,091, six tables of 257 or  |                              | random (block_cy |
+|        | random-like. Random blocks   |           | 258 leaves), and B1 - B0 =   |                              | cles_random)     |
+|        | give tables of 91 to 257     |           | 3,076 agrees with near-full  |                              |                  |
+|        | leaves, and on such a block  |           | tables. The worst block      |                              |                  |
+|        | F would be 700 to 1,500      |           | under the fold and random    |                              |                  |
+|        | cycles too small, so the     |           | blocks are measured against  |                              |                  |
+|        | worst period could reach     |           | the bound.                   |                              |                  |
+|        | about 10,857.                |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-22  | The worst block was          | Low       | The worst block is named     | Fixed                        | worst            |
+|        | described as four tables     |           | exactly: D = 173, six tables |                              |                  |
+|        | that each hold all D         |           | founded and folded to four,  |                              |                  |
+|        | symbols, which cannot be     |           | with 172, 173, 172 and 172   |                              |                  |
+|        | built, since EOB occurs in   |           | leaves, N = 4,097. The       |                              |                  |
+|        | one table only. Section 3.4  |           | figure from before the fold  |                              |                  |
+|        | still showed the figure from |           | is marked as such.           |                              |                  |
+|        | before the fold.             |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-23  | Section 3.4 said the         | Low       | The header takes bits 0 to   | Fixed                        | workload         |
+|        | header's fixed fields and    |           | 129, so beat 2 is the first  |                              | (sort_cycles,    |
+|        | selectors fill beats 0 and 1 |           | beat with a length field.    |                              | code_cycles)     |
+|        | (130 bits), but two 64-bit   |           |                              |                              |                  |
+|        | beats hold 128.              |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-24  | The scan, count pass and     | Low       | None needed. Rows 256 and    | No change                    | dir_late_ff, and |
+|        | code pass address rows 0 to  |           | 257 are two 128-bit flop     |                              | EOB in every run |
+|        | 257 of the table store,      |           | rows beside u_table (Design  |                              |                  |
+|        | while the requirements list  |           | Specification, section 4.1), |                              |                  |
+|        | a 256-row macro.             |           | a section the reader was not |                              |                  |
+|        |                              |           | given.                       |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+

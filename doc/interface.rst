@@ -137,7 +137,7 @@ The configuration fields enable, table_limit and threshold (section 6.2) are lat
 4 Encoding
 ==========
 
-The output of a block depends only on its 4,096 bytes, its origin and the configuration latched at its first beat. This section defines it exactly.
+The output of a block depends only on its 4,096 bytes, its origin, the configuration latched at its first beat and the design's MERGE_WIDTH, which is 8. MERGE_WIDTH enters through the table fold of section 4.2 alone. This section defines the output exactly.
 
 4.1 Move-to-front and zero-run coding
 -------------------------------------
@@ -164,6 +164,30 @@ Group 0 founds table 0 and is its leader, and the table count T starts at 1. Eac
 Let dmin be the smallest of these distances and t* the lowest table that reaches it. If dmin is greater than threshold and T is below the table limit, group g founds table T and becomes its leader, sel[g] = T, and T grows by one. Otherwise sel[g] = t*. The table limit is the table_limit field, with 0 taken as 1 and 7 as 6.
 
 The distance is taken over the two half-histograms because each histogram memory serves one parity. It equals the full-histogram distance when both groups split every symbol evenly between the parities and is larger otherwise. A period-2 symbol pattern whose phase shifts between groups can therefore found an extra table, which costs compression but never correctness.
+
+The sorter's time grows with the number of tables and with their leaves, so the table count is bounded once more after the last group. D is the number of distinct symbol values, 0 to 257 with EOB included, that occur in the block. No table can have more than D leaves. T_D, the number of tables allowed for D, is given in the table below for each MERGE_WIDTH. It is derived from the sorter's cycle budget in the enargite_enc Design Specification, section 3.3.
+
++-------------+------------------------+-------------------------+
+| D           | T_D at MERGE_WIDTH 8   | T_D at MERGE_WIDTH 16   |
++=============+========================+=========================+
+| 1           | 6                      | 6                       |
++-------------+------------------------+-------------------------+
+| 2 to 9      | 6                      | 4                       |
++-------------+------------------------+-------------------------+
+| 10 to 65    | 6                      | 3                       |
++-------------+------------------------+-------------------------+
+| 66 to 80    | 6                      | 2                       |
++-------------+------------------------+-------------------------+
+| 81 to 121   | 5                      | 2                       |
++-------------+------------------------+-------------------------+
+| 122 to 173  | 4                      | 2                       |
++-------------+------------------------+-------------------------+
+| 174 to 203  | 3                      | 2                       |
++-------------+------------------------+-------------------------+
+| 204 to 258  | 3                      | 1                       |
++-------------+------------------------+-------------------------+
+
+If T is greater than T_D, every selector is folded to sel[g] mod T_D and the block has T_D tables. Otherwise the selectors and T stand. The founding above is not changed by the fold, and table_limit and threshold act on the founding only. Tables 0 to T_D - 1 keep their leaders, so every folded table holds at least one group. From here on sel[g] and T are the folded values, and the counts, the header and EOB's table all follow them.
 
 The count of symbol r in table t is the number of positions p that hold r and have sel[g(p)] = t.
 
@@ -235,7 +259,7 @@ Each block is a separate bitstream that starts on a new beat. Bit k of the strea
 | Padding          | 1 to 64    | Zero, to the end of the beat                                         |
 +------------------+------------+----------------------------------------------------------------------+
 
-The header holds H = 34 + 3G + 1,032T bits. With B the total number of header and code bits, the block takes floor(B / 64) + 1 beats, so at least one padding bit follows the data and bit 63 of a block's last beat is always 0. out_last is 1 on the last beat and 0 on the others. A block takes at most 1,060 beats. The header alone carries what a decoder needs to rebuild the tables, and the symbol count tells it where the codes end, with EOB as the last symbol.
+The header holds H = 34 + 3G + 1,032T bits. With B the total number of header and code bits, the block takes floor(B / 64) + 1 beats, so at least one padding bit follows the data and bit 63 of a block's last beat is always 0. out_last is 1 on the last beat and 0 on the others. A block takes at most 1,060 beats, the figure for G = 32, T = 6 and a 15-bit code for each of 4,097 symbols, and the fold of section 4.2 only lowers T. The header alone carries what a decoder needs to rebuild the tables, and the symbol count tells it where the codes end, with EOB as the last symbol.
 
 5.3 Reset marker
 ----------------

@@ -27,13 +27,11 @@ The design targets are listed below.
 +------------------------------+--------------------------------------------------------------------------+
 | Modes                        | func, and shift at 100 MHz on eight balanced scan chains                 |
 +------------------------------+--------------------------------------------------------------------------+
-| Throughput                   | Mean block period over the sustained workload at most 4,096 + 49,152 /   |
-|                              | MERGE_WIDTH cycles, which is 10,240 cycles at 8 and 7,168 cycles (about  |
-|                              | 460 MB/s) at 16                                                          |
+| Throughput                   | Every block period (section 3.2) at most 4,096 + 49,152 / MERGE_WIDTH    |
+|                              | cycles, which is 10,240 cycles at 8 and 7,168 cycles (about 460 MB/s) at |
+|                              | 16                                                                       |
 +------------------------------+--------------------------------------------------------------------------+
-| Throughput limit at sign-off | bench_block_cycles at most 10,240                                        |
-+------------------------------+--------------------------------------------------------------------------+
-| Worst-case block period      | Published as block_cycles_worst and tracked, not bound (section 3.3)     |
+| Throughput limit at sign-off | bench_block_cycles and bench_block_cycles_worst at most 10,240           |
 +------------------------------+--------------------------------------------------------------------------+
 | Cells                        | About 60,000 at MERGE_WIDTH 8. SLVT at most 35% of the cells, LVT        |
 |                              | unrestricted, no xp33 drive strengths                                    |
@@ -68,8 +66,9 @@ The units follow the data. The table gives the instance, module and work of each
 |              |               | stream positions in u_hist0 and odd ones in u_hist1                         |
 +--------------+---------------+-----------------------------------------------------------------------------+
 | u_selector   | enc_selector  | Assigns each group to a table as the group completes, counts symbols 256    |
-|              |               | and 257 per table, then runs the count pass that writes the table counts    |
-|              |               | into the table store                                                        |
+|              |               | and 257 per table, folds the tables to the sort budget after the last       |
+|              |               | group, then runs the count pass that writes the table counts into the table |
+|              |               | store                                                                       |
 +--------------+---------------+-----------------------------------------------------------------------------+
 | u_sorter     | enc_sorter    | Scans the table store for each table's counts, sorts them, runs             |
 |              |               | package-merge limited to 15 bits, derives the code lengths by symbol, and   |
@@ -87,7 +86,7 @@ The intake takes at most one beat every four cycles and handles one byte a cycle
 
 The counter sends even stream positions to u_hist0 and odd ones to u_hist1. A memory reads the row of the symbol on one cycle and writes it back incremented on the next, and because positions alternate, no two updates of one memory overlap. Each memory has 256 row-valid flops, and an invalid row reads as zero, so no clearing pass is needed. The flags are cleared once the count pass has read the last row, and when a fragment is dropped. Symbols 256 and 257 have no memory row and are counted in the selector.
 
-The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. Symbol 256, move-to-front index 255, is counted per parity for the current group, for the previous group and for each leader, so it enters the distance like any other symbol. Its two parities are added to a total per table when each group is decided. Symbol 257, EOB, occurs once, so its count is 1 in the table of the last group and 0 in the others. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. After the last symbol the count pass reads both histogram memories row by row, adds the lanes of the groups of each table, takes rows 256 and 257 from the totals, and writes the six counts of each row into the table store.
+The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. Symbol 256, move-to-front index 255, is counted per parity for the current group, for the previous group and for each leader, so it enters the distance like any other symbol. Its two parities are added to a total per table when each group is decided. Symbol 257, EOB, occurs once, so its count is 1 in the table of the last group and 0 in the others. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. It also counts the distinct symbols D of the block as they first occur, and after the last group it folds the tables to T_D, one table a cycle (Interface Specification, section 4.2). The count pass then reads both histogram memories row by row, adds the lanes of the groups of each table, takes rows 256 and 257 from the totals, and writes the six counts of each row into the table store.
 
 The sorter takes the block's table store on the block handshake at the end of the count pass and processes the tables one after another (section 5). Its code pass writes each row once with the six codes and lengths and streams the header's length fields to the emitter in the same pass. The emitter sends the fixed header fields and the selectors as 24-bit items, one a cycle, as soon as it has the block's metadata, then the length fields, one transfer a cycle, then one symbol a cycle. It reads the symbol buffer once every four symbols and the table store once a symbol.
 
@@ -113,7 +112,8 @@ The duration of each step is given below. N is the block's symbol count. The int
 |              |                        | case, move-to-front indices 0, 0, 0, x, y                      |
 +--------------+------------------------+----------------------------------------------------------------+
 | Count pass   | Histogram memories,    | C_count = 258 rows + 3 = 261. From EOB to the block handshake  |
-|              | table store            | offer, 267 when the table store is free                        |
+|              | table store            | offer, 267 when the table store is free, plus one cycle for    |
+|              |                        | each table that a fold removes                                 |
 +--------------+------------------------+----------------------------------------------------------------+
 | Sorter       | Table store, u_leaf,   | C_sorter (section 5.1)                                         |
 |              | u_pkg0, u_pkg1,        |                                                                |
@@ -133,20 +133,33 @@ plus a few cycles of hand-over between the owners.
 3.2 Block period
 ----------------
 
-In steady state the block period is the larger of the table store's occupancy and the front end's cycle. The intake of the next block starts about 6 cycles after the block handshake, so::
+The block period of block k is the number of cycles between the first output beat of block k and the first output beat of block k + 1. With out_ready held at 1, the first beat follows the start of the block's count pass by a fixed latency. The count pass of block k + 1 starts once block k has released the table store and block k + 1 has been taken in, and its intake starts about 6 cycles after the block handshake of block k. The period is therefore, to within a few cycles::
 
-    P_front = C_intake + 267 + 6      (about)
-    P       = max(P_front, P_store)
+    P_front(k + 1) = C_intake(k + 1) + 267 + 6
+    P(k)           = max(P_store(k), P_front(k + 1))
 
-P_front is at least about 4,370 cycles. The throughput target is the mean of P over the sustained workload, 4,096 + 49,152 / MERGE_WIDTH cycles, which is 10,240 at MERGE_WIDTH 8. Bench run B1 meets it with a wide margin (section 3.4). Bench run B0 at MERGE_WIDTH 16 measured 5,093 against 7,168.
+Every block period must be at most 4,096 + 49,152 / MERGE_WIDTH cycles, which is 10,240 at MERGE_WIDTH 8 and 7,168 at 16. The sort budget of section 3.3 keeps P_store within this figure, and P_front is at least about 4,370 cycles. The throughput target, the mean period over the sustained workload, is the same figure. Bench run B1 measured a mean of 5,220 cycles at MERGE_WIDTH 8 and bench run B0 5,093 at 16 (section 3.4).
 
-3.3 Worst case
---------------
+On a mixed stream the distance between out_last beats is not the period. After a short block the gap holds the whole intake and table store time of the next block but only the table store time of the short one. A block of 4,096 zero bytes followed by the worst block of section 3.3 gives a gap of about 12,783 cycles, although both periods meet the bound.
 
-P is largest for a block whose six tables each hold about 258 leaves, as random-like data gives, because the sorter then dominates P_store. Its 32 groups found six tables, and each table collects most of the 257 symbols other than EOB, which falls in one of them. For n = 258 the lists hold 387, 451, 483, 499, 507, 511 and 513 items for l = 2 to 8 and 514 items from l = 9 on, 6,949 items in all. The formulas of section 5.1 then give the cycles per table below.
+3.3 Sort budget and worst case
+------------------------------
+
+Every block must fit in 4,096 + 49,152 / W cycles, W being MERGE_WIDTH. Without a bound the sorter exceeds this when several tables each hold most of the symbols. The worst block of bench run B1 had N = 4,091 and 32 groups in six tables, each table holding the 257 symbols other than EOB and one of them EOB as well, and it held the table store for 14,780 cycles at W = 8, against 10,240. Six blocks of random bytes took 13,591.8 cycles on average on the RTL without the fold (bench run B3). The selector therefore limits the sorter's work. After the last group it folds the tables into T_D tables when the number D of distinct symbols in the block could overrun the sort budget B_W, as the Interface Specification, section 4.2 defines. For random-like data one table codes about as well as six, so the fold costs little where it acts.
+
+The cost of one table of n leaves is bounded by the formulas of section 5.1, with the length count taken over whole lists (m_l at most L_l) and the limits phase at its longest::
+
+    c(n) = 266 + S (ceil(n / W) + 14)
+               + sum over l = 2 to 15 of (ceil(L_l / W) + 10)
+               + sum over l = 2 to 15 of (ceil(L_l / 64) + 2)
+               + 28
+    S    = max(1, ceil(log2(ceil(n / 16))))
+    c(1) = 266 + 15 + 28 = 309
+
+S is the number of sort passes. c(n) does not fall as n grows, and no table has more than D leaves, so a block of T tables costs the sorter at most T c(D) before its last scan. At n = 258 the lists hold 387, 451, 483, 499, 507, 511 and 513 items for l = 2 to 8 and 514 from l = 9 on, 6,949 items in all. The terms of c(258) are given below.
 
 +------------------------------------+--------------------+--------------------+
-| Phase, n = 258                     | MERGE_WIDTH = 16   | MERGE_WIDTH = 8    |
+| Term of c(258)                     | W = 16             | W = 8              |
 +====================================+====================+====================+
 | Scan                               | 266                | 266                |
 +------------------------------------+--------------------+--------------------+
@@ -154,56 +167,87 @@ P is largest for a block whose six tables each hold about 258 leaves, as random-
 +------------------------------------+--------------------+--------------------+
 | Merges                             | 585                | 1,018              |
 +------------------------------------+--------------------+--------------------+
-| Length count                       | 82                 | 82                 |
+| Length count, whole lists          | 147                | 147                |
 +------------------------------------+--------------------+--------------------+
-| Limits and code bases              | 20 to 28           | 20 to 28           |
+| Limits and code bases              | 28                 | 28                 |
 +------------------------------------+--------------------+--------------------+
-| Table, about                       | 1,112              | 1,625              |
+| c(258)                             | 1,181              | 1,694              |
 +------------------------------------+--------------------+--------------------+
 
-Six such tables, the last scan and the code pass give about 7,200 cycles at MERGE_WIDTH 16 and 10,270 at 8. The block period then follows from P_store, as the table shows for N = 4,097. The sorter row is the measurement of the sorter's unit bench, and the last rows are measured on the worst run.
+The sorter's unit bench measured 10,261 cycles for six tables of 258 leaves at W = 8 and 2,166 for one, so each added table takes (10,261 - 2,166) / 5 = 1,619 cycles. The remaining 2,166 - 1,619 = 547 cycles of the one-table figure are the last scan and the code pass, so one table of one leaf, measured at 828 cycles, takes 281 for the table itself. At W = 16 the figures are 7,219 for six tables and 1,655 for one, or 1,113 a table.
 
-+----------------------------------------------+----------------------+----------------------+
-| Term                                         | MERGE_WIDTH = 16     | MERGE_WIDTH = 8      |
-+==============================================+======================+======================+
-| Count pass                                   | 261                  | 261                  |
-+----------------------------------------------+----------------------+----------------------+
-| Sorter, six tables of 258 leaves, unit bench | 7,219                | 10,261               |
-+----------------------------------------------+----------------------+----------------------+
-| Table store held by the emission, N = 4,097  | 4,102                | 4,102                |
-+----------------------------------------------+----------------------+----------------------+
-| Sum                                          | 11,582               | 14,624               |
-+----------------------------------------------+----------------------+----------------------+
-| block_cycles_worst                           | 11,704, bench run B0 | 14,780, bench run B1 |
-+----------------------------------------------+----------------------+----------------------+
-| Sustained target                             | 7,168                | 10,240               |
-+----------------------------------------------+----------------------+----------------------+
+The fixed part F of a block is what the table store holds apart from the scan and sort of each table: the count pass (261), the last scan (266), the code pass (258), the emission (N + 5) and the hand-over between the owners. These terms do not depend on W. F is taken from the worst block of bench run B1, whose six tables are near full (the case generator asserted at least 250 leaves in each), so that the unit bench's figure for a full table applies to within a few cycles a table. That gives F = 14,780 - 6 x 1,619 = 5,066 at N = 4,091, of which about 185 cycles are hand-over and pipeline latency. The difference between runs B1 and B0, 14,780 - 11,704 = 3,076 cycles, agrees with six tables of 258 leaves, for which the unit bench gives 6 x (1,619 - 1,113) = 3,036 and c(n) gives 3,078. Bench run B0 at W = 16 gives 11,704 - 6 x 1,113 = 5,026 on the same blocks, and the larger figure is used for both widths. Five of the six tables have 257 leaves, and c(257) = 1,678 lies 16 cycles below c(258), so F may be up to 5 x 16 = 80 cycles larger than 5,066 if the sorter's cycles follow c(n). A further 74 cycles are kept as margin, for the hand-over of other blocks and for the 6 cycles of emission that N = 4,097 adds, so::
 
-The worst case is over the sustained target, by 4,540 cycles (44%) at MERGE_WIDTH 8 and by 4,536 cycles at 16. The remaining difference between the sum and the measured period is the hand-over between the owners and the pipeline latencies. The worst case stays open. It is published as block_cycles_worst beside the sustained figure and tracked from run to run, and it does not bind the throughput goal, which is the mean over the sustained workload. That mean is 5,220 cycles in bench run B1, under the target of 10,240.
+    B_W = 4,096 + 49,152 / W - 5,066 - 74
+    B_8  = 10,240 - 5,140 = 5,100
+    B_16 =  7,168 - 5,140 = 2,028
+
+    T_D = min(6, max(1, floor(B_W / c(D))))
+
+The boundaries of T_D are given below, with c at the last D of each range. The table of the Interface Specification, section 4.2 lists the same ranges.
+
++-------+-------------+--------+-------------+-------+
+| W     | D           | c(D)   | T_D         | T_D   |
+|       |             | at the |             | c(D)  |
+|       |             | end    |             |       |
++=======+=============+========+=============+=======+
+| 8     | 1 to 80     | 847    | 6           | 5,082 |
++-------+-------------+--------+-------------+-------+
+| 8     | 81 to 121   | 1,016  | 5           | 5,080 |
++-------+-------------+--------+-------------+-------+
+| 8     | 122 to 173  | 1,272  | 4           | 5,088 |
++-------+-------------+--------+-------------+-------+
+| 8     | 174 to 258  | 1,694  | 3           | 5,082 |
++-------+-------------+--------+-------------+-------+
+| 16    | 1           | 309    | 6           | 1,854 |
++-------+-------------+--------+-------------+-------+
+| 16    | 2 to 9      | 505    | 4           | 2,020 |
++-------+-------------+--------+-------------+-------+
+| 16    | 10 to 65    | 658    | 3           | 1,974 |
++-------+-------------+--------+-------------+-------+
+| 16    | 66 to 203   | 1,014  | 2           | 2,028 |
++-------+-------------+--------+-------------+-------+
+| 16    | 204 to 258  | 1,181  | 1           | 1,181 |
++-------+-------------+--------+-------------+-------+
+
+The first value of c in each range is 851 at D = 81, 1,025 at 122 and 1,282 at 174 for W = 8, and 505 at D = 2, 518 at 10, 678 at 66 and 1,016 at 204 for W = 16. D = 1 cannot occur, because every block holds EOB and at least one other symbol.
+
+The worst block under the fold is the one with the largest T_D c(D). At W = 8 it has D = 172 or 173 in four tables, for a sort bound of 4 x 1,272 = 5,088 cycles, and at W = 16 it has D = 203 in two tables, 2 x 1,014 = 2,028 cycles. EOB occurs in one table only, so no block can give every table all D symbols. The worst-case stream of the bench at W = 8 therefore uses blocks with D = 173 and N = 4,097 whose groups 0 to 5 found six tables, folded to four with 172, 173, 172 and 172 leaves. With F taken at N = 4,097 the predicted block periods are at most::
+
+    W = 8:   P = 5,066 + 6 + 5,088 = 10,160   (bound 10,240)
+    W = 16:  P = 5,066 + 6 + 2,028 =  7,100   (bound  7,168)
+
+If F is 80 cycles larger, the prediction at W = 8 reaches 10,240 exactly, so at that width the bound rests on the bench's measurement. At W = 16 run B0's own F, 5,032 at N = 4,097, leaves room for those 80 cycles (7,140). Bench run B3 measured 9,807.5 cycles on average over a stream of four worst-case blocks, and 9,810 for the longest block, as intervals between out_last beats. Its random run, six block-sorted blocks of random bytes with D = 257 and six tables folded to three, measured 9,648.2 on average and 9,684 for the longest block. MERGE_WIDTH 16 has not been simulated with the fold. The front end does not set the period at either width, since P_front is at most about 5,739 + 273 = 6,012 cycles (section 3.2).
+
+The measurements agree with c(n) as a bound on one table at three leaf counts. At n = 1 and n = 258 the sorter's unit bench gives 281 and 1,619 cycles at W = 8 against c(n) = 309 and 1,694, and 1,113 against 1,181 at W = 16. At n = 173 the longest worst block of run B3 leaves 9,810 - 5,072 = 4,738 cycles for four tables, about 1,185 a table against 1,272. c(n) has not been measured at other leaf counts, and no block with other counts at the same D and table count has been run.
 
 3.4 Cycle figures
 -----------------
 
-The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed fields and selectors fill beats 0 and 1 (130 bits), so that beat 2 is the first to wait for the code pass. The last column gives the values of bench run B1 at MERGE_WIDTH 8.
+The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed header fields and selectors take bits 0 to 129, so that beat 2 is the first beat with a length field and the first to wait for the code pass. The block figures are means of the block period of section 3.2. The workload, worst, random and mixed runs fail when any block period exceeds 4,096 + 49,152 / MERGE_WIDTH cycles. The last two columns give the values of bench runs B1 and B3 at MERGE_WIDTH 8, whose block figures were taken between out_last beats.
 
-+----------------------+------------------------------------------------------+---------------+----------+
-| Figure               | Definition                                           | Testbench run | Run B1   |
-+======================+======================================================+===============+==========+
-| count_cycles         | From the cycle in which in_last is accepted to the   | workload      | 291      |
-|                      | first output beat of the block                       |               |          |
-+----------------------+------------------------------------------------------+---------------+----------+
-| sort_cycles          | From the first beat of the block to beat 2, the      | workload      | 2,341    |
-|                      | first beat that holds length fields beyond bit 128   |               |          |
-+----------------------+------------------------------------------------------+---------------+----------+
-| code_cycles          | From beat 2 to the first beat that holds a bit of a  | workload      | 267      |
-|                      | coded symbol                                         |               |          |
-+----------------------+------------------------------------------------------+---------------+----------+
-| block_cycles         | Mean distance in cycles between consecutive out_last | workload      | 5,219.8  |
-|                      | beats in the steady state of the sustained workload  |               |          |
-+----------------------+------------------------------------------------------+---------------+----------+
-| block_cycles_worst   | The same distance on a stream of worst-case blocks   | worst         | 14,780   |
-|                      | (section 3.3)                                        |               |          |
-+----------------------+------------------------------------------------------+---------------+----------+
++---------------------+--------------------------------------------------+----------+------------+---------+
+| Figure              | Definition                                       | Run      | Run B1     | Run B3  |
++=====================+==================================================+==========+============+=========+
+| count_cycles        | From the cycle in which in_last is accepted to   | workload | 291        | 291     |
+|                     | the first output beat of the block               |          |            |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
+| sort_cycles         | From the first beat of the block to beat 2, the  | workload | 2,341      | 2,341   |
+|                     | first beat that holds a length field             |          |            |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
+| code_cycles         | From beat 2 to the first beat that holds a bit   | workload | 267        | 267     |
+|                     | of a coded symbol                                |          |            |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
+| block_cycles        | Mean block period in the steady state of the     | workload | 5,219.8    | 5,219.8 |
+|                     | sustained workload                               |          |            |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
+| block_cycles_worst  | Mean block period on a stream of worst-case      | worst    | 14,780,    | 9,807.5 |
+|                     | blocks (section 3.3)                             |          | before the |         |
+|                     |                                                  |          | fold       |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
+| block_cycles_random | Mean block period on a stream of six             | random   | \-         | 9,648.2 |
+|                     | block-sorted blocks of random bytes              |          |            |         |
++---------------------+--------------------------------------------------+----------+------------+---------+
 
 4 Memories
 ==========
@@ -339,7 +383,7 @@ The sorter processes the tables of a block in series, each through the first fiv
 |               | u_leaf           | len_data transfer a row, then codes_done     | with len_ready at 0     |
 +---------------+------------------+----------------------------------------------+-------------------------+
 
-A table with one leaf goes through the scan, one sort pass and the limits, skips the merges and the length count, and gets length 1. The sorter's unit bench measured, from the block handshake to codes_done, 1,655 cycles at MERGE_WIDTH 16 and 2,166 at 8 for one table of 258 leaves, and 828 cycles for one table of one leaf. The figures for six tables are given in section 3.3.
+A table with one leaf goes through the scan, one sort pass and the limits, skips the merges and the length count, and gets length 1. The sorter's unit bench measured, from the block handshake to codes_done, 1,655 cycles at MERGE_WIDTH 16 and 2,166 at 8 for one table of 258 leaves, and 828 cycles for one table of one leaf. The figures for six tables, and the bound c(n) on one table that the selector's fold uses, are given in section 3.3.
 
 The tables are processed in series. The merge engine and the package memories serve one table at a time, and the scan of table t + 1 needs the limits of table t to compute its lengths.
 
@@ -562,7 +606,7 @@ Full scan uses eight balanced chains from scan_in[i] to scan_out[i], whose lengt
 13 MERGE_WIDTH and the cell budget
 ==================================
 
-MERGE_WIDTH is a parameter of enargite_enc, passed to enc_sorter, and is legal from 8 to 16. A merge over L items takes about ceil(L / MERGE_WIDTH) + 10 cycles, and the sustained target is 4,096 + 49,152 / MERGE_WIDTH cycles a block. The width is chosen by a fixed rule: synthesize at 16 first, then take the width within 8 to 16 whose cell count is nearest 50,000. The synthesis runs are listed below. Each synthesized the whole level at SS with the func constraints, the 150 ps synthesis margin and the LVT and SLVT libraries.
+MERGE_WIDTH is a parameter of enargite_enc, passed to enc_sorter and enc_selector. It was chosen from 8 to 16, but the selector's fold has T_D only for 8 and 16 (section 3.3), so the RTL accepts those two widths alone. A merge over L items takes about ceil(L / MERGE_WIDTH) + 10 cycles, and every block period must be at most 4,096 + 49,152 / MERGE_WIDTH cycles (section 3.2). The width is chosen by a fixed rule: synthesize at 16 first, then take the width within 8 to 16 whose cell count is nearest 50,000. The synthesis runs are listed below. Each synthesized the whole level at SS with the func constraints, the 150 ps synthesis margin and the LVT and SLVT libraries.
 
 +------+--------------------+-------------+---------+---------+-----------------+------------+
 | Run  | RTL                | MERGE_WIDTH | Cells   | Flops   | Cell area (um2) | SLVT share |
@@ -571,12 +615,12 @@ MERGE_WIDTH is a parameter of enargite_enc, passed to enc_sorter, and is legal f
 +------+--------------------+-------------+---------+---------+-----------------+------------+
 | S2   | First complete RTL | 8           | 65,535  | 11,927  | 7,973           | 8.4%       |
 +------+--------------------+-------------+---------+---------+-----------------+------------+
-| S3   | Current RTL        | 16          | 70,885  | 12,213  | 8,547           | 6.3%       |
+| S3   | Reworked RTL       | 16          | 70,885  | 12,213  | 8,547           | 6.3%       |
 +------+--------------------+-------------+---------+---------+-----------------+------------+
-| S4   | Current RTL        | 8           | 59,770  | 10,955  | 7,324           | 6.6%       |
+| S4   | Reworked RTL       | 8           | 59,770  | 10,955  | 7,324           | 6.6%       |
 +------+--------------------+-------------+---------+---------+-----------------+------------+
 
-No width in 8 to 16 reaches 50,000 cells, so MERGE_WIDTH is 8, which is the RTL default and the flow's setting. The planned size of about 50,000 cells is corrected to about 60,000. The function was neither padded nor cut to meet a cell count. Run S4 holds five clock gates and no latches besides the nine macros.
+No width in 8 to 16 reaches 50,000 cells, so MERGE_WIDTH is 8, which is the RTL default and the flow's setting. The planned size of about 50,000 cells is corrected to about 60,000. The function was neither padded nor cut to meet a cell count. Run S4 holds five clock gates and no latches besides the nine macros. The selector's fold was added after the freeze (section 15) and has not been synthesized, so every cell figure in this section is that of the RTL before it.
 
 The unit estimates at MERGE_WIDTH 8 are given below. They come from the units alone and are not a split of the flat count of run S4.
 
@@ -611,16 +655,27 @@ The top-level testbench compares every output block with the reference model and
 +============+======================================================================================+
 | workload   | The sustained workload of sorted text and record data from the reference model,      |
 |            | blocks back to back with out_ready held at 1. It prints the cycle figures of section |
-|            | 3.4 and records the activity for power.                                              |
+|            | 3.4, checks every block period in the steady state against the bound of section 3.2  |
+|            | and records the activity for power.                                                  |
 +------------+--------------------------------------------------------------------------------------+
-| worst      | A stream of worst-case blocks (section 3.3). It prints block_cycles_worst.           |
+| worst      | A stream of four worst-case blocks (section 3.3). It prints block_cycles_worst and   |
+|            | checks every block period.                                                           |
++------------+--------------------------------------------------------------------------------------+
+| random     | Six block-sorted blocks of random bytes, back to back, each with D = 257 and six     |
+|            | tables folded to three. It prints block_cycles_random and checks every block period. |
++------------+--------------------------------------------------------------------------------------+
+| mixed      | Short blocks (equal bytes, and a block of two distinct symbols) alternating with     |
+|            | worst-case and random blocks, back to back. It checks every block period, on the     |
+|            | stream where the distance between out_last beats is not the period (section 3.2).    |
 +------------+--------------------------------------------------------------------------------------+
 | stalls     | Random out_ready stalls, a stall on every other cycle and a stall on a last beat.    |
 +------------+--------------------------------------------------------------------------------------+
 | directed   | Single blocks aimed at one case each, among them all 258 symbols in one table, equal |
 |            | counts with different symbols, byte 0xFF first used late in a block, 4,096 equal     |
 |            | bytes, a period-2 symbol pattern, a table with every code length from 1 to 15 bits,  |
-|            | and a table of single counts right after the table that holds EOB.                   |
+|            | and a table of single counts right after the table that holds EOB. Six blocks, each  |
+|            | founding six tables, lie on either side of every step of T_D at MERGE_WIDTH 8, with  |
+|            | D = 80, 81, 121, 122, 173 and 174.                                                   |
 +------------+--------------------------------------------------------------------------------------+
 | framing    | Short blocks, blocks without in_last on beat 1,024 and in_last on every boundary     |
 |            | case, with the framing error count checked.                                          |
@@ -634,14 +689,16 @@ The top-level testbench compares every output block with the reference model and
 |            | simulator also runs it from three random two-state start states.                     |
 +------------+--------------------------------------------------------------------------------------+
 
-Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed. The deep-code and single-count cases and the two reset steps were added after run B2 and catch the mutants that B2 left; in sign-off run F2 one mutant survived of the 50 drawn.
+Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed. The deep-code and single-count cases and the two reset steps were added after run B2 and catch five of the seven mutants that B2 left. In sign-off run F2 one mutant survived of the 50 drawn. Bench run B3 ran the RTL with the fold before the mixed run existed, and all nine of its runs passed. Mutants and coverage were not run in B3.
 
 15 RTL freeze
 =============
 
 The RTL is frozen. Coverage in sign-off run F3 reached 98.8% of lines and 98.4% of branches, against 90% each, and the mutants passed both bars (one survivor of 50, listed in the bench record). A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, which the commit message and the run record give.
 
-The outline is frozen with it. The sign-off configuration holds the die at these figures as goals.
+The RTL was changed after the freeze for the worst-case block bound. The worst-case block took 14,780 cycles against 10,240 in bench run B1, and the specification now binds every block (section 3.2). The selector is the only unit that changed (section 2), and the top level passes MERGE_WIDTH to it. MERGE_WIDTH and the outline are kept. The coverage and mutant figures above were taken on the RTL before the change, and neither has been run on it since.
+
+The outline is frozen with the RTL. The sign-off configuration holds the die at these figures as goals.
 
 +--------------------------------+------------------------------------+
 | Item                           | Frozen value                       |
