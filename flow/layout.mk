@@ -269,9 +269,10 @@ LAYOUT_TARGETS += $(LAYOUT_DIR)/final.odb $(LAYOUT_GDS) $(LAYOUT_DIR)/routed.png
 VIEWS_DIR      = build/views
 VIEWS_WORK     = build/views_work
 VIEWS_SDC      = $(VIEWS_WORK)/constraints/$(notdir $(FUNC_SDC))
+VIEWS_MODES    = func shift
 VIEWS_ENV      = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
                  LAYOUT_TOP=$(TOP) LAYOUT_VIEWS_DIR=$(VIEWS_DIR) LAYOUT_VIEWS_WORK=$(VIEWS_WORK)
-VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds _func.sdc _shift.sdc \
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .gds $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
                    $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
 # $(1) names the log, $(2) is the script and $(3) adds to its environment.
@@ -282,7 +283,7 @@ define view_step
 
 endef
 
-.PHONY: views
+.PHONY: views views-check
 
 VIEWS_SPEF     = $(SIGNOFF_OUT)/parasitics
 
@@ -299,9 +300,67 @@ views: $(LAYOUT_DIR)/final.odb $(LAYOUT_GDS)
 	for corner in $(CORNERS); do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef || exit 1; done
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(LAYOUT_GDS) $(VIEWS_DIR)/$(TOP).gds
-	$(foreach view,lef $(CORNERS),$(call view_step,check_$(view),check_views,LAYOUT_VIEW_CHECK=$(view)))
+	@$(MAKE) --no-print-directory views-check
+
+# Every view is read back: the abstract, each Liberty, the GDS, and the
+# netlist with each corner's parasitics and both modes' constraints,
+# which must stand alone. The abstract's check goes first, since it
+# leaves the layout's ports for the others.
+views-check:
 	@for file in $(VIEWS_FILES); do \
 	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
-	@grep -h '^result' $(VIEWS_WORK)/check_*.log
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_WORK)/check_*.log $(VIEWS_WORK)/layout_ports.txt
+	$(call view_step,check_lef,check_views,LAYOUT_VIEW_CHECK=lef)
+	$(foreach corner,$(CORNERS),$(call view_step,check_lib_$(corner),check_views,LAYOUT_VIEW_CHECK=liberty LAYOUT_VIEW_CORNER=$(corner)))
+	$(foreach corner,$(CORNERS),$(call view_step,check_netlist_$(corner),check_views,LAYOUT_VIEW_CHECK=netlist LAYOUT_VIEW_CORNER=$(corner) LAYOUT_VIEW_MODES='$(VIEWS_MODES)'))
+	$(PYTHON_EXE) flow/check_views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --ports $(VIEWS_WORK)/layout_ports.txt --top $(TOP) --macros $(MACROS) > $(VIEWS_WORK)/check_gds.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/check_gds.log; exit 1; }
+	@grep -h -E '^(note|result)' $(VIEWS_WORK)/check_*.log
 	@ls -l $(VIEWS_FILES)
+
+# ------------------------------------------------------------------
+# Figures of the integration notes
+# ------------------------------------------------------------------
+
+# Pins and supplies from the final DEF, the scan chains as stitched, and
+# the clock insertion delay of each mode and corner on sign-off's
+# extraction of the same layout, one session a scene. The constraints
+# are copied without set_driving_cell, so that the delays count from the
+# clock port pin, at each of the port transitions listed. The digests
+# name the layout that was measured.
+INTEGRATION_DIR         = build/integration
+INTEGRATION_SCENES      = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(CORNERS)))
+INTEGRATION_CLOCK_SLEWS = 0 50 100
+STRAP_LAYERS            = M5 M6 M7 M8 M9
+
+# $(1) is the mode and $(2) the corner.
+define integration_scene
+	$(LAYOUT_ENV) LAYOUT_SDC=$(INTEGRATION_DIR)/constraints/$(notdir $(FUNC_SDC)) \
+	  LAYOUT_SHIFT_SDC=$(INTEGRATION_DIR)/constraints/$(notdir $(SHIFT_SDC)) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  INTEGRATION_DIR=$(INTEGRATION_DIR) INTEGRATION_MODE=$(1) INTEGRATION_CORNER=$(2) \
+	  INTEGRATION_SPEF=$(VIEWS_SPEF)/$(2).spef INTEGRATION_CLOCK_SLEWS='$(INTEGRATION_CLOCK_SLEWS)' \
+	  $(PNR) -exit flow/clock_insertion.tcl > $(INTEGRATION_DIR)/clock_insertion_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(INTEGRATION_DIR)/clock_insertion_$(1)_$(2).log; exit 1; }
+	$(PNR_LOG_CHECK) $(INTEGRATION_DIR)/clock_insertion_$(1)_$(2).log
+
+endef
+
+.PHONY: integration-figures
+
+integration-figures: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.rpt
+	@$(SIGNOFF_OF_LAYOUT)
+	rm -rf $(INTEGRATION_DIR)
+	mkdir -p $(INTEGRATION_DIR)/constraints
+	sha256sum $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.rpt \
+	  $(foreach corner,$(CORNERS),$(VIEWS_SPEF)/$(corner).spef) > $(INTEGRATION_DIR)/inputs.sha256
+	python3 scripts/pin_report.py --def $(LAYOUT_DIR)/final.def --strap-layers $(STRAP_LAYERS) \
+	  --report $(INTEGRATION_DIR)/pins.rpt
+	python3 scripts/chain_report.py --chains $(LAYOUT_DIR)/scan_chains.rpt --report $(INTEGRATION_DIR)/scan_chains.rpt
+	cp $(CONSTRAINTS) $(INTEGRATION_DIR)/constraints/
+	sed -i '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(INTEGRATION_DIR)/constraints/*
+	! grep -n set_driving_cell $(INTEGRATION_DIR)/constraints/*
+	$(foreach scene,$(INTEGRATION_SCENES),$(call integration_scene,$(word 1,$(subst _, ,$(scene))),$(word 2,$(subst _, ,$(scene)))))
+	@ls $(INTEGRATION_DIR)/*.rpt

@@ -1,0 +1,397 @@
+..
+   ==================================================================
+   integration.rst : chip integration notes of enargite_enc
+   ==================================================================
+
+==================================
+enargite_enc Integration Notes
+==================================
+
+1 Design
+========
+
+enargite_enc is the block-sort entropy encoder of the inline storage compression chip, which carries sixteen copies of it. Each copy is one hardened block on ASAP7 with nine SRAM macros, 241.056 x 218.160 um, clocked by core_clk at 800 MHz and by ring_clk at 100 MHz. It takes sorted 4 KB blocks on a 32-bit valid/ready stream from the stream switch, which abuts its north edge, and returns them compressed on a 64-bit stream at the same edge. The configuration and status ring, scan, clocks and resets enter on the west edge. The function, ports and protocols are specified in the enargite_enc Interface Specification, and the design in the enargite_enc Design Specification.
+
+The figures below are those of layout L4 and of the extraction of sign-off run F6, which read the same final DEF. Sign-off run F7 rebuilt that DEF byte for byte from a clean checkout. The block is not signed off (section 11). A later layout, with a change in the selector and the same outline, will replace L4, and every figure measured on the layout will then be taken again by the make targets of section 2.
+
+2 Hand-off views
+================
+
+The views are built by ``make views`` after a layout and a whole sign-off run of it, and the target stops when the sign-off run read another final DEF. Every view is then read back by ``make views-check``, which ``make views`` runs last and which can also be run alone on views already built. The views and their read-back are listed below.
+
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| View         | File in build/views    | Content                              | Read back                            |
++==============+========================+======================================+======================================+
+| Abstract     | enargite_enc.lef       | Outline, the 140 signal pins and the | Each pin against the port of the     |
+|              |                        | VDD and VSS pins, and the            | final layout, with its direction and |
+|              |                        | obstructions of every layer          | a shape                              |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| Timing model | enargite_enc_SS.lib,   | Functional mode, one corner each,    | Pins against the layout. Every input |
+|              | enargite_enc_TT.lib,   | written in a session of its own from | but the held ones has a setup check, |
+|              | enargite_enc_FF.lib    | constraints without set_driving_cell | every output a clock arc and each    |
+|              |                        | (section 10)                         | clock port its tree's delay          |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| Netlist      | enargite_enc.v         | Routed netlist of 751,143 instances, | Links with the kit's cells and the   |
+|              |                        | fill and tap cells included          | macros, ports and instance count     |
+|              |                        |                                      | against the layout                   |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| Parasitics   | enargite_enc_SS.spef,  | Sign-off's extraction of each        | Read onto the netlist at its corner. |
+|              | enargite_enc_TT.spef,  | corner. The kit has one set of       | A driver without parasitics is       |
+|              | enargite_enc_FF.spef   | extraction rules, so the three files | accepted only on a net without load, |
+|              |                        | hold the same values                 | as on an unused SRAM output (24 such |
+|              |                        |                                      | drivers)                             |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| Constraints  | enargite_enc_func.sdc, | Both modes, written from the final   | Must stand alone, so that a line     |
+|              | enargite_enc_shift.sdc | layout with its SS extraction, with  | that reads another file, runs a      |
+|              |                        | their units stated                   | command of the build machine or      |
+|              |                        |                                      | names an absolute path fails the     |
+|              |                        |                                      | check. Each file is then read onto   |
+|              |                        |                                      | the netlist with the parasitics of   |
+|              |                        |                                      | every corner                         |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+| Layout       | enargite_enc.gds       | The final DEF merged with the kit's  | One top cell on the abstract's       |
+|              |                        | cell layouts. The kit holds no       | outline, a label for every port and  |
+|              |                        | layout for the SRAM macros, which    | supply, and no empty cell but the    |
+|              |                        | stay empty cells                     | five macro types                     |
++--------------+------------------------+--------------------------------------+--------------------------------------+
+
+Run H1 built and read back every view of layout L4 in 91 s. Read back on the netlist and F6's extraction, the functional constraints gave setup slacks of +121.5, +306.8 and +384.5 ps and hold slacks of +12.4, +12.0 and +9.3 ps at SS, TT and FF, and the shift constraints a setup slack of +3,899.6 ps at SS. These are shown for reference, and sign-off's own figures stand in the enargite_enc runs table.
+
+Some figures rest on assumptions and are estimates. The SRAM macros have a typical timing view only, which every corner uses with a 10% derate, so every path and clock figure that touches a macro is an estimate. Their power is taken as the specification's 2.5 mW a macro together with what their Liberty states, so the power and IR-drop figures of section 7 are estimates too.
+
+``make integration-figures`` measures the figures of sections 3, 5, 7.1 and 8 on the final layout and on sign-off's extraction of it, and writes them to build/integration with the digests of the files it read. The pins and supplies come from the final DEF, the scan chains from the chain report of the layout, and the clock insertion delay from one timing session a mode and corner.
+
+3 Pins
+======
+
+3.1 North edge
+--------------
+
+Both streams sit on the north edge, on M5, in the stream switch's pin order, with the intake west of the output and every bus in bit order from bit 0 at the west. Each pin is 0.024 um wide and 0.240 um deep, with its outer side on the die edge, and the pins stand 1.440 um apart. The groups are given below, with the x of the first and last pin centre from the die's west edge, measured on layout L4.
+
++--------------------------------+-------+-----------+--------------+--------------+
+| Group                          | Pins  | Direction | First x (um) | Last x (um)  |
++================================+=======+===========+==============+==============+
+| in_valid                       | 1     | in        | 35.340       |              |
++--------------------------------+-------+-----------+--------------+--------------+
+| in_ready                       | 1     | out       | 36.780       |              |
++--------------------------------+-------+-----------+--------------+--------------+
+| in_data[0] to in_data[31]      | 32    | in        | 38.220       | 82.860       |
++--------------------------------+-------+-----------+--------------+--------------+
+| in_last                        | 1     | in        | 84.300       |              |
++--------------------------------+-------+-----------+--------------+--------------+
+| in_origin[0] to in_origin[11]  | 12    | in        | 85.740       | 101.580      |
++--------------------------------+-------+-----------+--------------+--------------+
+| out_valid                      | 1     | out       | 120.348      |              |
++--------------------------------+-------+-----------+--------------+--------------+
+| out_ready                      | 1     | in        | 121.788      |              |
++--------------------------------+-------+-----------+--------------+--------------+
+| out_data[0] to out_data[63]    | 64    | out       | 123.228      | 213.948      |
++--------------------------------+-------+-----------+--------------+--------------+
+| out_last                       | 1     | out       | 215.388      |              |
++--------------------------------+-------+-----------+--------------+--------------+
+
+The stream switch abuts the north edge and must place its matching pins at these x positions, on M5, in the same order. The gap of 18.768 um between in_origin[11] and out_valid is part of the pin plan.
+
+3.2 West edge
+-------------
+
+The ring, clock, reset and scan pins sit on the west edge, on M4, in one group from north to south. Each pin is 0.240 um deep and 0.024 um wide, with its outer side on the die edge, and the pins stand 1.440 um apart. The table gives each pin's distance below the die's north-west corner and its y from the south edge, measured on layout L4.
+
++------------------------------+-----------+------------------------+----------------------+
+| Pins                         | Direction | Below the corner (um)  | y (um)               |
++==============================+===========+========================+======================+
+| ring_in                      | in        | 4.308                  | 213.852              |
++------------------------------+-----------+------------------------+----------------------+
+| ring_out                     | out       | 5.748                  | 212.412              |
++------------------------------+-----------+------------------------+----------------------+
+| ring_shift                   | in        | 7.188                  | 210.972              |
++------------------------------+-----------+------------------------+----------------------+
+| ring_update                  | in        | 8.628                  | 209.532              |
++------------------------------+-----------+------------------------+----------------------+
+| ring_rst_n                   | in        | 10.068                 | 208.092              |
++------------------------------+-----------+------------------------+----------------------+
+| ring_clk                     | in        | 11.508                 | 206.652              |
++------------------------------+-----------+------------------------+----------------------+
+| core_clk                     | in        | 12.948                 | 205.212              |
++------------------------------+-----------+------------------------+----------------------+
+| core_rst_n                   | in        | 14.388                 | 203.772              |
++------------------------------+-----------+------------------------+----------------------+
+| scan_mode                    | in        | 15.828                 | 202.332              |
++------------------------------+-----------+------------------------+----------------------+
+| scan_en                      | in        | 17.268                 | 200.892              |
++------------------------------+-----------+------------------------+----------------------+
+| scan_in[0] to scan_in[7]     | in        | 18.708 to 28.788       | 199.452 to 189.372   |
++------------------------------+-----------+------------------------+----------------------+
+| scan_out[0] to scan_out[7]   | out       | 30.228 to 40.308       | 187.932 to 177.852   |
++------------------------------+-----------+------------------------+----------------------+
+
+The south and east edges carry no signal pin.
+
+4 Port timing
+=============
+
+The port budgets are the specification's, as the enargite_enc Interface Specification, section 2.2 gives them. Each delay counts from the clock edge at one reference register of the port's clock, which the constraints choose as the register whose clock arrival lies nearest the mean of all the clock's registers at every corner, and which the hand-off constraints name with -reference_pin. That register sees the clock about the mean insertion delay of section 5 after the clock pin, at the transition that the chip delivers there, so the budgets count from the clock as the block's registers see it. The budgets by mode are given below.
+
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| Ports                      | Mode  | Clock     | Input delay  | Output delay | Driver            | Load  |
++============================+=======+===========+==============+==============+===================+=======+
+| in_valid, in_data,         | func  | core_clk  | 0 to 450 ps  |              | BUFx4_ASAP7_75t_L | 5 fF  |
+| in_last, in_origin,        |       |           |              |              |                   |       |
+| out_ready                  |       |           |              |              |                   |       |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| in_ready, out_valid,       | func  | core_clk  |              | 0 to 560 ps  |                   | 5 fF  |
+| out_data, out_last         |       |           |              |              |                   |       |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| ring_in, ring_shift,       | func  | ring_clk  | 0 to 5 ns    |              | BUFx4_ASAP7_75t_L | 10 fF |
+| ring_update                |       |           |              |              |                   |       |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| ring_out                   | func  | ring_clk  |              | 0 to 5 ns    |                   | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| scan_in                    | func  | core_clk  | 0 to 625 ps  |              | BUFx4_ASAP7_75t_L | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| scan_out                   | func  | core_clk  |              | 0 to 625 ps  |                   | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| scan_en, scan_mode         | func  |           | Held at 0    |              | BUFx4_ASAP7_75t_L | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| core_rst_n, ring_rst_n     | func  | Own clock | Asynchronous |              | BUFx4_ASAP7_75t_L | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| Every input                | shift | Its own   | 0 to 5 ns    |              | BUFx4_ASAP7_75t_L | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+| Every output               | shift | Its own   |              | 0 to 5 ns    |                   | 10 fF |
++----------------------------+-------+-----------+--------------+--------------+-------------------+-------+
+
+A reset pin reaches only the two-flop synchronizer of its own domain, and its wire is bounded to one core_clk period instead of being timed to a clock. In shift mode both clocks run at 100 MHz and are timed as one domain.
+
+The chip must guarantee the following for every copy:
+
+- core_clk reaches the stream switch's registers at the same time as the block's registers, so the chip's tree delivers it to the block's core_clk pin earlier by the block's insertion delay of section 5. Any skew between the two comes out of the budgets.
+- Every stream input reaches its pin at most 450 ps after that common edge and changes no earlier than the edge.
+- The chip's path from an output pin to the register that captures it, with that register's setup time, takes at most 560 ps, and the register's hold time is covered by the path alone.
+- Every input is driven at least as strongly as by BUFx4_ASAP7_75t_L, and no stream output carries more than 5 fF, nor any other output more than 10 fF. A chip that departs from these times the block with its timing model, which takes the real drive and load.
+- The ring pins meet the same rules against ring_clk within 5 ns on each side.
+- scan_en and scan_mode are held at 0 in functional operation, and scan_in at a defined level.
+
+5 Clocks
+========
+
+5.1 Insertion delay
+-------------------
+
+The chip's tree must balance the sixteen copies against each other and against the stream switch, so each copy's insertion delay is given below, from its clock pin to the clock pins of its sinks. It was measured on layout L4 with the extraction of sign-off run F6, at each corner in a session of its own, without the OCV derates, for a rising edge at the pin with an ideal (0 ps) transition. The early and late figures lie about 15 ps apart at SS even without derates, because the timer loads each net with the least pin capacitance that the kit's Liberty gives for early arrivals and the greatest for late ones. The mean is that of each sink's midpoint between early and late. Scan shift mode gives the same figures, since the clock passes the same cells in both modes.
+
++------------------------------------------------------------+---------+---------+---------+
+| Figure (ps)                                                | SS      | TT      | FF      |
++============================================================+=========+=========+=========+
+| core_clk to its 10,779 flops, least early                  | 227.0   | 171.8   | 140.7   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to its flops, mean                                | 241.3   | 182.9   | 150.6   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to its flops, greatest late                       | 259.3   | 196.2   | 161.3   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 249.3   | 188.7   | 155.1   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 264.6   | 202.4   | 168.5   |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its 150 flops, least early                     | 60.5    | 47.1    | 39.2    |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its flops, mean                                | 63.9    | 49.3    | 41.0    |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its flops, greatest late                       | 69.1    | 52.9    | 43.6    |
++------------------------------------------------------------+---------+---------+---------+
+
+A slower edge at the pin adds to every figure. The means at a 100 ps transition, measured the same way, are given below.
+
++----------------------------------------------+---------+---------+---------+
+| Mean at a 100 ps transition (ps)             | SS      | TT      | FF      |
++==============================================+=========+=========+=========+
+| core_clk to its flops                        | 257.3   | 194.0   | 158.2   |
++----------------------------------------------+---------+---------+---------+
+| core_clk to the SRAM clock pins (estimate)   | 265.3   | 199.8   | 162.7   |
++----------------------------------------------+---------+---------+---------+
+| ring_clk to its flops                        | 78.4    | 59.4    | 47.9    |
++----------------------------------------------+---------+---------+---------+
+
+The registers behind the stream ports see core_clk at a mean of 241.2 ps (inputs) and 241.5 ps (outputs) at SS, within 0.3 ps of the mean of all flops. The timing models carry the least early and greatest late delay of each clock as its clock tree path, as a function of the transition at the pin.
+
+5.2 Clock pins
+--------------
+
+The constraints limit the transition on every clock path to 100 ps, from the clock pin to the register clock pins, and the chip must deliver each clock to its pin within that limit. The block's tree meets it with the worst transition and the pin loads below, measured on layout L4 with F6's extraction (transition) and taken from the timing models of run H1 (capacitance).
+
++------------------------------------------------------------+---------+---------+---------+
+| Figure                                                     | SS      | TT      | FF      |
++============================================================+=========+=========+=========+
+| Worst transition in the core_clk tree, at the u_symbuf0    | 85.4    | 71.8    | 65.3    |
+| clock pin (ps)                                             |         |         |         |
++------------------------------------------------------------+---------+---------+---------+
+| Worst transition in the ring_clk tree (ps)                 | 34.2    | 25.7    | 22.5    |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk pin capacitance (fF)                              | 8.24    | 8.42    | 8.70    |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk pin capacitance (fF)                              | 12.10   | 12.28   | 12.56   |
++------------------------------------------------------------+---------+---------+---------+
+
+5.3 Clock relations
+-------------------
+
+In functional mode ring_clk is asynchronous to core_clk, and the two meet only at the configuration and status crossings inside the block, which the enargite_enc Design Specification, section 6.2 describes. The chip needs no phase relation between them and may take ring_clk from any 100 MHz source. In scan shift mode the tester drives both clocks at 100 MHz with their rising edges together at the pins, and the chains pass between the domains through lockup latches.
+
+6 Resets and the ring
+=====================
+
+6.1 Resets
+----------
+
+core_rst_n and ring_rst_n are active low and asynchronous, and each is synchronized on its own clock inside the block, on assertion and on release. Each must be held low for at least 4 ring_clk cycles (40 ns) with both clocks running, as the enargite_enc Interface Specification, section 8.3 requires. The outcome of each reset alone at the ports is summarized below, and the Interface Specification, sections 8.1, 8.2 and 8.4 gives it in full.
+
++--------------------+----------------------------------------------------------------------------------+
+| Reset              | At the ports                                                                     |
++====================+==================================================================================+
+| core_rst_n alone   | Counting as the first the core_clk edge at which the pin is first sampled low, a |
+|                    | stream transfer can still complete on the first three edges, and none completes  |
+|                    | from the fourth until the reset has ended and in_ready or out_valid has risen    |
+|                    | again. Every block in the encoder is dropped. After the release the first output |
+|                    | is the reset marker, and in_ready rises only once a configuration has arrived    |
+|                    | from the ring. ring_out and the ring's contents are not affected                 |
++--------------------+----------------------------------------------------------------------------------+
+| ring_rst_n alone   | ring_out is 0 and ring_shift and ring_update are ignored while the ring is in    |
+|                    | reset. The ring segment clears to 0 and the defaults are sent to the core once,  |
+|                    | for the blocks that start after they arrive. Blocks in the encoder and the       |
+|                    | streams go on                                                                    |
++--------------------+----------------------------------------------------------------------------------+
+| Both               | Each domain behaves as for its own reset, and the core receives the defaults     |
+|                    | whatever the order of the releases                                               |
++--------------------+----------------------------------------------------------------------------------+
+
+6.2 Ring daisy chain
+--------------------
+
+Each copy holds a 64-bit segment of the configuration and status ring on ring_clk. The chip chains the copies by connecting ring_out of one to ring_in of the next, and broadcasts ring_shift and ring_update to all of them. ring_in goes straight into the segment's bit 63 and ring_out comes straight from its bit 0, so each copy adds one register stage to the chain and a bit on ring_in appears on ring_out after 64 shift edges. On a ring_clk edge with ring_shift at 1 and ring_update at 0 every segment shifts by one bit toward bit 0. On an edge with ring_update at 1 each segment hands bits 12:0 to its configuration and loads its status, whatever ring_shift is. The Interface Specification, section 6 gives the fields and the crossing times.
+
+The connection from ring_out of one copy to ring_in of the next must fit the budgets of section 4 (5 ns each side of a 10 ns cycle). ring_clk reaches the flops 60.5 to 69.1 ps after its pin at SS (section 5), so the chip must hold the ring_clk skew between neighbouring copies below the least delay from one copy's ring_clk pin through its ring_out flop to the next copy's ring_in, to keep hold.
+
+7 Power
+=======
+
+7.1 Rails and straps
+--------------------
+
+The block has one supply, VDD, and one ground, VSS. The grid is built from rails on M1 and M2 along the rows, straps on M5, M6 and M7, and straps on M8 and M9, with the supply pins on M9. The straps are listed below, measured on the final DEF of layout L4. The centre of the first strap is given from the die's west edge for vertical straps and from its south edge for horizontal ones.
+
++------------------+------------+------------+--------------+------------------+------------------+
+| Layer            | Direction  | Width (um) | Pitch per    | VDD straps,      | VSS straps,      |
+|                  |            |            | net (um)     | first centre     | first centre     |
+|                  |            |            |              | (um)             | (um)             |
++==================+============+============+==============+==================+==================+
+| M5               | vertical   | 0.120      | 2.160        | 110, 2.652       | 110, 2.460       |
++------------------+------------+------------+--------------+------------------+------------------+
+| M6               | horizontal | 0.288      | 2.700        | 79, 3.057        | 80, 2.673        |
++------------------+------------+------------+--------------+------------------+------------------+
+| M7               | vertical   | 0.544      | 5.400        | 44, 4.864        | 44, 4.160        |
++------------------+------------+------------+--------------+------------------+------------------+
+| M8               | horizontal | 1.600      | 5.400        | 39, 5.760        | 40, 3.160        |
++------------------+------------+------------+--------------+------------------+------------------+
+| M9, supply pins  | vertical   | 1.600      | 5.400        | 44, 5.760        | 44, 3.160        |
++------------------+------------+------------+--------------+------------------+------------------+
+
+7.2 Connection of the chip grid
+-------------------------------
+
+The chip's grid connects to the 88 M9 pins. The VDD pins are centred from x = 5.760 to 237.960 um and the VSS pins from x = 3.160 to 235.360 um, each 1.600 um wide and 5.400 um apart within a net, and all run from y = 2.151 to 216.009 um. M8 under them carries the block's own straps. The chip can join the pins in two ways: with straps on the Pad layer, the one routing layer of ASAP7 above M9, crossing the block with V9 cuts onto the pins, or with M9 straps that continue the pins at the same x and width across the south edge. The abstract obstructs M9 over the whole span of the pins, which a router may count against a cut that lands on a pin.
+
+7.3 IR drop and power
+---------------------
+
+The specification's limit of 2% static IR drop per rail is taken as the block's own share, from its M9 pins to its cells, with ideal supplies at the pins. The drop of the chip's grid up to the pins adds to it and must be budgeted by the chip. The figures below are those of sign-off run F6 on the sustained workload, with 2.5 mW assumed for each SRAM macro, and they are estimates.
+
++------------------------------------+--------------------+--------+
+| Figure                             | Value              | Run    |
++====================================+====================+========+
+| Static IR drop, worst rail         | 1.95 mV (0.28%)    | F6     |
++------------------------------------+--------------------+--------+
+| Power on the workload, one copy    | 53.6 mW            | F6     |
++------------------------------------+--------------------+--------+
+| Of which in the SRAM macros        | 43.1 mW            | F6     |
++------------------------------------+--------------------+--------+
+| Leakage, one copy                  | 1.2 mW             | F6     |
++------------------------------------+--------------------+--------+
+| Sixteen copies on the workload     | About 858 mW       | F6     |
++------------------------------------+--------------------+--------+
+
+8 Scan
+======
+
+Full scan runs through eight chains. Chain i shifts from scan_in[i] to scan_out[i], and the chains are balanced to within one flop. Every scan flop drives the chain from its inverting output, so a bit is inverted at every flop, and the two lockup latches do not invert. The chains of layout L4 are listed below, from the scan input on.
+
++---------------+-------------------------+---------+----------+------------------------------------------------+
+| Chain         | Ports                   | Flops   | Lockup   | Clock domains from scan_in                     |
+|               |                         |         | latches  |                                                |
++===============+=========================+=========+==========+================================================+
+| 0             | scan_in[0], scan_out[0] | 1,366   | 1        | 1,223 core_clk flops, latch, 143 ring_clk      |
+|               |                         |         |          | flops                                          |
++---------------+-------------------------+---------+----------+------------------------------------------------+
+| 1             | scan_in[1], scan_out[1] | 1,366   | 1        | 7 ring_clk flops, latch, 1,359 core_clk flops  |
++---------------+-------------------------+---------+----------+------------------------------------------------+
+| 2, 3, 4, 6, 7 | scan_in[i], scan_out[i] | 1,366   | 0        | core_clk only                                  |
++---------------+-------------------------+---------+----------+------------------------------------------------+
+| 5             | scan_in[5], scan_out[5] | 1,367   | 0        | core_clk only                                  |
++---------------+-------------------------+---------+----------+------------------------------------------------+
+
+In shift mode scan_en and scan_mode are 1, both clocks run at 100 MHz with aligned edges, and every port is budgeted at 5 ns each side (section 4). The project's gate-level shift simulation holds both reset pins high and ring_shift and ring_update at 0 during shift, and the chip's test set-up should do the same. In scan_mode the reset synchronizers are bypassed and each domain reset follows its inverted pin, so the tester controls the resets directly. In functional operation scan_en and scan_mode must be held at 0. The functional constraints hold them by case analysis, so the timing model has no arc on these two pins.
+
+9 Placement of the copies
+=========================
+
+The block is a hard macro of 241.056 x 218.160 um. Its rows and macros keep 2.16 um from its outline, and its macros keep their halos inside it, so the chip needs no halo around the block for the block's own sake. The rules for the sixteen copies are these:
+
+- Every copy is placed in orientation N. The stream switch's pin order fixes it, and the abstract allows no other.
+- The north edge abuts the copy's stream switch, with the pins of section 3.1 meeting.
+- The west edge keeps a routing channel in front of its 26 pins for the ring chain, scan, clocks and resets. No copy or other block abuts it.
+- The south and east edges have no signal pins and may abut. Where the chip joins the supply pins with M9 straps across the south edge, that edge stays open on M9 (section 7.2).
+- No chip signal crosses the block. Its layers M1 to M9 all carry the block's shapes, and its extraction and timing count no wire above it. The chip's supply straps on Pad or M9 are the one exception.
+
+10 Mode of the timing models
+============================
+
+The timing models describe functional mode at each corner, with scan_en and scan_mode held at 0, because that is the mode in which the chip times its paths to and from the block. Scan shift runs at 100 MHz with 5 ns budgets on every pin, and the chip times it with the netlist, the parasitics and the shift constraints, which the read-back of section 2 has shown to link and read together. Each model was written from constraints without set_driving_cell, since the model would otherwise count the assumed driver into every arc of the clock pin, and it therefore takes the chip's own drive and load. The models have no arc between core_clk and ring_clk, since the two are asynchronous. Their figures that rest on the SRAM macros are estimates, like the macros' own timing.
+
+The hand-off constraints name internal register pins as the reference of every port delay (section 4), so they apply only where the block's netlist is loaded, as when the block is timed from its netlist and parasitics. A chip that times the block from its models writes its own constraints for these ports.
+
+11 Open items
+=============
+
+The block is not signed off. The whole sign-off command passed on layout L4 (runs F6 and F7), and the items below stay open. The first four are the pending misses of the sign-off configuration.
+
++------------------------+----------------------------------+----------------------------------------------+
+| Item                   | State                            | Effect on integration                        |
++========================+==================================+==============================================+
+| Global-route slack     | 35.5 ps apart, 25 ps allowed     | None on the views, a target of the flow      |
+| against sign-off       | (F6)                             |                                              |
++------------------------+----------------------------------+----------------------------------------------+
+| Net capacitance        | 59.8% of nets within 10%, 90%    | None on the views, a target of the flow      |
+| against extraction     | wanted (F6)                      |                                              |
++------------------------+----------------------------------+----------------------------------------------+
+| Path delay against     | 5 of sign-off's 100 worst paths  | None on the views, a target of the flow      |
+| extraction             | outside 5% (F6)                  |                                              |
++------------------------+----------------------------------+----------------------------------------------+
+| Worst-case block       | 14,780 cycles against 10,240 at  | The sustained mean of 5,220 cycles a block   |
+|                        | MERGE_WIDTH 8 (B2)               | meets the goal, while a stream of worst-case |
+|                        |                                  | blocks takes 14,780 cycles a block           |
++------------------------+----------------------------------+----------------------------------------------+
+| Later layout           | L4 will be replaced after a      | Every figure here is to be measured again    |
+|                        | change in the selector, on the   | with make views and make integration-figures |
+|                        | same outline                     |                                              |
++------------------------+----------------------------------+----------------------------------------------+
+| SRAM layouts           | The kit has no layout for the    | The GDS holds them as empty cells, which the |
+|                        | five macro types                 | chip's stream must fill. Sign-off's DRC and  |
+|                        |                                  | LVS took them as black boxes, and its DRC    |
+|                        |                                  | ran on 110 of the die's 550 windows (F6)     |
++------------------------+----------------------------------+----------------------------------------------+
+| SRAM timing and power  | Typical-only timing, assumed     | The figures of sections 5 and 7 that rest on |
+|                        | power                            | them are estimates                           |
++------------------------+----------------------------------+----------------------------------------------+
+| Supply connection      | The abstract obstructs M9 over   | Neither way of joining the chip's grid to    |
+|                        | the supply pins                  | the pins (section 7.2) has been tried with a |
+|                        |                                  | chip grid                                    |
++------------------------+----------------------------------+----------------------------------------------+
