@@ -42,12 +42,27 @@ $(TECH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,flow/tech_setup.py flow/settings.mk flow/layer_rc_fit.tsv $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT))
 
 TECH_FILES = $(addprefix $(TECH_DIR)/,cells.tsv dont_use_synthesis.txt dont_use_layout.txt \
-               tech.tcl tech.mk layer_rc.tcl settings.tcl settings.json)
+               cell_list.txt tech.tcl tech.mk layer_rc.tcl settings.tcl settings.json)
 
 $(TECH_FILES) &: $(TECH_DIR)/inputs.sha256
 	python3 flow/tech_setup.py --settings flow/settings.mk --out $(TECH_DIR)
 
 setup: $(TECH_FILES)
+
+# The production cell list is committed, so that it can be read without
+# running the flow. cell-list fails when the set-up writes another list
+# than the committed one, and cell-list-update replaces the committed one.
+CELL_LIST = flow/cell_list.txt
+
+.PHONY: cell-list cell-list-update
+
+cell-list: $(TECH_DIR)/cell_list.txt
+	@cmp -s $< $(CELL_LIST) || { diff -u $(CELL_LIST) $< | head -40; \
+	  echo "cell-list: $(CELL_LIST) differs from the set-up's $<; run make cell-list-update and commit it"; exit 1; }
+	@echo "cell-list: $(CELL_LIST) is the set-up's list"
+
+cell-list-update: $(TECH_DIR)/cell_list.txt
+	cp $< $(CELL_LIST)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -207,6 +222,7 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # The RTL checks, the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early constraint checks.
 ci: bench sim
+	$(MAKE) cell-list
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) layout-check

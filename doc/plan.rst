@@ -492,7 +492,7 @@ Every other path is pipelined, including the symbol buffer and table store acces
 
 The macros have a typical view only, so every macro input needs about 50 ps of hold at every corner. The nine macros have 1,639 signal inputs besides their clocks, and scan shift adds more hold buffers, so the cell budget carries a hold-repair line (section 13) and each macro's pin edge keeps room for those buffers.
 
-Each stage of the flow times with the setup margin below, which tightens toward sign-off.
+Each stage of the flow closes setup against a margin, which tightens toward sign-off. Synthesis takes its margin off every clock period, placement adds its margin to the setup uncertainty, and the clock tree and global-route stages repair setup to their margin. The margin of a stage must cover the slack that a path still loses between that stage and sign-off, so the margins are derived from the slack changes measured on layouts L2 to L4. This block was built and signed off with the margins below, which were set before any layout existed.
 
 +------------------+--------------------+
 | Stage            | Setup margin (ps)  |
@@ -507,6 +507,68 @@ Each stage of the flow times with the setup margin below, which tightens toward 
 +------------------+--------------------+
 | Sign-off         | 0                  |
 +------------------+--------------------+
+
+The table below gives the worst setup slack at SS in functional mode after each stage and at sign-off. A stage figure is the flow's own, taken without the stage's margin. The synthesis figure is its estimate of the layout on the shortened period, with the 150 ps added back. The synthesis and placement figures of L2 and L3 come from runs M1 and M2, which rebuilt those layouts from their commits (9867a9b and 92230da) and reproduced every recorded tree, global-route and final figure. Sign-off's timing check alone on the rebuilt layouts gave F3's and F4's slack again.
+
++--------+------------+-----------+------------+--------------+--------------+-----------------+
+| Layout | Synthesis  | Placement | Clock tree | Global route | Final, own   | Sign-off (run)  |
+|        |            |           |            |              | extraction   |                 |
++========+============+===========+============+==============+==============+=================+
+| L2     | +156.9     | +156.2    | +25.4      | +53.1        | +79.6        | +107.0 (F3)     |
++--------+------------+-----------+------------+--------------+--------------+-----------------+
+| L3     | +151.9     | +108.0    | +28.2      | +61.8        | +70.9        | +91.2 (F4)      |
++--------+------------+-----------+------------+--------------+--------------+-----------------+
+| L4     | +151.9     | +139.5    | +75.5      | +86.5        | +100.3       | +122.0 (F6)     |
++--------+------------+-----------+------------+--------------+--------------+-----------------+
+
+The change of the worst slack from each stage to sign-off is given below, positive where sign-off has less slack than the stage.
+
++--------+------------+-----------+------------+--------------+--------------+
+| Layout | Synthesis  | Placement | Clock tree | Global route | Final, own   |
+|        |            |           |            |              | extraction   |
++========+============+===========+============+==============+==============+
+| L2     | +49.9      | +49.2     | -81.6      | -53.9        | -27.4        |
++--------+------------+-----------+------------+--------------+--------------+
+| L3     | +60.7      | +16.8     | -63.0      | -29.4        | -20.3        |
++--------+------------+-----------+------------+--------------+--------------+
+| L4     | +29.9      | +17.5     | -46.5      | -35.5        | -21.7        |
++--------+------------+-----------+------------+--------------+--------------+
+
+The worst slack alone cannot set a margin, because the worst path of a stage is the one whose delay its estimate overstates most, and other paths lose slack while the worst slack grows. Runs M1 to M3 therefore timed every endpoint again on the saved database of each stage, in the stage's own way, and compared its slack with sign-off's slack at the same endpoint (sign-off runs F3, F4 and F6 for L2, L3 and L4). The reloaded databases give the stage reports' worst slack to within 4.0 ps. The comparison takes the core_clk endpoints with less than 300 ps of slack at the stage, which are the paths that repair would bring to the margin in a block with less slack to spare. Endpoints with more slack lose more, because hold repair spends the setup slack that a path has to spare and cannot do so on a path near its limit. The largest such loss is 422 ps, at u_ring.core_config[0] in L4, whose path runs through six hold buffers. The table gives the 99th percentile and the largest loss of the endpoints under 300 ps.
+
++------------------------+-----------------+-----------------+-----------------+
+| Stage                  | L2, run M1      | L3, run M2      | L4, run M3      |
++========================+=================+=================+=================+
+| Placement              | +79.0, +112.4   | +110.9, +116.8  | +81.6, +89.7    |
++------------------------+-----------------+-----------------+-----------------+
+| Clock tree             | +43.9, +90.6    | +18.8, +66.1    | +16.3, +53.9    |
++------------------------+-----------------+-----------------+-----------------+
+| Global route           | -2.7, +2.2      | +26.1, +48.7    | +25.6, +50.4    |
++------------------------+-----------------+-----------------+-----------------+
+| Final, own extraction  | -2.3, +1.0      | -6.3, -2.5      | -6.9, -1.6      |
++------------------------+-----------------+-----------------+-----------------+
+
+The largest losses fall on the address pins of u_pkg0 and u_pkg1, whose paths take hold buffers after placement, on the merge unit's window registers (u_sorter.u_merge.u_stream_b.window_item) and, at placement in L3, on the selector's pass sums. L2 was built with the platform's layer table and a tree balanced without the kit's extraction rules, and its global-route estimate was pessimistic on every near-critical path. With the fitted table of L3 and L4, global route overstates the worst paths but understates some others by up to 50 ps. The flow's final timing on its own extraction showed at most 1.0 ps more slack than sign-off on a near-critical endpoint.
+
+Each margin is the largest loss of its stage over the three layouts, rounded up to 10 ps. Synthesis gives its worst paths only, so its margin is the placement margin plus the largest drop of the worst slack from synthesis to placement, which is 43.9 ps in L3 (+151.9 to +108.0 ps). The next block starts from the derived margins below.
+
++------------------+--------------------+-----------------------------------------+--------------------+
+| Stage            | Margin of this     | Largest loss (run)                      | Derived margin     |
+|                  | block (ps)         |                                         | (ps)               |
++==================+====================+=========================================+====================+
+| Synthesis        | 150                | Placement margin + 43.9 (M2)            | 170                |
++------------------+--------------------+-----------------------------------------+--------------------+
+| Placement        | 100                | +116.8 (M2)                             | 120                |
++------------------+--------------------+-----------------------------------------+--------------------+
+| Clock tree       | 60                 | +90.6 (M1), +66.1 with the present tree | 100                |
+|                  |                    | settings (M2)                           |                    |
++------------------+--------------------+-----------------------------------------+--------------------+
+| Global route     | 30                 | +50.4 (M3)                              | 60                 |
++------------------+--------------------+-----------------------------------------+--------------------+
+| Sign-off         | 0                  |                                         | 0                  |
++------------------+--------------------+-----------------------------------------+--------------------+
+
+The clock tree margin is set by L2, whose tree settings have since changed. With L3 and L4 alone it would be 70 ps, and the next block can lower it to that figure once its own runs confirm the loss. The derived margins rest on one design, two synthesized netlists and three layouts, and the 10 ps rounding is their only allowance for another block. Each figure was measured with this block's margins in force, so a stage whose margin changes repairs other paths, and the next block measures its losses again in the same way after its first sign-off run. This block keeps the margins it was signed off with.
 
 The worst slack after global route must land within 25 ps of the sign-off figure. The per-layer resistance and capacitance of the signal layers are fitted to extraction of this block (``make layer-rc-fit``), so that 90% of the nets over 20 um fall within 10% of the extracted capacitance and the 100 worst paths within 5% of the extracted delay. The fitted table gives 0.150 to 0.162 fF per um on M2 to M7.
 
