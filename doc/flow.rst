@@ -318,7 +318,9 @@ The margins of this block and those that the next block starts from are given be
 | Sign-off         | 0                  |                                     | 0               |
 +------------------+--------------------+-------------------------------------+-----------------+
 
-The clock tree figure of M1 comes from L2's tree settings, which have since changed, and with L3 and L4 alone the tree margin would be 70 ps. The per-endpoint comparison of runs M1 to M3 was made with scripts outside the flow, and no make target repeats it. This block keeps the margins it was signed off with. The next block sets the derived values in ``flow/settings.mk`` and measures its own losses after its first sign-off run.
+The clock tree figure of M1 comes from L2's tree settings, which have since changed, and with L3 and L4 alone the tree margin would be 70 ps. This block keeps the margins it was signed off with. The next block sets the derived values in ``flow/settings.mk`` and measures its own losses with ``make stage-margins`` after its first sign-off run.
+
+``make stage-margins`` makes the per-endpoint comparison for the layout in ``build/layout`` against the last whole sign-off run of the same layout. Every endpoint is timed again on the placement, clock tree, global-route and final databases, each as its stage timed it (``flow/endpoint_slack.tcl``). ``scripts/stage_margins.py`` then sets each endpoint's slack against sign-off's and writes the 99th percentile and the largest loss of each stage, with the margin that the loss calls for, to ``build/checks/stage_margins.rpt``. The target fails when the sign-off run is of another layout, or when an input is missing or cannot be read. Run M4 repeated the comparison with this target on L2 to L4 and gave the placement, clock tree and global-route figures of runs M1 to M3 exactly. Its final figures differ from theirs by 0.6 to 5.3 ps, because the target reads the constraints again after the extraction, as the final stage does, so that the port budgets follow the extracted clock arrival. A layout built with an earlier flow is timed with that flow's hook file and constraints, given on the make command line (``LAYOUT_HOOKS``, ``FUNC_SDC`` and ``SHIFT_SDC``), as L2 was.
 
 6 Files of this block and files of any block
 ============================================

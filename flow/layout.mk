@@ -237,6 +237,43 @@ layer-rc-fit: $(LAYOUT_DIR)/final.odb
 FIT_LAYERS = M2 M3 M4 M5 M6 M7
 
 # ------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------
+
+# Every endpoint is timed again on the saved database of each stage, as
+# that stage timed it, and its slack is set against sign-off's at the
+# same endpoint in the last whole sign-off run of this layout. The
+# report gives the loss of each stage and the margin that it calls for.
+STAGE_MARGIN_DIR      = build/stage_margins
+STAGE_MARGIN_STAGES   = place cts route_global final
+STAGE_MARGIN_CLOCK    = core_clk
+STAGE_MARGIN_BELOW_PS = 300
+STAGE_MARGIN_ENV      = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+                        LAYOUT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+SIGNOFF_TIMING        = $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
+
+# $(1) is the stage.
+define endpoint_slack
+	$(STAGE_MARGIN_ENV) ENDPOINT_STAGE=$(1) ENDPOINT_REPORT=$(STAGE_MARGIN_DIR)/$(1)_endpoints.rpt \
+	  $(PNR) -exit flow/endpoint_slack.tcl > $(STAGE_MARGIN_DIR)/$(1).log 2>&1 \
+	  || { tail -5 $(STAGE_MARGIN_DIR)/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(STAGE_MARGIN_DIR)/$(1).log
+
+endef
+
+.PHONY: stage-margins
+
+stage-margins: $(LAYOUT_DIR)/final.odb
+	@rm -rf $(STAGE_MARGIN_DIR) && mkdir -p $(STAGE_MARGIN_DIR) $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/stage_margins.rpt
+	@$(SIGNOFF_OF_LAYOUT)
+	$(foreach stage,$(STAGE_MARGIN_STAGES),$(call endpoint_slack,$(stage)))
+	python3 scripts/stage_margins.py --layout-dir $(LAYOUT_DIR) --endpoints $(STAGE_MARGIN_DIR) \
+	  --stages $(STAGE_MARGIN_STAGES) --settings $(TECH_DIR)/settings.tcl \
+	  --signoff-timing $(SIGNOFF_TIMING) --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --clock $(STAGE_MARGIN_CLOCK) --slack-below-ps $(STAGE_MARGIN_BELOW_PS) --report $(CHECKS_DIR)/stage_margins.rpt
+
+# ------------------------------------------------------------------
 # Stream and routed picture
 # ------------------------------------------------------------------
 
