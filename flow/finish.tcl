@@ -13,7 +13,7 @@ source $tech_dir/settings.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 set ::clock_tree_built 1
-set stage_database $layout_dir/route.odb
+set stage_database $layout_dir/eco.odb
 source $flow_dir/scenes.tcl
 set block [ord::get_db_block]
 
@@ -94,8 +94,6 @@ puts "finish: every row is filled"
 # Save
 # ------------------------------------------------------------------
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db      $layout_dir/final.odb
 write_def     $layout_dir/final.def
 write_verilog $layout_dir/final.v
@@ -104,17 +102,45 @@ write_verilog $layout_dir/final.v
 # Timing at SS and FF
 # ------------------------------------------------------------------
 
-# Parasitics come from a SPEF given to the stage, or else from this
-# layout's own extraction.
+# Parasitics come from a SPEF given to the stage, or else from the
+# final DEF. On layout L4 the router's own extraction read 9.3% more
+# capacitance than sign-off's from the same rules and via resistances,
+# so the DEF is extracted by the open timer, whose engine sign-off runs.
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   set spef $::env(LAYOUT_SPEF)
 } else {
-  extract_parasitics -ext_model_file $::env(LAYOUT_RCX_RULES)
   set spef $layout_dir/final.spef
-  write_spef $spef
+  set log  $layout_dir/final_extract.log
+  set ::env(LAYOUT_EXTRACT_DEF)  $layout_dir/final.def
+  set ::env(LAYOUT_EXTRACT_SPEF) $spef
+  file delete -force $spef
+  if {[catch {exec $::env(LAYOUT_EXTRACTOR) -no_splash -no_init -threads $::env(LAYOUT_THREADS) \
+                -exit $flow_dir/extract.tcl < /dev/null >& $log} message]} {
+    error "finish: extraction of the final DEF failed, see $log: $message"
+  }
+}
+if {![file isfile $spef] || [file size $spef] == 0} {
+  error "finish: no parasitics in $spef"
 }
 read_spef $spef
 read_mode_constraints
+
+# A net without wires has no parasitics, and every other driver must
+# find its net in the file.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "finish: cannot read the parasitic annotation of $spef: $annotation"
+}
+if {$unannotated > $unrouted || $partial > 0} {
+  error "finish: $unannotated drivers without and $partial with partial parasitics from $spef, $unrouted nets unrouted"
+}
 
 write_stage_summary $layout_dir/final_timing.rpt finish 0
 write_clock_report  $layout_dir/final_clock.rpt finish

@@ -101,21 +101,23 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # ------------------------------------------------------------------
-# Clock tree, routing and fill
+# Clock tree, routing, ECO and fill
 # ------------------------------------------------------------------
 
 # These stages time both modes at SS and FF. Options that only one
-# place-and-route tool takes come from its hook file.
+# place-and-route tool takes come from its hook file. The ECO and fill
+# stages time on parasitics that the open timer extracts from their DEF.
 LAYOUT_HOOKS  ?= tools/pnr_hooks.tcl
 LATE_SCRIPTS   = flow/floorplan_settings.tcl flow/route_settings.tcl flow/scenes.tcl \
                  flow/stage_reports.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS)
 LATE_TECH      = $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt)
-LATE_STAGES    = $(addprefix $(LAYOUT_DIR)/,cts.odb route.odb final.odb)
+LATE_STAGES    = $(addprefix $(LAYOUT_DIR)/,cts.odb route.odb eco.odb final.odb)
+EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 
 $(LATE_STAGES): private LAYOUT_ENV += LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-                               LAYOUT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+                               LAYOUT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LAYOUT_EXTRACTOR=$(OPENROAD)
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.odb FORCE
 	$(call content_stamp,flow/cts.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/place.def $(CONSTRAINTS) $(LATE_TECH) \
@@ -140,9 +142,22 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb
 
 route: $(LAYOUT_DIR)/route.odb
 
-$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route.odb FORCE
-	$(call content_stamp,flow/finish.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/route.def $(CONSTRAINTS) $(LATE_TECH) \
-	  $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(LAYOUT_THREADS))
+# The ECO repairs the routed database on sign-off's parasitics and
+# routes what it changed. Its report lists every change, or none.
+$(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/route.odb FORCE
+	$(call content_stamp,flow/eco.tcl flow/extract.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/route.def $(CONSTRAINTS) \
+	  $(LATE_TECH) $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(EXTRACTOR_VERSION) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha256
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.rpt: $(LAYOUT_DIR)/eco.odb
+
+eco: $(LAYOUT_DIR)/eco.odb
+
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/eco.odb FORCE
+	$(call content_stamp,flow/finish.tcl flow/extract.tcl $(LATE_SCRIPTS) $(LAYOUT_DIR)/eco.def $(CONSTRAINTS) \
+	  $(LATE_TECH) $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(EXTRACTOR_VERSION) $(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,finish)
