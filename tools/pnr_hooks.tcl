@@ -7,6 +7,11 @@
 # Its setup repair otherwise resizes thousands of cells on paths that
 # already meet, and each faster cell then costs hold buffers, so setup
 # repair is held to the cells of failing paths (-few_cells).
+#
+# Its hold repair also pads ends that meet the margin narrowly. On layout
+# L4's routed database that put 738 buffers behind a single end under
+# the margin, so the ECO pads only the ends that miss it
+# (-hold_missed_only).
 proc stage_options {command} {
   switch -- $command {
     clock_tree_synthesis {
@@ -14,6 +19,12 @@ proc stage_options {command} {
     }
     repair_setup {
       return [list -few_cells]
+    }
+    repair_hold {
+      if {[info exists ::hold_missed_only]} {
+        return [list -hold_missed_only]
+      }
+      return {}
     }
     default {
       return {}
@@ -31,6 +42,9 @@ proc stage_step {step} {
     clock_tree {
       set_extraction_rules_file $::env(LAYOUT_RCX_RULES)
       estimate_parasitics -placement
+    }
+    eco_repair {
+      set ::hold_missed_only 1
     }
     default {}
   }
