@@ -70,6 +70,7 @@
       "+test=workload",
       "+test=worst",
       "+test=random",
+      "+test=mixed",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=directed",

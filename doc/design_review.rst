@@ -193,18 +193,18 @@ The sort budget changed the architecture after the RTL freeze, so that every blo
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
 | ID     | Failing case                 | Severity  | Fix                          | Status                       | Covered by       |
 +========+==============================+===========+==============================+==============================+==================+
-| DR-20  | A short block (4,096 equal   | Medium    | The block period is defined  | Fixed                        | mixed, worst,    |
-|        | bytes, 13 symbols, table     |           | at the ports as the interval |                              | random, workload |
-|        | store held about 1,561       |           | between the first output     |                              |                  |
-|        | cycles) followed by the      |           | beats of consecutive blocks, |                              |                  |
-|        | worst block under the fold   |           | which is max(P_store(k),     |                              |                  |
-|        | puts about 12,783 cycles     |           | P_front(k + 1)) up to a      |                              |                  |
-|        | between their out_last       |           | fixed latency. The bench     |                              |                  |
-|        | beats, although each block   |           | checks it for every block.   |                              |                  |
-|        | meets the sort budget. The   |           |                              |                              |                  |
-|        | gap holds all of the second  |           |                              |                              |                  |
-|        | block's intake but only the  |           |                              |                              |                  |
-|        | first block's table-store    |           |                              |                              |                  |
+| DR-20  | A short block (4,096 equal   | Medium    | The block period is the      | Fixed. The first fix         | mixed, worst,    |
+|        | bytes, 13 symbols, table     |           | interval between the count-  | measured between first       | random, workload |
+|        | store held about 1,561       |           | pass starts of consecutive   | output beats and failed the  |                  |
+|        | cycles) followed by the      |           | blocks, max(P_store(k),      | mixed run in bench run B4,   |                  |
+|        | worst block under the fold   |           | P_front(k + 1)). At the      | since a block of fewer than  |                  |
+|        | puts about 12,783 cycles     |           | ports it is the interval     | ten groups sends its first   |                  |
+|        | between their out_last       |           | between the acceptances of   | beat only after the code     |                  |
+|        | beats, although each block   |           | beat 3 of the next two       | pass.                        |                  |
+|        | meets the sort budget. The   |           | blocks, with the source      |                              |                  |
+|        | gap holds all of the second  |           | offering every beat. The     |                              |                  |
+|        | block's intake but only the  |           | bench checks it for every    |                              |                  |
+|        | first block's table-store    |           | block.                       |                              |                  |
 |        | time.                        |           |                              |                              |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
 | DR-21  | The fixed part F was taken   | Medium    | The specification states the | Fixed                        | worst (block_cyc |

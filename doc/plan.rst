@@ -133,14 +133,14 @@ plus a few cycles of hand-over between the owners.
 3.2 Block period
 ----------------
 
-The block period of block k is the number of cycles between the first output beat of block k and the first output beat of block k + 1. With out_ready held at 1, the first beat follows the start of the block's count pass by a fixed latency. The count pass of block k + 1 starts once block k has released the table store and block k + 1 has been taken in, and its intake starts about 6 cycles after the block handshake of block k. The period is therefore, to within a few cycles::
+The table store sets the pace, so the block period of block k is the interval between the starts of the count passes of blocks k and k + 1. The count pass of block k + 1 starts once block k has released the table store and block k + 1 has been taken in. The intake of a block starts about 6 cycles after the block handshake of the block before it, a fixed number of cycles after that block's count pass starts (264 cycles after its first table store write in bench run B5). Beats 1 and 2 of a block wait in the intake's port and beat registers, so beat 3 is the first beat that is accepted only once the intake consumes the block. At the ports, with the source offering every beat, the block period of block k is therefore the number of cycles between the acceptance of beat 3 of block k + 1 and that of beat 3 of block k + 2. The period is, to within a few cycles::
 
     P_front(k + 1) = C_intake(k + 1) + 267 + 6
     P(k)           = max(P_store(k), P_front(k + 1))
 
 Every block period must be at most 4,096 + 49,152 / MERGE_WIDTH cycles, which is 10,240 at MERGE_WIDTH 8 and 7,168 at 16. The sort budget of section 3.3 keeps P_store within this figure, and P_front is at least about 4,370 cycles. The throughput target, the mean period over the sustained workload, is the same figure. Bench run B1 measured a mean of 5,220 cycles at MERGE_WIDTH 8 and bench run B0 5,093 at 16 (section 3.4).
 
-On a mixed stream the distance between out_last beats is not the period. After a short block the gap holds the whole intake and table store time of the next block but only the table store time of the short one. A block of 4,096 zero bytes followed by the worst block of section 3.3 gives a gap of about 12,783 cycles, although both periods meet the bound.
+On a mixed stream neither the distance between out_last beats nor that between first output beats is the period. After a short block the out_last gap holds the whole intake and table store time of the next block but only the table store time of the short one, and a block of 4,096 zero bytes followed by the worst block of section 3.3 gives a gap of about 12,783 cycles, although both periods meet the bound. A block of fewer than ten groups has no beat of fixed fields and selectors alone, since they take 34 + 3G bits, so its first beat waits for the code pass and comes up to about 735 cycles later than for a block of 32 groups.
 
 3.3 Sort budget and worst case
 ------------------------------
@@ -224,10 +224,10 @@ The measurements agree with c(n) as a bound on one table at three leaf counts. A
 3.4 Cycle figures
 -----------------
 
-The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed header fields and selectors take bits 0 to 129, so that beat 2 is the first beat with a length field and the first to wait for the code pass. The block figures are means of the block period of section 3.2. The workload, worst, random and mixed runs fail when any block period exceeds 4,096 + 49,152 / MERGE_WIDTH cycles. The last two columns give the values of bench runs B1 and B3 at MERGE_WIDTH 8, whose block figures were taken between out_last beats.
+The testbench reads the following figures at the ports. The three phase figures are taken on an isolated block with out_ready held at 1. They are defined for a block of 32 groups, whose fixed header fields and selectors take bits 0 to 129, so that beat 2 is the first beat with a length field and the first to wait for the code pass. The block figures are means of the block period of section 3.2, measured at the intake. The workload, worst, random and mixed runs fail when any block period exceeds 4,096 + 49,152 / MERGE_WIDTH cycles. The last two columns give the values of bench runs B1 and B5 at MERGE_WIDTH 8. B1 took its block figures between out_last beats, before the fold, and B5 takes them at the intake.
 
 +---------------------+--------------------------------------------------+----------+------------+---------+
-| Figure              | Definition                                       | Run      | Run B1     | Run B3  |
+| Figure              | Definition                                       | Run      | Run B1     | Run B5  |
 +=====================+==================================================+==========+============+=========+
 | count_cycles        | From the cycle in which in_last is accepted to   | workload | 291        | 291     |
 |                     | the first output beat of the block               |          |            |         |
@@ -238,14 +238,14 @@ The testbench reads the following figures at the ports. The three phase figures 
 | code_cycles         | From beat 2 to the first beat that holds a bit   | workload | 267        | 267     |
 |                     | of a coded symbol                                |          |            |         |
 +---------------------+--------------------------------------------------+----------+------------+---------+
-| block_cycles        | Mean block period in the steady state of the     | workload | 5,219.8    | 5,219.8 |
+| block_cycles        | Mean block period in the steady state of the     | workload | 5,219.8    | 5,370.2 |
 |                     | sustained workload                               |          |            |         |
 +---------------------+--------------------------------------------------+----------+------------+---------+
-| block_cycles_worst  | Mean block period on a stream of worst-case      | worst    | 14,780,    | 9,807.5 |
+| block_cycles_worst  | Mean block period on a stream of worst-case      | worst    | 14,780,    | 9,809.0 |
 |                     | blocks (section 3.3)                             |          | before the |         |
 |                     |                                                  |          | fold       |         |
 +---------------------+--------------------------------------------------+----------+------------+---------+
-| block_cycles_random | Mean block period on a stream of six             | random   | \-         | 9,648.2 |
+| block_cycles_random | Mean block period on a stream of six             | random   | \-         | 9,629.0 |
 |                     | block-sorted blocks of random bytes              |          |            |         |
 +---------------------+--------------------------------------------------+----------+------------+---------+
 
@@ -545,10 +545,10 @@ The worst slack alone cannot set a margin, because the worst path of a stage is 
 +------------------------+-----------------+-----------------+-----------------+
 | Global route           | -2.7, +2.2      | +26.1, +48.7    | +25.6, +50.4    |
 +------------------------+-----------------+-----------------+-----------------+
-| Final, own extraction  | -2.3, +1.0      | -6.3, -2.5      | -6.9, -1.6      |
+| Final, own extraction  | -7.5, -4.3      | -5.7, -1.9      | -2.6, +2.7      |
 +------------------------+-----------------+-----------------+-----------------+
 
-The largest losses fall on the address pins of u_pkg0 and u_pkg1, whose paths take hold buffers after placement, on the merge unit's window registers (u_sorter.u_merge.u_stream_b.window_item) and, at placement in L3, on the selector's pass sums. L2 was built with the platform's layer table and a tree balanced without the kit's extraction rules, and its global-route estimate was pessimistic on every near-critical path. With the fitted table of L3 and L4, global route overstates the worst paths but understates some others by up to 50 ps. The flow's final timing on its own extraction showed at most 1.0 ps more slack than sign-off on a near-critical endpoint.
+The largest losses fall on the address pins of u_pkg0 and u_pkg1, whose paths take hold buffers after placement, on the merge unit's window registers (u_sorter.u_merge.u_stream_b.window_item) and, at placement in L3, on the selector's pass sums. L2 was built with the platform's layer table and a tree balanced without the kit's extraction rules, and its global-route estimate was pessimistic on every near-critical path. With the fitted table of L3 and L4, global route overstates the worst paths but understates some others by up to 50 ps. The flow's final timing on its own extraction showed at most 2.7 ps more slack than sign-off on a near-critical endpoint. The final row comes from run M4, which repeated the comparison with the project's own target (``make stage-margins``) on all three layouts and gave the other rows again to the picosecond. It reads the constraints again after the parasitics, as the final stage does, which the first comparison had not done for the port budgets of 445 endpoints.
 
 Each margin is the largest loss of its stage over the three layouts, rounded up to 10 ps. Synthesis gives its worst paths only, so its margin is the placement margin plus the largest drop of the worst slack from synthesis to placement, which is 43.9 ps in L3 (+151.9 to +108.0 ps). The next block starts from the derived margins below.
 
@@ -720,15 +720,15 @@ The top-level testbench compares every output block with the reference model and
 |            | 3.4, checks every block period in the steady state against the bound of section 3.2  |
 |            | and records the activity for power.                                                  |
 +------------+--------------------------------------------------------------------------------------+
-| worst      | A stream of four worst-case blocks (section 3.3). It prints block_cycles_worst and   |
+| worst      | A stream of six worst-case blocks (section 3.3). It prints block_cycles_worst and    |
 |            | checks every block period.                                                           |
 +------------+--------------------------------------------------------------------------------------+
-| random     | Six block-sorted blocks of random bytes, back to back, each with D = 257 and six     |
+| random     | Eight block-sorted blocks of random bytes, back to back, each with D = 257 and six   |
 |            | tables folded to three. It prints block_cycles_random and checks every block period. |
 +------------+--------------------------------------------------------------------------------------+
 | mixed      | Short blocks (equal bytes, and a block of two distinct symbols) alternating with     |
 |            | worst-case and random blocks, back to back. It checks every block period, on the     |
-|            | stream where the distance between out_last beats is not the period (section 3.2).    |
+|            | stream where the distance between output beats is not the period (section 3.2).      |
 +------------+--------------------------------------------------------------------------------------+
 | stalls     | Random out_ready stalls, a stall on every other cycle and a stall on a last beat.    |
 +------------+--------------------------------------------------------------------------------------+
@@ -751,7 +751,7 @@ The top-level testbench compares every output block with the reference model and
 |            | simulator also runs it from three random two-state start states.                     |
 +------------+--------------------------------------------------------------------------------------+
 
-Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed. The deep-code and single-count cases and the two reset steps were added after run B2 and catch five of the seven mutants that B2 left. In sign-off run F2 one mutant survived of the 50 drawn. Bench run B3 ran the RTL with the fold before the mixed run existed, and all nine of its runs passed. Mutants and coverage were not run in B3.
+Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of its runs passed. The deep-code and single-count cases and the two reset steps were added after run B2 and catch five of the seven mutants that B2 left. In sign-off run F2 one mutant survived of the 50 drawn. Bench run B3 ran the RTL with the fold before the mixed run existed, and all nine of its runs passed. Mutants and coverage were not run in B3. Bench run B5 measures every block period at the intake (section 3.2), with two trailing blocks after each stream so that every other block gets a period, and all ten of its runs passed. The project's own simulator runs also check every table store write of the count pass against the model, which sign-off's bench check cannot take, since it refuses a testbench that reaches into the design.
 
 15 RTL freeze
 =============

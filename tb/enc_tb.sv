@@ -4,6 +4,51 @@
 
 `timescale 1ns / 1ps
 
+// ================================================================
+// Table store write probe
+// ================================================================
+
+// The probe is bound into the table store, which only the RTL holds as a
+// module. The sign-off bench check allows no access inside the design, so
+// the bind is built only where ENC_TB_STORE_PROBE is defined. Without the
+// probe the bench reports the store's writes as not checked.
+package enc_tb_store;
+  bit           present = 1'b0;
+  logic [8:0]   write_addr [$];
+  logic [127:0] write_data [$];
+endpackage
+
+`ifdef ENC_TB_STORE_PROBE
+
+module enc_tb_store_probe (
+  input logic         clk,
+  input logic         ce,
+  input logic         we,
+  input logic [8:0]   addr,
+  input logic [127:0] wd
+);
+
+  initial enc_tb_store::present = 1'b1;
+
+  always @(posedge clk) begin
+    if (ce === 1'b1 && we === 1'b1) begin
+      enc_tb_store::write_addr.push_back(addr);
+      enc_tb_store::write_data.push_back(wd);
+    end
+  end
+
+endmodule
+
+bind enc_table_store enc_tb_store_probe u_store_probe (
+  .clk  (clk),
+  .ce   (ce),
+  .we   (we),
+  .addr (addr),
+  .wd   (wd)
+);
+
+`endif
+
 module enc_tb;
 
   // ================================================================
@@ -28,6 +73,9 @@ module enc_tb;
   localparam int          RING_SWEEP    = 8;
   localparam int          CORE_SWEEP    = 56;
   localparam int          RESET_SWEEP   = 32;
+  localparam int          STORE_ROWS    = 258;
+  localparam int          COUNT_BITS    = 13;
+  localparam int          TABLES        = 6;
 
   // Allowed configurations of a block that starts now
   localparam int ALLOW_0   = 1;
@@ -143,7 +191,7 @@ module enc_tb;
   logic [44:0] in_mem       [MAX_LINES];
   logic [64:0] out_mem_0    [MAX_BEATS];
   logic [64:0] out_mem_1    [MAX_BEATS];
-  logic [31:0] cfg_mem      [8];
+  logic [31:0] cfg_mem      [16];
   string       case_dir     = "tests/cases";
   string       slot_name    [2];
   logic [12:0] slot_config  [2];
@@ -155,6 +203,9 @@ module enc_tb;
   int          in_errors    = 0;
   int          in_block_end [MAX_BLOCKS];
   int          period_bound = 0;
+  int          period_trail = 0;
+  logic [77:0] cnt_mem_0    [MAX_BLOCKS * STORE_ROWS];
+  logic [77:0] cnt_mem_1    [MAX_BLOCKS * STORE_ROWS];
 
   // input driver
   bit          drv_on       = 1'b0;
@@ -215,6 +266,31 @@ module enc_tb;
   longint      done_code    [$];
   longint      done_last    [$];
 
+  // block period at the intake, from the acceptance of beat 3
+  bit          offer_gap    = 1'b1;
+  longint      fr_third     = -1;
+  bit          fr_third_gap = 1'b1;
+  longint      third_cycle  [MAX_BLOCKS];
+  bit          third_gap    [MAX_BLOCKS];
+  longint      count_start  [MAX_BLOCKS];
+
+  // table store passes, count then code for each block
+  int          cnt_block    [$];
+  int          cnt_allow    [$];
+  int          pass_mask    [$];
+  bit          store_code   = 1'b0;
+  int          store_row    = 0;
+  int          pass_block   = 0;
+  int          pass_allow   = 0;
+  bit          pass_match   [2];
+  int          pass_miss    [2];
+  logic [77:0] pass_expect  [2];
+  logic [77:0] pass_got     [2];
+  logic [77:0] pass_counts  [STORE_ROWS];
+  bit          code_rows    [STORE_ROWS];
+  int          count_passes = 0;
+  int          code_passes  = 0;
+
   // protocol and watchdogs
   bit          hold_pending = 1'b0;
   logic [64:0] hold_value   = 65'd0;
@@ -259,6 +335,18 @@ module enc_tb;
   function automatic logic [64:0] expected_beat(input int slot, input int index);
     if (slot == 0) return out_mem_0[index];
     return out_mem_1[index];
+  endfunction
+
+  function automatic logic [77:0] expected_counts(input int slot, input int block, input int row);
+    if (slot == 0) return cnt_mem_0[block * STORE_ROWS + row];
+    return cnt_mem_1[block * STORE_ROWS + row];
+  endfunction
+
+  // Table count T from the header of a block's expected stream
+  function automatic int expected_tables(input int slot, input int block);
+    logic [64:0] head;
+    head = expected_beat(slot, block_start[slot][block]);
+    return int'(head[33:31]);
   endfunction
 
   function automatic realtime edge_distance(input realtime when, input realtime first,
@@ -349,7 +437,7 @@ module enc_tb;
   endtask
 
   task automatic load_config(input string name);
-    for (int i = 0; i < 8; i++) cfg_mem[i] = 32'd0;
+    for (int i = 0; i < 16; i++) cfg_mem[i] = 32'd0;
     $readmemh({case_dir, "/", name, ".cfg.hex"}, cfg_mem);
     if (cfg_mem[3] == 0 || cfg_mem[4] == 0)
       bench_fail($sformatf("case %s is missing or empty in %s", name, case_dir));
@@ -382,6 +470,22 @@ module enc_tb;
       bench_fail($sformatf("case %s: %0d blocks in the output file, %0d in its header",
                            name, blocks, cfg_mem[5]));
     slot_blocks[slot] = blocks;
+    load_counts(name, slot, blocks);
+  endtask
+
+  // Count pass rows of every block, as the model gives them
+  task automatic load_counts(input string name, input int slot, input int blocks);
+    string path;
+    int    handle;
+    path   = {case_dir, "/", name, ".cnt.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) bench_fail($sformatf("case %s has no count file %s", name, path));
+    $fclose(handle);
+    if (slot == 0) $readmemh(path, cnt_mem_0);
+    else           $readmemh(path, cnt_mem_1);
+    for (int i = 0; i < blocks * STORE_ROWS; i++)
+      if ($isunknown(expected_counts(slot, 0, i)))
+        bench_fail($sformatf("case %s count line %0d unreadable", name, i));
   endtask
 
   task automatic load_input(input string name);
@@ -471,6 +575,10 @@ module enc_tb;
     hold_pending = (reset_phase == 0) && (out_valid === 1'b1) && (out_ready !== 1'b1);
     hold_value   = {out_last, out_data};
 
+    // An edge with no beat on offer before beat 3 of a block is taken can
+    // delay that beat, so no period is measured from it.
+    if (fr_count < 3 && in_valid !== 1'b1) offer_gap = 1'b1;
+
     if (in_fire) take_input(old_traffic);
     if (out_fire) take_output(old_traffic);
     if (drop) reset_drop();
@@ -494,6 +602,11 @@ module enc_tb;
     if (old_traffic) return;
 
     framing_step(fr_count, fr_discard, in_last, first, outcome);
+    if (outcome == BEAT_BODY && fr_count == 3) begin
+      fr_third     = cycle;
+      fr_third_gap = offer_gap;
+      offer_gap    = 1'b0;
+    end
     if (first) begin
       if ((allow_now & (ALLOW_0 | ALLOW_1)) == 0)
         bench_fail($sformatf("block started at line %0d while the configuration disables the intake",
@@ -506,6 +619,12 @@ module enc_tb;
       exp_block.push_back(index);
       exp_allow.push_back(fr_allow);
       exp_in_cycle.push_back(cycle);
+      third_cycle[index] = fr_third;
+      third_gap[index]   = fr_third_gap;
+      fr_third           = -1;
+      fr_third_gap       = 1'b1;
+      cnt_block.push_back(index);
+      cnt_allow.push_back(fr_allow);
     end
     if (outcome == BEAT_FRAGMENT || outcome == BEAT_OVERRUN) errors_seen = errors_seen + 1;
   endtask
@@ -586,6 +705,13 @@ module enc_tb;
     done_second.push_back(cur_beat > 2 ? cur_cycles[2] : -1);
     done_code.push_back(code_beat < cur_beat ? cur_cycles[code_beat] : -1);
     done_last.push_back(cycle);
+    if (enc_tb_store::present) begin
+      if (pass_mask.size() == 0)
+        bench_fail($sformatf("block %0d sent with no count pass seen at the table store", cur_block));
+      if ((pass_mask.pop_front() & (1 << slot)) == 0)
+        bench_fail($sformatf("block %0d matches %s at the ports but not in its count pass",
+                             cur_block, slot_name[slot]));
+    end
     blocks_done  = blocks_done + 1;
     total_blocks = total_blocks + 1;
     last_beats   = cur_beat;
@@ -598,6 +724,11 @@ module enc_tb;
     exp_block.delete();
     exp_allow.delete();
     exp_in_cycle.delete();
+    cnt_block.delete();
+    cnt_allow.delete();
+    pass_mask.delete();
+    store_code   = 1'b0;
+    store_row    = 0;
     cur_active   = 1'b0;
     fr_count     = 0;
     fr_discard   = 1'b0;
@@ -607,6 +738,9 @@ module enc_tb;
     marker_due   = 1'b1;
     powerup      = 1'b0;
     hold_pending = 1'b0;
+    offer_gap    = 1'b1;
+    fr_third     = -1;
+    fr_third_gap = 1'b1;
   endtask
 
   task automatic track_work();
@@ -651,6 +785,121 @@ module enc_tb;
     in_data   <= rng_drive;
     in_last   <= rng_drive[8];
     in_origin <= rng_drive[31:20];
+  endtask
+
+  // ================================================================
+  // Table store writes, taken from the probe at the falling edge
+  // ================================================================
+
+  // Ownership passes the store from the count pass to the sorter's code
+  // pass and back, so the writes after a core reset come in passes of 258
+  // rows, count and code in turn. Writes in a reset window belong to a
+  // pass that the reset cuts and are dropped.
+  always @(negedge core_clk) store_edge();
+
+  task automatic store_edge();
+    logic [8:0]   addr;
+    logic [127:0] data;
+    while (enc_tb_store::write_addr.size() > 0) begin
+      addr = enc_tb_store::write_addr.pop_front();
+      data = enc_tb_store::write_data.pop_front();
+      if (reset_phase == 0) begin
+        if (store_code) code_write(addr, data);
+        else            count_write(addr, data);
+      end
+    end
+  endtask
+
+  // Count pass: rows 0 to 257 in order, each the model's counts of the
+  // block's tables and zero in the fields of tables it does not use
+  task automatic count_write(input logic [8:0] addr, input logic [127:0] data);
+    logic [77:0] want;
+    if (store_row == 0) begin
+      if (cnt_block.size() == 0) bench_fail("count pass at the table store with no block taken");
+      pass_block    = cnt_block.pop_front();
+      pass_allow    = cnt_allow.pop_front();
+      // The port process has already counted the edge of this write.
+      count_start[pass_block] = cycle - 1;
+      pass_match[0] = pass_allow[0];
+      pass_match[1] = pass_allow[1];
+    end
+    if (addr !== 9'(store_row))
+      bench_fail($sformatf("count pass wrote table store row %0d where row %0d was due", addr, store_row));
+    if (data[127:78] !== '0)
+      bench_fail($sformatf("count pass wrote %h above bit 77 of row %0d", data, addr));
+    pass_counts[store_row] = data[77:0];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (pass_match[slot]) begin
+        want = expected_counts(slot, pass_block, store_row);
+        if (want !== data[77:0]) begin
+          pass_match[slot]  = 1'b0;
+          pass_miss[slot]   = store_row;
+          pass_expect[slot] = want;
+          pass_got[slot]    = data[77:0];
+        end
+      end
+    end
+    if (!pass_match[0] && !pass_match[1]) count_mismatch();
+    store_row = store_row + 1;
+    if (store_row == STORE_ROWS) begin
+      pass_mask.push_back({30'd0, pass_match[1], pass_match[0]});
+      count_passes = count_passes + 1;
+      store_row    = 0;
+      store_code   = 1'b1;
+      for (int row = 0; row < STORE_ROWS; row++) code_rows[row] = 1'b0;
+    end
+  endtask
+
+  task automatic count_mismatch();
+    logic [12:0] want;
+    logic [12:0] got;
+    int          tables;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (pass_allow[slot]) begin
+        tables = expected_tables(slot, pass_block);
+        for (int t = 0; t < TABLES; t++) begin
+          want = pass_expect[slot][COUNT_BITS * t +: COUNT_BITS];
+          got  = pass_got[slot][COUNT_BITS * t +: COUNT_BITS];
+          if (want !== got && t >= tables)
+            $display("block %0d (%s) row %0d: table %0d is unused (T = %0d) and its count field reads %0d",
+                     pass_block, slot_name[slot], pass_miss[slot], t, tables, got);
+          else if (want !== got)
+            $display("block %0d (%s) row %0d: count of table %0d is %0d, model gives %0d",
+                     pass_block, slot_name[slot], pass_miss[slot], t, got, want);
+        end
+      end
+    end
+    bench_fail($sformatf("count pass of block %0d differs from the model", pass_block));
+  endtask
+
+  // Code pass: each row once, and zero code and length wherever the
+  // count pass wrote a zero count
+  task automatic code_write(input logic [8:0] addr, input logic [127:0] data);
+    logic [12:0] count;
+    logic [14:0] code;
+    logic [3:0]  length;
+    if (addr >= 9'(STORE_ROWS) || code_rows[addr])
+      bench_fail($sformatf("code pass wrote table store row %0d twice or beyond row 257", addr));
+    code_rows[addr] = 1'b1;
+    if (data[127:114] !== '0)
+      bench_fail($sformatf("code pass wrote %h above bit 113 of row %0d", data, addr));
+    for (int t = 0; t < TABLES; t++) begin
+      count  = pass_counts[addr][COUNT_BITS * t +: COUNT_BITS];
+      code   = data[15 * t +: 15];
+      length = data[90 + 4 * t +: 4];
+      if (count == 0 && (code != 0 || length != 0))
+        bench_fail($sformatf("code pass wrote code %h length %0d for symbol %0d, absent from table %0d",
+                             code, length, addr, t));
+      if (count != 0 && (length == 0 || (32'(code) >> length) != 0))
+        bench_fail($sformatf("code pass wrote code %h length %0d for symbol %0d of table %0d",
+                             code, length, addr, t));
+    end
+    store_row = store_row + 1;
+    if (store_row == STORE_ROWS) begin
+      code_passes = code_passes + 1;
+      store_row   = 0;
+      store_code  = 1'b0;
+    end
   endtask
 
   // ================================================================
@@ -927,22 +1176,92 @@ module enc_tb;
     slot_config[1] = 13'h1fff;
     drv_hold       = in_lines;
     period_bound   = cfg_mem[7];
+    period_trail   = cfg_mem[8];
+    for (int k = 0; k < MAX_BLOCKS; k++) begin
+      third_cycle[k] = -1;
+      third_gap[k]   = 1'b1;
+      count_start[k] = -1;
+    end
   endtask
 
-  // Every block period from block first on, against the case's bound
-  task automatic check_periods(input int first);
+  // The period of block k runs from the acceptance of beat 3 of block
+  // k + 1 to that of beat 3 of block k + 2, with every beat offered. The
+  // case's trailing blocks close the periods of the blocks before them and
+  // have none of their own. Every period from block first on is checked,
+  // and their mean is printed as the figure.
+  task automatic check_periods(input int first, input string figure);
+    int     last;
     longint period;
+    longint store_period;
     longint longest;
+    int     longest_block;
+    longint offset;
+    longint offset_low;
+    longint offset_high;
+    int     over;
+    real    mean;
     if (period_bound <= 0) bench_fail($sformatf("case %s gives no block period bound", slot_name[0]));
-    longest = 0;
-    for (int k = first; k < total_blocks; k++) begin
-      period = done_last[k] - done_last[k - 1];
-      if (period > longest) longest = period;
-      if (period > period_bound)
-        bench_fail($sformatf("block %0d of %s took %0d cycles, over the bound of %0d",
-                             k, slot_name[0], period, period_bound));
+    if (period_trail < 2)
+      bench_fail($sformatf("case %s ends with %0d trailing blocks, so its last blocks have no period",
+                           slot_name[0], period_trail));
+    if (total_blocks != in_blocks)
+      bench_fail($sformatf("%0d blocks sent for the %0d of case %s", total_blocks, in_blocks, slot_name[0]));
+    last = in_blocks - 1 - period_trail;
+    if (last < first) bench_fail($sformatf("case %s has no block period to check", slot_name[0]));
+
+    longest       = 0;
+    longest_block = -1;
+    offset_low    = -1;
+    offset_high   = -1;
+    over          = 0;
+    for (int k = first; k <= last; k++) begin
+      for (int j = k + 1; j <= k + 2; j++) begin
+        if (third_cycle[j] < 0)
+          bench_fail($sformatf("block %0d has no period: beat 3 of block %0d was not taken", k, j));
+        if (third_gap[j])
+          bench_fail($sformatf("block %0d has no period: the source left a gap before beat 3 of block %0d",
+                               k, j));
+      end
+      period = third_cycle[k + 2] - third_cycle[k + 1];
+      note($sformatf("block %0d of %s: period %0d cycles", k, slot_name[0], period));
+
+      // With the probe, the same period between count pass starts
+      if (enc_tb_store::present) begin
+        if (count_start[k] < 0 || count_start[k + 1] < 0)
+          bench_fail($sformatf("block %0d has no count pass start at the table store", k));
+        store_period = count_start[k + 1] - count_start[k];
+        if (store_period != period)
+          bench_fail($sformatf("block %0d: %0d cycles between count pass starts, %0d between beats 3",
+                               k, store_period, period));
+        offset = third_cycle[k + 1] - count_start[k];
+        if (offset_low < 0 || offset < offset_low) offset_low = offset;
+        if (offset > offset_high) offset_high = offset;
+      end
+
+      if (period > longest) begin
+        longest       = period;
+        longest_block = k;
+      end
+      if (period > period_bound) begin
+        note($sformatf("block %0d of %s took %0d cycles, over the bound of %0d",
+                       k, slot_name[0], period, period_bound));
+        over = over + 1;
+      end
     end
-    note($sformatf("longest block period %0d cycles, bound %0d", longest, period_bound));
+
+    mean = real'(third_cycle[last + 2] - third_cycle[first + 1]) / real'(last + 1 - first);
+    if (figure != "") $display("FIGURE %s %0.1f", figure, mean);
+    note($sformatf("periods of blocks %0d to %0d checked, longest %0d cycles (block %0d), bound %0d",
+                   first, last, longest, longest_block, period_bound));
+    if (first > 0)
+      note($sformatf("blocks before block %0d run alone and have no period", first));
+    note($sformatf("blocks %0d to %0d trail the case and have no period", last + 1, in_blocks - 1));
+    if (enc_tb_store::present)
+      note($sformatf("beat 3 of block k + 1 taken %0d to %0d cycles after the count pass of block k starts",
+                     offset_low, offset_high));
+    else
+      note("periods not compared with the count pass starts: no probe is bound in the design");
+    if (over > 0) bench_fail($sformatf("%0d block periods of %s over the bound", over, slot_name[0]));
   endtask
 
   task automatic apply_case_config();
@@ -955,7 +1274,6 @@ module enc_tb;
     longint  count_cycles;
     longint  sort_cycles;
     longint  code_cycles;
-    real     mean;
     start_case("workload");
     drv_hold = 0;
     power_up(1'b0);
@@ -970,18 +1288,15 @@ module enc_tb;
     drv_hold = in_lines;
     wait_blocks(in_blocks);
     if (in_blocks < 5) bench_fail("workload needs at least five blocks");
-    mean = real'(done_last[in_blocks - 1] - done_last[2]) / real'(in_blocks - 3);
     check_status_quiet();
-    $display("FIGURE block_cycles %0.1f", mean);
     $display("FIGURE count_cycles %0d", count_cycles);
     $display("FIGURE sort_cycles %0d", sort_cycles);
     $display("FIGURE code_cycles %0d", code_cycles);
-    check_periods(3);
+    check_periods(1, "block_cycles");
   endtask
 
-  // back-to-back blocks of one case, for the worst and random runs
+  // back-to-back blocks of one case, for the worst, random and mixed runs
   task automatic run_stream(input string name, input string figure);
-    real mean;
     start_case(name);
     drv_hold = 0;
     power_up(1'b0);
@@ -989,10 +1304,8 @@ module enc_tb;
     drv_hold = in_lines;
     wait_blocks(in_blocks);
     if (in_blocks < 3) bench_fail({name, " case needs at least three blocks"});
-    mean = real'(done_last[in_blocks - 1] - done_last[1]) / real'(in_blocks - 2);
     check_status_quiet();
-    $display("FIGURE %s %0.1f", figure, mean);
-    check_periods(1);
+    check_periods(0, figure);
   endtask
 
   // random gaps and stalls, every other cycle, long, and on last beats
@@ -1025,12 +1338,13 @@ module enc_tb;
   endtask
 
   task automatic run_directed();
-    string names [17];
+    string names [19];
     int    slot;
     names = '{"dir_all258", "dir_late_ff", "dir_equal14", "dir_zero", "dir_period2",
               "dir_equal_counts", "dir_random", "dir_limit0", "dir_limit7", "dir_deep_codes",
               "dir_single_counts", "dir_distinct_80", "dir_distinct_81", "dir_distinct_121",
-              "dir_distinct_122", "dir_distinct_173", "dir_distinct_174"};
+              "dir_distinct_122", "dir_distinct_173", "dir_distinct_174", "dir_eob_join",
+              "dir_eob_found"};
     power_up(1'b0);
     for (int index = 0; index < $size(names); index++) begin
       slot = index % 2;
@@ -1320,6 +1634,7 @@ module enc_tb;
       "workload": run_workload();
       "worst":    run_stream("worst", "block_cycles_worst");
       "random":   run_stream("random", "block_cycles_random");
+      "mixed":    run_stream("mixed", "");
       "stalls":   run_stalls(seed);
       "directed": run_directed();
       "framing":  run_framing();
@@ -1334,6 +1649,14 @@ module enc_tb;
       bench_fail("blocks or a reset marker still outstanding at the end");
     note($sformatf("%0d blocks, %0d markers, %0d block beats, %0d status reads checked",
                    total_blocks, markers_seen, total_beats, status_reads));
+    if (enc_tb_store::present)
+      note($sformatf("%0d count passes and %0d code passes checked at the table store",
+                     count_passes, code_passes));
+    else
+      note("table store writes not checked: no probe is bound in the design");
+`ifdef ENC_TB_STORE_PROBE
+    if (!enc_tb_store::present) bench_fail("the table store probe found no enc_table_store to bind to");
+`endif
     if (!failed) $display("BENCH PASS");
     $finish;
   end

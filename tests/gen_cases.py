@@ -13,8 +13,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.encoder import (Config, EOB, MAX_TABLES, RESET_MARKER, RUNA, encode_block,
-                           mtf_rle, table_cycles, tables_allowed)
+from model.encoder import (ALPHABET, COUNT_BITS, Config, EOB, MAX_TABLES, RESET_MARKER, RUNA,
+                           encode_block, mtf_rle, select_tables, table_cycles, tables_allowed)
 from model.decoder import decode_block
 from model.blocksort import sort_block, unsort_block
 
@@ -214,6 +214,17 @@ def leaf_list(block):
     return [table_leaves(block, table) for table in range(block.n_tables)]
 
 
+def count_words(block):
+    # Rows 0 to 257 as the count pass writes them, unused tables zero
+    words = []
+    for row in range(ALPHABET):
+        word = 0
+        for table in range(block.n_tables):
+            word |= block.counts[table][row] << (COUNT_BITS * table)
+        words.append(word)
+    return words
+
+
 # ------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------
@@ -226,12 +237,21 @@ class Case:
         self.lines = []
         self.blocks = []
         self.framing_errors = 0
+        self.trailing = 0
         self.notes = []
 
     def add_block(self, data, origin, rng):
         block = encode(data, origin, self.cfg)
         self.lines += beat_lines(data, origin, rng)
         self.blocks.append(block)
+        return block
+
+    # The bench takes the period of block k at beat 3 of blocks k + 1 and
+    # k + 2, so a stream under the bound ends with two blocks that close the
+    # periods of the blocks before them and have none of their own.
+    def add_trailing(self, data, origin, rng):
+        block = self.add_block(data, origin, rng)
+        self.trailing += 1
         return block
 
     def add_fragment(self, data, beats, rng):
@@ -266,9 +286,14 @@ class Case:
             handle.write(HEADER.format(name=self.name + ".out.hex") + "\n")
             for value in out_lines:
                 handle.write("{:017x}\n".format(value))
+        with open(path + ".cnt.hex", "w") as handle:
+            handle.write(HEADER.format(name=self.name + ".cnt.hex") + "\n")
+            for block in self.blocks:
+                for word in count_words(block):
+                    handle.write("{:020x}\n".format(word))
         enable, limit, threshold = self.cfg
         fields = [enable, limit, threshold, len(self.lines), len(out_lines), len(self.blocks),
-                  self.framing_errors, self.bound]
+                  self.framing_errors, self.bound, self.trailing]
         with open(path + ".cfg.hex", "w") as handle:
             handle.write(HEADER.format(name=self.name + ".cfg.hex") + "\n")
             for value in fields:
@@ -278,6 +303,8 @@ class Case:
                             for b in self.blocks)
         print("{:<18} lines {:>6}  blocks {:>2}  {}".format(self.name, len(self.lines),
                                                           len(self.blocks), summary))
+        if self.trailing:
+            print("{:<18} the last {} blocks trail".format("", self.trailing))
         for note in self.notes:
             print("{:<18} {}".format("", note))
 
@@ -315,19 +342,22 @@ def block_from_symbols(symbols):
     return data
 
 
-def distinct_block(seed, distinct):
+def distinct_block(seed, distinct, rotate=0):
     # Groups 0 to 5 repeat one leader symbol each and found six tables. Every
     # later group opens with two of its table's leader symbol, which keeps it
     # nearer that leader than any other, and the groups of each founded table
     # share out all distinct - 1 symbols other than EOB. RUNA stands once in
     # each table, never twice in a group, so it stays a run of one and every
-    # byte gives one symbol (N = 4,097).
+    # byte gives one symbol (N = 4,097). Group g from 6 on joins table
+    # (g - 6 - rotate) mod 6.
     rng = random.Random(seed)
     alphabet = list(range(2, distinct)) + [RUNA]
     assert MAX_TABLES + 2 <= distinct <= 257
     leaders = alphabet[:MAX_TABLES]
     filler = [symbol for symbol in alphabet[MAX_TABLES:] if symbol != RUNA]
-    members = {table: list(range(MAX_TABLES + table, 32, MAX_TABLES)) for table in range(MAX_TABLES)}
+    members = {table: [group for group in range(MAX_TABLES, 32)
+                       if (group - MAX_TABLES - rotate) % MAX_TABLES == table]
+               for table in range(MAX_TABLES)}
     bodies = {}
     for table, groups in members.items():
         required = [symbol for symbol in alphabet if symbol != leaders[table]]
@@ -339,7 +369,7 @@ def distinct_block(seed, distinct):
     for table in range(MAX_TABLES):
         symbols += [leaders[table]] * 128
     for group in range(MAX_TABLES, 32):
-        table = (group - MAX_TABLES) % MAX_TABLES
+        table = (group - MAX_TABLES - rotate) % MAX_TABLES
         body = bodies[group]
         assert len(body) <= 126
         body += [rng.choice(filler) for _ in range(126 - len(body))]
@@ -383,6 +413,56 @@ def budget_edges():
 def random_block(seed):
     rng = random.Random(seed)
     return sorted_block(bytes(rng.randrange(256) for _ in range(BLOCK_BYTES)))
+
+
+def alternating_block():
+    # Bytes 1, 0, 1, 0 and on give move-to-front index 1 throughout, so every
+    # symbol but EOB is 2 (D = 2, N = 4,097).
+    return bytes([1, 0] * (BLOCK_BYTES // 2))
+
+
+def eob_founds_block(seed, distinct):
+    # Groups 0 to 4 found tables 0 to 4 with one leader symbol each. Groups 5
+    # to 30 join them in turn, since 66 leader symbols keep their distance at
+    # 124. The last group holds no leader symbol, so it founds table 5 and
+    # takes EOB. Symbol 256 stands in every table.
+    rng = random.Random(seed)
+    founders = MAX_TABLES - 1
+    alphabet = list(range(2, distinct - 1)) + [256, RUNA]
+    leaders = alphabet[:founders]
+    others = [symbol for symbol in alphabet[founders:] if symbol != RUNA]
+    bodies = {group: [] for group in range(founders, 32)}
+    required = list(others)
+    rng.shuffle(required)
+    for index, symbol in enumerate(required):
+        bodies[founders + index % len(bodies)].append(symbol)
+    for group in list(range(founders, 2 * founders)) + [31]:
+        bodies[group].append(256)
+
+    symbols = []
+    for table in range(founders):
+        symbols += [leaders[table]] * 128
+    for group in range(founders, 31):
+        table = (group - founders) % founders
+        body = bodies[group]
+        body += [rng.choice(others) for _ in range(62 - len(body))]
+        body += [leaders[table]] * 66
+        rng.shuffle(body)
+        symbols += body
+    body = bodies[31] + [RUNA]
+    body += [rng.choice(others) for _ in range(128 - len(body))]
+    rng.shuffle(body)
+    return block_from_symbols(symbols + body + [EOB])
+
+
+def check_eob_folded(block, founded_table):
+    # EOB's founded table lies at or above T_D, so the fold moves it
+    founded, count = select_tables(block.symbols, model_config(CFG_A))
+    allowed = tables_allowed(block.distinct, MERGE_WIDTH)
+    assert count == MAX_TABLES and founded[-1] == founded_table >= allowed == block.n_tables
+    assert block.selectors[-1] == founded_table % allowed
+    assert [table for table in range(allowed) if block.counts[table][EOB]] == [founded_table % allowed]
+    return founded
 
 
 # ------------------------------------------------------------------
@@ -507,17 +587,27 @@ def main():
     assert (defaults.enable, defaults.table_limit, defaults.threshold) == CFG_A, \
         "configuration A must equal the reset defaults"
 
+    # Trailing blocks draw from their own source, so the other cases keep
+    # their random draws.
+    trailing_rng = random.Random(args.seed + 700)
+
     # sustained workload
     case = Case("workload", CFG_A, bound=PERIOD_BOUND)
     for data, origin in workload_blocks(rng, 9):
         case.add_block(data, origin, rng)
+    for data, origin in workload_blocks(trailing_rng, 2):
+        case.add_trailing(data, origin, trailing_rng)
     case.write(args.out)
 
     # worst case for the sorter
     case = Case("worst", CFG_A, bound=PERIOD_BOUND)
-    for seed in range(4):
-        data, origin = worst_block(rng, seed)
-        block = case.add_block(data, origin, rng)
+    for seed in range(6):
+        if seed < 4:
+            data, origin = worst_block(rng, seed)
+            block = case.add_block(data, origin, rng)
+        else:
+            data, origin = worst_block(trailing_rng, seed)
+            block = case.add_trailing(data, origin, trailing_rng)
         check_distinct(block, worst_distinct())
         case.notes.append("block {} leaves {}".format(seed, leaf_list(block)))
     case.write(args.out)
@@ -629,8 +719,11 @@ def main():
 
     # Incompressible blocks, whose tables fold, under the same period bound
     case = Case("random", CFG_A, bound=PERIOD_BOUND)
-    for seed in range(100, 106):
-        block = case.add_block(*random_block(seed), rng)
+    for seed in range(100, 108):
+        if seed < 106:
+            block = case.add_block(*random_block(seed), rng)
+        else:
+            block = case.add_trailing(*random_block(seed), trailing_rng)
         assert block.founded == 6 and block.n_tables == tables_allowed(block.distinct, MERGE_WIDTH) < 6
     case.write(args.out)
 
@@ -641,6 +734,62 @@ def main():
         check_distinct(block, distinct)
         case.notes.append("founded 6, leaves {}".format(leaf_list(block)))
         case.write(args.out)
+
+    # EOB in founded table 5, which the fold moves. The last group joins that
+    # table in the first case and founds it in the second, which also has
+    # symbol 256 in every founded table.
+    distinct = worst_distinct()
+    case = Case("dir_eob_join", CFG_A)
+    block = case.add_block(distinct_block(2000, distinct, rotate=2), 2047, rng)
+    check_distinct(block, distinct)
+    check_eob_folded(block, MAX_TABLES - 1)
+    case.notes.append("EOB in founded table 5, folded into table {}".format(block.selectors[-1]))
+    case.write(args.out)
+
+    case = Case("dir_eob_found", CFG_A)
+    block = case.add_block(eob_founds_block(2001, distinct), 1, rng)
+    founded = check_eob_folded(block, MAX_TABLES - 1)
+    assert block.distinct == distinct and len(block.symbols) == BLOCK_BYTES + 1
+    for table in range(MAX_TABLES):
+        assert any(symbol == 256 and founded[position // 128] == table
+                   for position, symbol in enumerate(block.symbols))
+    case.notes.append("EOB in founded table 5, folded into table {}, leaves {}".format(
+        block.selectors[-1], leaf_list(block)))
+    case.write(args.out)
+
+    # Short, worst and random blocks in turn, back to back under the period
+    # bound. A worst block after a short one ends its output more than the
+    # bound after the short block's last beat. The last two blocks trail.
+    mixed_rng = random.Random(args.seed + 500)
+    kinds = ["zero", "worst", "alternate", "worst", "random", "equal", "worst", "random",
+             "worst", "alternate", "random", "worst", "zero", "worst", "random"]
+    trailing = 2
+    case = Case("mixed", CFG_A, bound=PERIOD_BOUND)
+    for index, kind in enumerate(kinds):
+        if kind == "worst":
+            data, origin = worst_block(mixed_rng, 20 + index)
+        elif kind == "random":
+            data, origin = random_block(300 + index)
+        elif kind == "zero":
+            data, origin = bytes(BLOCK_BYTES), mixed_rng.randrange(BLOCK_BYTES)
+        elif kind == "equal":
+            data, origin = bytes([0x41]) * BLOCK_BYTES, mixed_rng.randrange(BLOCK_BYTES)
+        else:
+            data, origin = alternating_block(), mixed_rng.randrange(BLOCK_BYTES)
+        if index < len(kinds) - trailing:
+            block = case.add_block(data, origin, mixed_rng)
+        else:
+            block = case.add_trailing(data, origin, mixed_rng)
+        if kind == "worst":
+            check_distinct(block, worst_distinct())
+        elif kind == "alternate":
+            assert block.distinct == 2 and len(block.symbols) == BLOCK_BYTES + 1 and block.n_tables == 1
+        elif kind in ("zero", "equal"):
+            assert len(block.symbols) < 16 and block.n_tables == 1
+        else:
+            assert block.founded == MAX_TABLES and block.n_tables < MAX_TABLES
+    case.notes.append("blocks " + ", ".join(kinds))
+    case.write(args.out)
 
 
 if __name__ == "__main__":
