@@ -43,15 +43,19 @@ PNR_LOG_CHECK  = tools/pnr_log_check.sh
 
 SIM_TOOL       = poppy
 SIM_SEED       = 1
+SIM_THREADS    = 4
 
 # Every run of design.json's bench, four-state, from the project root.
-# $(1) is the file list, $(2) the plusargs of one run.
-SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) $(2) +period_ns=$(BENCH_PERIOD_NS)
+# $(1) is the file list, $(2) the plusargs of one run. The bench's table
+# store probe is built in these runs only, since sign-off's bench check
+# refuses a bind into the design.
+SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) -DENC_TB_STORE_PROBE \
+                 $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # The same, with the design's registers and memories started from a
 # random two-state value drawn from seed $(3).
 SIM_RANDOM_RUN = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(3) --two-state=random:$(3) \
-                 --two-state-module $(TOP) $(2) +period_ns=$(BENCH_PERIOD_NS)
+                 --two-state-module $(TOP) --threads $(SIM_THREADS) -DENC_TB_STORE_PROBE $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # A gate-level bench on the routed netlist, four-state from X, with the
 # options of tools/netlist_sim.f. $(1) is the file list, $(2) the
