@@ -67,23 +67,10 @@ if {$macro_count != [llength [array names macro]]} {
 }
 
 # ------------------------------------------------------------------
-# Outline from the synthesized area
+# Fixed outline
 # ------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# Smallest outline around the slots
+# Smallest core around the slots
 set left_column  [expr {max($width(u_hist0), $width(u_leaf), $width(u_pkg0))}]
 set right_column [expr {max($width(u_hist1), $width(u_pkg1), $width(u_merge))}]
 set min_width [expr {$width(u_symbuf0) + $channel_symbuf_min + $left_column + $channel_center \
@@ -96,19 +83,29 @@ set upper_base [expr {max($lower_west, $lower_east) + $band_gap}]
 set upper_top  [expr {$upper_base + max($height(u_hist0), $height(u_hist1), $height(u_table))}]
 set min_height [expr {max($upper_top + $north_band_min, $height(u_symbuf0), $height(u_symbuf1))}]
 
-# Outline
-set core_height [expr {max(sqrt($core_area / $core_aspect), $min_height)}]
-set core_width  [expr {max($core_area / $core_height, $min_width)}]
-if {$core_width / $core_height > $core_aspect_max} {
-  set core_height [expr {$core_width / $core_aspect_max}]
+# Settings against each other, the grid and the slots
+set outline_faults {}
+foreach {die core axis} [list $die_width $core_width x $die_height $core_height y] {
+  if {abs($die - $core - 2 * $core_margin) > 1e-6} {
+    lappend outline_faults "die $axis $die is not core $core plus twice the margin $core_margin"
+  }
 }
-if {$core_width / $core_height < $core_aspect_min} {
-  set core_width [expr {$core_height * $core_aspect_min}]
+foreach {value step axis} [list $core_width $core_step_x x $core_height $core_step_y y] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    lappend outline_faults "core $axis $value is off the $step um grid"
+  }
 }
-set core_width  [expr {ceil($core_width / $core_step_x - 1e-6) * $core_step_x}]
-set core_height [expr {ceil($core_height / $core_step_y - 1e-6) * $core_step_y}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+if {$core_width < $min_width - 1e-6 || $core_height < $min_height - 1e-6} {
+  lappend outline_faults [format "core %.3f x %.3f um is smaller than the slots need, %.3f x %.3f um" \
+                            $core_width $core_height $min_width $min_height]
+}
+set aspect [expr {$core_width / $core_height}]
+if {$aspect < $core_aspect_min || $aspect > $core_aspect_max} {
+  lappend outline_faults [format "core aspect %.3f outside %s to %s" $aspect $core_aspect_min $core_aspect_max]
+}
+if {[llength $outline_faults] > 0} {
+  error "floorplan: [join $outline_faults {; }]"
+}
 
 # Die and core
 initialize_floorplan \
@@ -117,9 +114,35 @@ initialize_floorplan \
   -site      $core_site
 source $::env(LAYOUT_TRACKS)
 
+# The database must hold the settings' outline exactly, since the
+# sign-off goals and the macro slots count from it.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set expected [list die [list 0 0 $die_width $die_height] \
+                   core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]]
+foreach {name box} [list die $die core $core] {
+  set built [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted [lmap value [dict get $expected $name] {expr {round($value * $dbu)}}]
+  if {$built ne $wanted} {
+    error "floorplan: the $name is [lmap value $built {expr {double($value) / $dbu}}] um, the settings give [lmap value $wanted {expr {double($value) / $dbu}}] um"
+  }
+}
+
+# Starting utilization
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
-        $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+        $cell_area $macro_area $core_width $core_height $aspect [expr {100 * $utilization}]]
 
 # ------------------------------------------------------------------
 # Macro slots

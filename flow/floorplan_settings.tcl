@@ -6,14 +6,22 @@
 # Outline
 # ------------------------------------------------------------------
 
-set core_utilization     0.52
-set core_aspect          1.15
-set core_aspect_min      1.0
-set core_aspect_max      1.3
+# The outline is frozen with the RTL. It was sized once from the
+# synthesized area at the starting utilization, and is no longer taken
+# from the netlist, so that a later change of the logic cannot move it.
+set die_width            241.056
+set die_height           218.160
+set core_width           236.736
+set core_height          213.840
 set core_margin          2.16
 set core_step_x          0.432
 set core_step_y          2.16
 set core_site            asap7sc7p5t
+
+# Targets that the frozen outline was sized to
+set core_utilization     0.52
+set core_aspect_min      1.0
+set core_aspect_max      1.3
 
 # ------------------------------------------------------------------
 # Macros
@@ -115,3 +123,6 @@ set tap_distance         25
 # ------------------------------------------------------------------
 
 set scan_chain_count     8
+
+# Clock that times scan_out, on which every chain but one ends
+set scan_end_clock       core_clk

@@ -22,6 +22,12 @@ proc macro_clock_pins {} {
   return $pins
 }
 
+# The repair on global routes buffers only the ends that miss its
+# margins, and these are wider by the allowance below, because the
+# global-route estimate of hold slack spreads against the routed
+# extraction (one end in a hundred lost 2.7 ps or more in run L4).
+set global_route_hold_allowance_ps 3
+
 # A hold uncertainty on the macro clock pins replaces that of the clock,
 # so it is set to the clock's own value plus the macros' extra margin for
 # the repair, and taken off after it. The constraints' values are read
@@ -30,6 +36,12 @@ proc repair_hold {layout_dir stage} {
   set pins [macro_clock_pins]
   if {[llength $pins] == 0} {
     error "$stage: no macro clock pin found"
+  }
+  set margin       $::hold_margin_ps
+  set macro_margin $::macro_hold_margin_ps
+  if {$stage eq "route"} {
+    set margin       [expr {$margin + $::global_route_hold_allowance_ps}]
+    set macro_margin [expr {$macro_margin + $::global_route_hold_allowance_ps}]
   }
   foreach mode $::timing_modes {
     set_mode $mode
@@ -43,11 +55,13 @@ proc repair_hold {layout_dir stage} {
       }
     }
     close $copy
-    set_clock_uncertainty -hold [expr {$clock_hold + $::macro_hold_margin_ps - $::hold_margin_ps}] $pins
+    set_clock_uncertainty -hold [expr {$clock_hold + $macro_margin - $margin}] $pins
   }
 
+  # Options by stage from the tool hook, which holds the global-route
+  # repair to the ends that miss
   set before [instance_names]
-  repair_timing -hold -hold_margin $::hold_margin_ps {*}[stage_options repair_hold]
+  repair_timing -hold -hold_margin $margin {*}[stage_options repair_hold_$stage]
   set added [mark_new_instances $before hold]
   puts "$stage: $added hold cells"
 

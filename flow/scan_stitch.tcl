@@ -199,10 +199,34 @@ foreach item [lsort -integer -index 0 $ranked] {
 # Order within a chain
 # ------------------------------------------------------------------
 
-# Domains grouped, serpentine stripes
+# Domains grouped, serpentine stripes. The chain that holds the most
+# flops of other clocks ends on one of them, and every other chain ends
+# on a flop of the clock that times scan_out, so that exactly one
+# scan_out is driven across clocks in any stitch.
 set stripe [expr {round($stripe_height * $dbu)}]
+set crossing_chain 0
+set most_foreign   -1
+set index 0
+foreach region $regions {
+  set foreign 0
+  foreach inst $region {
+    if {$domain($inst) ne $scan_end_clock} {
+      incr foreign
+    }
+  }
+  if {$foreign > $most_foreign} {
+    set crossing_chain $index
+    set most_foreign   $foreign
+  }
+  incr index
+}
+if {$most_foreign == 0} {
+  error "scan_stitch: no scan flop outside $scan_end_clock to end the crossing chain on"
+}
+
 set chains {}
 foreach region $regions {
+  set index [llength $chains]
   array unset members
   array unset west_sum
   foreach inst $region {
@@ -213,12 +237,29 @@ foreach region $regions {
     }
     incr west_sum($domain($inst)) $x
   }
+  if {$index != $crossing_chain && ![info exists members($scan_end_clock)]} {
+    error "scan_stitch: chain $index holds no $scan_end_clock flop to end on"
+  }
+
+  # Other clocks west first, the scan_out clock last or, in the
+  # crossing chain, first
   set domain_order {}
   foreach name [array names members] {
-    lappend domain_order [list [expr {$west_sum($name) / [llength $members($name)]}] $name]
+    if {$name ne $scan_end_clock} {
+      lappend domain_order [list [expr {$west_sum($name) / [llength $members($name)]}] $name]
+    }
   }
+  set domain_order [lsort -integer -index 0 $domain_order]
+  if {[info exists members($scan_end_clock)]} {
+    if {$index == $crossing_chain} {
+      set domain_order [linsert $domain_order 0 [list 0 $scan_end_clock]]
+    } else {
+      lappend domain_order [list 0 $scan_end_clock]
+    }
+  }
+
   set order {}
-  foreach item [lsort -integer -index 0 $domain_order] {
+  foreach item $domain_order {
     set keyed {}
     foreach inst $members([lindex $item 1]) {
       lassign [centre $inst] x y
@@ -250,10 +291,14 @@ foreach region $regions {
         }
       }
       if {$first_stage([lindex $order $run_end])} {
-        error "scan_stitch: chain [llength $chains] holds a run of $run_domain that can only end on a synchronizer's first stage"
+        error "scan_stitch: chain $index holds a run of $run_domain that can only end on a synchronizer's first stage"
       }
     }
     set run_end [expr {$run_start - 1}]
+  }
+  set end_domain $domain([lindex $order end])
+  if {($index == $crossing_chain) != ($end_domain ne $scan_end_clock)} {
+    error "scan_stitch: chain $index ends on [lindex $order end] of $end_domain"
   }
   lappend chains $order
 }

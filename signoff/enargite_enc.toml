@@ -81,9 +81,9 @@ scheme = "qualified"
 from   = ["u_ring.shadow_config", "u_ring.status_snapshot"]
 reason = "configuration and status words held stable while their request is high, taken on the synchronized request"
 
-# Which ring_clk flop ends a scan chain follows the stitch by location,
-# so the entry takes the ring segment and its reset synchronizer alike.
-# A stitch in which no chain ends in the ring domain leaves it unmatched.
+# The stitch ends exactly one chain on a ring_clk flop and fails
+# otherwise, and every ring_clk flop lies in u_ring or u_ring_reset, so
+# the entry matches one crossing in any stitch.
 [[crossing]]
 scheme = "other"
 from   = ["u_ring*"]
