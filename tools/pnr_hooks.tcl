@@ -8,10 +8,11 @@
 # already meet, and each faster cell then costs hold buffers, so setup
 # repair is held to the cells of failing paths (-few_cells).
 #
-# Its hold repair also pads ends that meet the margin narrowly. On layout
-# L4's routed database that put 738 buffers behind a single end under
-# the margin, so the ECO pads only the ends that miss it
-# (-hold_missed_only).
+# Its hold repair also pads ends that meet the margin narrowly. On global
+# routes it padded again what the tree stage had left (1,021 buffers where
+# 129 ends missed, layout L4), and on L4's routed database the ECO put 738
+# buffers behind a single end under the margin, so both repairs are held
+# to the ends that miss (-hold_missed_only).
 proc stage_options {command} {
   switch -- $command {
     clock_tree_synthesis {
@@ -20,11 +21,9 @@ proc stage_options {command} {
     repair_setup {
       return [list -few_cells]
     }
-    repair_hold {
-      if {[info exists ::hold_missed_only]} {
-        return [list -hold_missed_only]
-      }
-      return {}
+    repair_hold_route -
+    repair_hold_eco {
+      return [list -hold_missed_only]
     }
     default {
       return {}
@@ -42,9 +41,6 @@ proc stage_step {step} {
     clock_tree {
       set_extraction_rules_file $::env(LAYOUT_RCX_RULES)
       estimate_parasitics -placement
-    }
-    eco_repair {
-      set ::hold_missed_only 1
     }
     default {}
   }
