@@ -152,13 +152,14 @@ SIGNOFF_FULL_CORES = 8
 
 # The whole level, both modes, on the routed layout and its GDS, then the
 # project's own checks of the targets that the command does not measure.
-# The correlation check reads the extraction that the run leaves.
-# Every part runs, and a failure of any one fails the target.
+# The run records its main figures in runs/signoff.csv, which is then
+# committed. The correlation check reads the extraction that the run
+# leaves. Every part runs, and a failure of any one fails the target.
 OWN_CHECKS = own-checks scan-sim reset-xcheck correlation
 
 signoff: layout
 	@status=0; \
-	signoff run -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_TOML) || status=1; \
+	signoff run -j $(SIGNOFF_FULL_CORES) --record $(SIGNOFF_TOML) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -505,8 +505,12 @@ Each stage of the flow closes setup against a margin, which tightens toward sign
 +------------------+--------------------+
 | Global route     | 30                 |
 +------------------+--------------------+
+| Post-route ECO   | 0                  |
++------------------+--------------------+
 | Sign-off         | 0                  |
 +------------------+--------------------+
+
+The post-route ECO times the routed database on sign-off's own extraction, so it repairs setup without margin, and it repairs hold to 10 ps (25 ps at the macro inputs), the margins of the tree stage.
 
 The table below gives the worst setup slack at SS in functional mode after each stage and at sign-off. A stage figure is the flow's own, taken without the stage's margin. The synthesis figure is its estimate of the layout on the shortened period, with the 150 ps added back. The synthesis and placement figures of L2 and L3 come from runs M1 and M2, which rebuilt those layouts from their commits (9867a9b and 92230da) and reproduced every recorded tree, global-route and final figure. Sign-off's timing check alone on the rebuilt layouts gave F3's and F4's slack again.
 
@@ -575,7 +579,7 @@ The worst slack after global route must land within 25 ps of the sign-off figure
 8 Die size
 ==========
 
-The core is sized from the area of the macros and the synthesized cells at the starting utilization, with the macros included::
+The core was sized once from the area of the macros and the synthesized cells at the starting utilization, with the macros included::
 
     A_core = (A_macros + A_cells) / 0.52
     width  = sqrt(A_core * r)
@@ -597,7 +601,7 @@ A_macros is 18,794 um2, the outlines of the nine macros of section 4.1. A_cells 
 | Utilization after placement    | 54.3%, cells, taps and macros over the core  |
 +--------------------------------+----------------------------------------------+
 
-The outline is frozen with the RTL (section 15) and is held by two goals of the sign-off configuration.
+The outline is frozen with the RTL (section 15). The floorplan takes the die and core of the table as fixed settings rather than from the synthesized area, and stops when the outline it builds differs from them. Three goals of the sign-off configuration hold the die width, height and area as well.
 
 9 Floorplan
 ===========
@@ -645,15 +649,15 @@ Both streams sit on the north edge in the stream switch's pin order, intake west
 |                      |        | in_origin[0] to in_origin[11], out_valid, out_ready, out_data[0] |
 |                      |        | to out_data[63], out_last (114 pins)                             |
 +----------------------+--------+------------------------------------------------------------------+
-| West, north to south | M4     | core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in, ring_out,   |
-|                      |        | ring_shift, ring_update, scan_en, scan_mode, scan_in[0] to       |
-|                      |        | scan_in[7], scan_out[0] to scan_out[7] (28 pins)                 |
+| West, north to south | M4     | ring_in, ring_out, ring_shift, ring_update, ring_rst_n,          |
+|                      |        | ring_clk, core_clk, core_rst_n, scan_mode, scan_en, scan_in[0]   |
+|                      |        | to scan_in[7], scan_out[0] to scan_out[7] (26 pins)              |
 +----------------------+--------+------------------------------------------------------------------+
 
 10 Power grid
 =============
 
-The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the core, and straps on M8 and M9, with the block's supply pins on M9. M7 carries signals and only the vias of the grid. The macros connect through M5 straps over their M4 supply pins. Static IR drop must stay within 2% of the supply on each rail, with 2.5 mW for each SRAM macro and the cells' power taken from the activity of the workload run.
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the core, and straps on M8 and M9, with the block's supply pins on M9. M7 carries signals and straps of the grid, 0.544 um wide at a 5.4 um pitch. The macros connect through M5 straps over their M4 supply pins. Static IR drop must stay within 2% of the supply on each rail, with 2.5 mW for each SRAM macro and the cells' power taken from the activity of the workload run.
 
 11 Clock tree
 =============
@@ -663,7 +667,7 @@ The core_clk tree is built from its pin on the west edge. The SRAM clock pins ha
 12 Scan
 =======
 
-Full scan uses eight balanced chains from scan_in[i] to scan_out[i], whose lengths differ by at most one flop. The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. scan_out is tied to 0 in the RTL, and the stitching connects the chains to it. Each chain takes the flops of one region in stripes, grouped by clock domain, and a lockup latch, transparent while the launching clock is low, stands wherever a chain passes from one domain to the other. The first stage of a synchronizer ends neither a chain nor a run of its domain ahead of a lockup latch, so that its output reaches only its second stage. scan_en is distributed by a buffer tree whose levels group their loads by tiles that double from level to level, up to four buffers under the root, and shift runs at 100 MHz. Layout run L4 stitched 10,929 scan flops into eight chains of 1,366 or 1,367 flops with two lockup latches.
+Full scan uses eight balanced chains from scan_in[i] to scan_out[i], whose lengths differ by at most one flop. The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. scan_out is tied to 0 in the RTL, and the stitching connects the chains to it. Each chain takes the flops of one region in stripes, grouped by clock domain, and a lockup latch, transparent while the launching clock is low, stands wherever a chain passes from one domain to the other. The first stage of a synchronizer ends neither a chain nor a run of its domain ahead of a lockup latch, so that its output reaches only its second stage. scan_en is distributed by a buffer tree whose levels group their loads by tiles that double from level to level, up to four buffers under the root, and shift runs at 100 MHz. The chain that holds the most ring_clk flops ends on one of them, and every other chain ends on a core_clk flop, so exactly one scan_out is driven from the ring domain in every stitch. The stitch stops if a chain would end otherwise. Layout run L4 stitched 10,929 scan flops into eight chains of 1,366 or 1,367 flops with two lockup latches.
 
 13 MERGE_WIDTH and the cell budget
 ==================================

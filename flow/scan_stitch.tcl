@@ -472,6 +472,17 @@ while {[llength $loads] > $enable_root_fanout || $level == 0} {
   set fanout $enable_branch_fanout
   incr level
 }
+# The root stands at the port and drives one trunk buffer at the centre
+# of the top level. Driving the top level straight from the port put a
+# 200 um wire on one net, whose far end broke the 320 ps slew limit at SS
+# in sign-off's timer (layout L7).
+set trunk [place_buffer $block [$db findMaster "${enable_root_buffer}${suffix}"] scan_en_trunk $enable_net $loads]
+set loads {}
+foreach iterm [$trunk getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+    lappend loads $iterm
+  }
+}
 set root [place_buffer $block [$db findMaster "${enable_root_buffer}${suffix}"] scan_en_root $enable_net $loads]
 set port_box [$enable_port getBBox]
 $root setLocation [$port_box xMax] [$port_box yMin]
@@ -482,4 +493,4 @@ foreach object $enable_tree {
   $object setDoNotTouch 1
 }
 
-puts "scan_stitch: scan enable tree of [join $counts { + }] buffers by level and one root"
+puts "scan_stitch: scan enable tree of [join $counts { + }] buffers by level, a trunk and a root"

@@ -51,7 +51,7 @@ The nets target is out of reach of any per-layer table at global route on this b
 
 The slack gap has two parts. On the same layout and the same sign-off SPEF, the flow's timer gives +97.3 ps and sign-off's +107.0 ps, because they compute the slew at the far pins of long nets differently (for example ``_102772_/A`` behind a 22.5 fF net, 60.3 ps against 50.6 ps of cell delay). The rest is the estimate's excess on the worst paths, which sit near the macros' pin edges.
 
-The flow's own extraction, which the stage reports after routing use, gives 8.1% more capacitance than sign-off's (median; 72.4% of nets within 10%). Its final slack on L2 was therefore +79.6 ps, where the flow's timer gives +97.3 ps on sign-off's SPEF.
+The flow's own extraction, which the stage reports after routing use, gives 8.1% more capacitance than sign-off's (median; 72.4% of nets within 10%). Its final slack on L2 was therefore +79.6 ps, where the flow's timer gives +97.3 ps on sign-off's SPEF. The two extractions differ in their engines, not in their set-up (rules file, corner, coupling threshold and reach were each tried), so from run L5 on the ECO and fill stages extract with sign-off's own extractor, whose SPEF equals sign-off's (runs L5 and L6 record it).
 
 4 Fix and results
 =================
