@@ -762,7 +762,7 @@ Bench run B1 at MERGE_WIDTH 8 ran the bench check on the RTL, and all eight of i
 
 The RTL is frozen. Coverage in sign-off run F3 reached 98.8% of lines and 98.4% of branches, against 90% each, and the mutants passed both bars (one survivor of 50, listed in the bench record). A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, which the commit message and the run record give.
 
-The RTL was changed after the freeze for the worst-case block bound. The worst-case block took 14,780 cycles against 10,240 in bench run B1, and the specification now binds every block (section 3.2). The selector is the only unit that changed (section 2), and the top level passes MERGE_WIDTH to it. MERGE_WIDTH and the outline are kept. The coverage and mutant figures above were taken on the RTL before the change, and neither has been run on it since.
+The RTL was changed after the freeze for the worst-case block bound. The worst-case block took 14,780 cycles against 10,240 in bench run B1, and the specification now binds every block (section 3.2). The selector is the only unit that changed (section 2), and the top level passes MERGE_WIDTH to it. MERGE_WIDTH and the outline are kept. The coverage and mutant figures above were taken on the RTL before the change. Bench run B6 ran both on the changed RTL with the bench of run B5: 98.6% of lines and 98.2% of branches were covered, and the mutants were caught at 100% over all modules and 95% in control logic, with the same survivor as before (mutant 91, a reset value of the merge unit's remaining count that no output can show, as the bench record explains).
 
 The outline is frozen with the RTL. The sign-off configuration holds the die at these figures as goals.
 

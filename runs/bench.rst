@@ -265,3 +265,27 @@ A copy of the bench that draws random source gaps in the worst, random and mixed
     block 0: 4377 cycles between count pass starts, 3642 between beats 3
 
 The trailing blocks and block 0 of the workload have no period, and the periods were measured with out_ready held at 1 only. The count pass comparison and the table store writes are checked in the simulator runs of make sim and not in sign-off's bench runs. A source gap is counted wherever in_valid is low before beat 3, including edges at which the intake would not have taken the beat. Mutants, coverage and the netlist runs were not run in B5, and MERGE_WIDTH 16 was not simulated.
+
+Run B6: coverage and mutants on the folding RTL
+===============================================
+
+B6 ran sign-off's lock, design, bench, coverage and mutant checks on the RTL with the table fold and the bench of B5 (commit 14001b7, 8 jobs). Every check passed. The bench figures equal those of B5.
+
++----------------------------+-------------------+---------------------+
+| Figure                     | Bar               | B6                  |
++============================+===================+=====================+
+| Lines covered              | 90%               | 98.6% (1,691 of     |
+|                            |                   | 1,715)              |
++----------------------------+-------------------+---------------------+
+| Branches covered           | 90%               | 98.2% (784 of 798)  |
++----------------------------+-------------------+---------------------+
+| Mutants caught, all        | 85% of 30         | 100% (30 of 30)     |
++----------------------------+-------------------+---------------------+
+| Mutants caught, control    | 70% of 20         | 95% (19 of 20)      |
++----------------------------+-------------------+---------------------+
+
+The one survivor is mutant 91 again, the reset value of the merge unit's remaining count, which no port can show (section on run B2)::
+
+    note: survivor 91 (control): rtl/enc_sort_merge.sv:62: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_sorter.u_merge.remaining
+
+Sign-off set aside 11 mutants by rule, each changing only a RAM's idle pins, unused reads or order of words, or scan mode, and drew others in their place.
