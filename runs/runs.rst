@@ -7,47 +7,61 @@
 enargite_enc runs
 =================
 
-Each run is named by an id that the documents and the README cite. Timing is at the SS corner with 5% derates and 30 ps of setup uncertainty. Placement timing uses ideal clocks and placement-estimated wires. Area is the standard-cell area of the netlist, without the 18,484 um2 of macros. Layout runs (L) give the flow's own timing on its own extraction; sign-off runs (F) give sign-off's, on its extraction, as the worst over both modes and the slow and fast corners. DRC is the router's count for layout runs and the deck's judged rules for sign-off runs. A dash marks a figure that the stage does not give.
+Each run is named by an id that the documents and the README cite. Timing is at the SS corner with 5% derates and 30 ps of setup uncertainty. Placement timing uses ideal clocks and placement-estimated wires. Area is the standard-cell area of the netlist, without the 18,484 um2 of macros. Layout runs (L) give the flow's own final timing, on the router's extraction up to L4 and in L6 and on sign-off's own extractor in L5 and from L7 on; sign-off runs (F) give sign-off's, on its extraction, as the worst over both modes and the slow and fast corners. DRC is the router's count for layout runs and the deck's judged rules for sign-off runs. A dash marks a figure that the stage does not give.
 
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| Run | Stage reached                      | MERGE_WIDTH   | WNS (ps)  | TNS     | Hold | Overflow | DRC | Area um2  |
-+=====+====================================+===============+===========+=========+======+==========+=====+===========+
-| S1  | synthesis, first complete RTL      | 16            | \-        | \-      | \-   | \-       | \-  | 9,695     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| S2  | synthesis, first complete RTL      | 8             | \-        | \-      | \-   | \-       | \-  | 7,973     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| S3  | synthesis                          | 16            | \-        | \-      | \-   | \-       | \-  | 8,547     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| S4  | synthesis                          | 8             | \-        | \-      | \-   | \-       | \-  | 7,324     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| P1  | placement, layout check failed     | 8             | \-        | \-      | \-   | \-       | \-  | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| P2  | placement                          | 8             | +113.4    | 0       | \-   | \-       | \-  | 8,508     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| S5  | synthesis, commit 3ccbd31          | 8             | \-        | \-      | \-   | \-       | \-  | 7,318     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| P3  | placement, commit 3ccbd31          | 8             | +156.2    | 0       | \-   | \-       | \-  | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| L2  | routed, filled, GDS streamed       | 8             | +79.6     | 0       | +7.2 | 0        | 0   | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F2  | sign-off of L2, crossings failed   | 8             | +107.0    | 0       | +6.4 | 0        | 0   | 8,803     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F3  | sign-off of L2, SIGNOFF PASS       | 8             | +107.0    | 0       | +6.4 | 0        | 0   | 8,803     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| S6  | synthesis, fitted layer table      | 8             | \-        | \-      | \-   | \-       | \-  | 7,320     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| L3  | routed, filled, GDS streamed       | 8             | +70.9     | 0       | +9.7 | 0        | 0   | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F4  | sign-off of L3, three checks fail  | 8             | +91.2     | 0       | +8.8 | 0        | 0   | 8,649     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| L4  | routed, filled, GDS streamed       | 8             | +100.3    | 0       | +9.4 | 0        | 0   | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F5  | sign-off of L4, stopped            | 8             | \-        | \-      | \-   | \-       | \-  | \-        |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F6  | sign-off of L4, SIGNOFF PASS       | 8             | +122.0    | 0       | +9.3 | 0        | 0   | 8,651     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
-| F7  | clean rebuild of L4, SIGNOFF PASS  | 8             | +122.0    | 0       | +9.3 | 0        | 0   | 8,651     |
-+-----+------------------------------------+---------------+-----------+---------+------+----------+-----+-----------+
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| Run | Stage reached                      | MERGE_WIDTH   | WNS (ps)  | TNS     | Hold  | Overflow | DRC | Area um2  |
++=====+====================================+===============+===========+=========+=======+==========+=====+===========+
+| S1  | synthesis, first complete RTL      | 16            | \-        | \-      | \-    | \-       | \-  | 9,695     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S2  | synthesis, first complete RTL      | 8             | \-        | \-      | \-    | \-       | \-  | 7,973     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S3  | synthesis                          | 16            | \-        | \-      | \-    | \-       | \-  | 8,547     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S4  | synthesis                          | 8             | \-        | \-      | \-    | \-       | \-  | 7,324     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P1  | placement, layout check failed     | 8             | \-        | \-      | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P2  | placement                          | 8             | +113.4    | 0       | \-    | \-       | \-  | 8,508     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S5  | synthesis, commit 3ccbd31          | 8             | \-        | \-      | \-    | \-       | \-  | 7,318     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P3  | placement, commit 3ccbd31          | 8             | +156.2    | 0       | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L2  | routed, filled, GDS streamed       | 8             | +79.6     | 0       | +7.2  | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F2  | sign-off of L2, crossings failed   | 8             | +107.0    | 0       | +6.4  | 0        | 0   | 8,803     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F3  | sign-off of L2, SIGNOFF PASS       | 8             | +107.0    | 0       | +6.4  | 0        | 0   | 8,803     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S6  | synthesis, fitted layer table      | 8             | \-        | \-      | \-    | \-       | \-  | 7,320     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L3  | routed, filled, GDS streamed       | 8             | +70.9     | 0       | +9.7  | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F4  | sign-off of L3, three checks fail  | 8             | +91.2     | 0       | +8.8  | 0        | 0   | 8,649     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L4  | routed, filled, GDS streamed       | 8             | +100.3    | 0       | +9.4  | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F5  | sign-off of L4, stopped            | 8             | \-        | \-      | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F6  | sign-off of L4, SIGNOFF PASS       | 8             | +122.0    | 0       | +9.3  | 0        | 0   | 8,651     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F7  | clean rebuild of L4, SIGNOFF PASS  | 8             | +122.0    | 0       | +9.3  | 0        | 0   | 8,651     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L5  | ECO on L4's netlist, GDS streamed  | 8             | +121.5    | 0       | +10.3 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L6  | hold misses only, L4's netlist     | 8             | +108.9    | 0       | +9.8  | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F8  | sign-off timing alone on L6        | 8             | +126.7    | 0       | +9.8  | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S7  | synthesis, table fold in selector  | 8             | \-        | \-      | \-    | \-       | \-  | 7,370     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L7  | routed, ECO, filled, GDS streamed  | 8             | +110.2    | 0       | +11.1 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F9  | sign-off of L7, electrical fails   | 8             | +119.2    | 0       | +11.2 | 0        | 0   | 8,671     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L8  | routed, ECO, filled, GDS streamed  | 8             | +91.7     | 0       | +10.6 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
@@ -60,7 +74,20 @@ The bench runs are listed apart, since they time the RTL in cycles.
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
 | B2  | lock, design, bench, mutants, commit 3ccbd31          | 8           | 5,220        | 14,780       |
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B3  | lock, design, bench; table fold, periods between      | 8           | 5,219.8      | 9,807.5      |
+|     | out_last beats                                        |             |              |              |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B4  | lock, design, bench; periods between first output     | 8           | 5,429.1      | 9,809.7      |
+|     | beats, mixed run fails                                |             |              |              |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B5  | lock, design, bench; periods at the intake            | 8           | 5,370.2      | 9,809.0      |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B6  | lock, design, bench, coverage, mutants, commit        | 8           | 5,370.2      | 9,809.0      |
+|     | 14001b7                                               |             |              |              |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
 
 S5, P3 and B2 are the continuous-integration run of commit 3ccbd31, which also proved the placed netlist equal to the RTL (1,731 of 1,731 points, run E1) and passed the early constraint checks on the placed layout (constrained, exceptions, sdc and taps, run X1). B2's mutation check caught 26 of 30 mutants over all modules and 17 of 20 in control logic; runs/bench.rst lists the survivors.
 
 S6 is the synthesis of the frozen RTL with the layer table fitted to L2's extraction, from which L3 and L4 were built; runs/second_route.rst records L3 and L4, runs/second_signoff.rst F4 to F7, and runs/correlation.rst the layer RC fit and the correlation runs R1 to R6.
+
+L5 and L6 were built from S6's netlist, as L4 was, to try the post-route ECO with sign-off's extractor (runs/post_route_eco.rst) and the hold repair of missed ends with the chain-end rule (runs/hold_and_chain_ends.rst). S7 is the synthesis of the RTL with the table fold, and L7, F9, L8 and the sign-off runs on L8 are recorded in runs/closure.rst. B3 to B6 are recorded in runs/bench.rst, R7 in runs/correlation.rst, and the layer residuals R8 and the stage-margin comparisons M1 to M4 in the flow documentation and plan section 7.

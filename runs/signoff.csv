@@ -1,19 +1,20 @@
 name,figure,value
-enargite_enc,bench_block_cycles,5219.8
-enargite_enc,bench_block_cycles_worst,14779.5
+enargite_enc,bench_block_cycles,5370.2
+enargite_enc,bench_block_cycles_random,9629
+enargite_enc,bench_block_cycles_worst,9809
 enargite_enc,bench_code_cycles,267
 enargite_enc,bench_count_cycles,291
 enargite_enc,bench_sort_cycles,2341
-enargite_enc,cell_area_um2,8651.45
+enargite_enc,cell_area_um2,8669.69
 enargite_enc,core_area_um2,50623.6
 enargite_enc,die_area_um2,52588.8
-enargite_enc,excepted_endpoints,146
+enargite_enc,excepted_endpoints,144
 enargite_enc,exceptions,12
-enargite_enc,hold_slack_ns,0.009296
+enargite_enc,hold_slack_ns,0.010714
 enargite_enc,max_delays_ns,1.25
 enargite_enc,period_ns,1.25
-enargite_enc,power_mw,53.6035
-enargite_enc,setup_slack_ns,0.12195
-enargite_enc,synth_cells,60038
-enargite_enc,timed_endpoints,47064
-enargite_enc,wire_length_um,558170
+enargite_enc,power_mw,53.6499
+enargite_enc,setup_slack_ns,0.106983
+enargite_enc,synth_cells,60328
+enargite_enc,timed_endpoints,47153
+enargite_enc,wire_length_um,567299
