@@ -108,7 +108,7 @@ early: $(EARLY_INPUT)
 
 .PHONY: bench ci
 
-BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 BENCH_CORES  = 12
 
 bench:
