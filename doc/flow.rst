@@ -31,10 +31,16 @@ The stages, their scripts and their make targets are listed below.
 +---------------------------+-------------------------------------------------+-------------+
 | Global and detailed route | flow/route.tcl, flow/route_settings.tcl         | route       |
 +---------------------------+-------------------------------------------------+-------------+
-| Fill and extraction       | flow/finish.tcl                                 | finish      |
+| Post-route ECO            | flow/eco.tcl, flow/extract.tcl                  | eco         |
++---------------------------+-------------------------------------------------+-------------+
+| Fill and extraction       | flow/finish.tcl, flow/extract.tcl               | finish      |
 +---------------------------+-------------------------------------------------+-------------+
 | Stream out                | flow/gds.py                                     | gds         |
 +---------------------------+-------------------------------------------------+-------------+
+
+The ECO and fill stages time on parasitics that OpenROAD's extractor, the one that sign-off runs, takes from the stage's DEF with the platform's extraction rules and the via resistances of the layer table. The router's own extraction read 9.3% more capacitance than sign-off's on layout L4 (run L5), which left the flow's final setup slack 21.7 ps below sign-off's.
+
+The post-route ECO runs between routing and fill on the routed database. It repairs the design rules, then setup without margin, since the parasitics are sign-off's, and hold to 10 ps, or 25 ps at the SRAM macro inputs. The cells and nets that it changed are then routed incrementally, and the parasitics are extracted again. ``eco.rpt`` lists the changes, or none, with the timing before and after. The stage fails when routing leaves a violation or an antenna, or when a slack ends below zero and below its earlier value.
 
 2 Technology set-up
 ===================
@@ -281,7 +287,7 @@ A fit on L4 in the same run would move the capacitance of M2 by -5.1% and of M7 
 4.4 Use
 -------
 
-The table serves the wire estimates of synthesis, placement and global route. Synthesis takes the mean of M2 to M5 for signal wires, placement takes M2 and M3 for signals and M5 for clocks, and global route takes each net's layers. The clock tree stage estimates from the kit's extraction rules instead, and the final stage extracts with them. On the fitted table the worst paths come within 5% of their extracted delay (93 to 96 of sign-off's 100 worst). It does not bring 90% of the nets within 10% of their extracted capacitance, which no per-layer table can do at global route on this block. The global routes' lengths agree with the detailed routes', but the estimate scales each wire's capacitance by the global routes around it, and that factor follows the extraction's only loosely (correlation runs R6 and R7). It also leaves the global-route slack 29 to 36 ps below sign-off's on layouts L3 and L4, against the 25 ps of the specification. These misses stand in the pending list.
+The table serves the wire estimates of synthesis, placement and global route. Synthesis takes the mean of M2 to M5 for signal wires, placement takes M2 and M3 for signals and M5 for clocks, and global route takes each net's layers. The clock tree stage estimates from the kit's extraction rules instead, and the ECO and fill stages extract with them. On the fitted table the worst paths come within 5% of their extracted delay (93 to 96 of sign-off's 100 worst). It does not bring 90% of the nets within 10% of their extracted capacitance, which no per-layer table can do at global route on this block. The global routes' lengths agree with the detailed routes', but the estimate scales each wire's capacitance by the global routes around it, and that factor follows the extraction's only loosely (correlation runs R6 and R7). It also leaves the global-route slack 29 to 36 ps below sign-off's on layouts L3 and L4, against the 25 ps of the specification. These misses stand in the pending list.
 
 The next block starts from this table and fits its own after its first whole sign-off run.
 
@@ -353,4 +359,4 @@ Most of the flow finds its objects by query and serves any block on this kit. Th
 | design.json, tb/                  | The design's files, clocks, bench and gate-level benches         |
 +-----------------------------------+------------------------------------------------------------------+
 
-The other files serve any block on ASAP7 with this kit's SRAM macros. They are the set-up script and its settings apart from the two above, the cell list, the power grid, placement, scan swap and stitch, clock tree, hold repair, routing, fill, stream out, views and pictures, and the checks of the final layout. Scan stitching expects the ports scan_en, scan_in[i] and scan_out[i]. The targets of the checks in ``flow/check_settings.tcl`` and the outline and tap values in ``flow/floorplan_settings.tcl`` are this specification's, and the next block sets them from its own. The layer RC table is fitted to this block and is the next block's starting table (section 4).
+The other files serve any block on ASAP7 with this kit's SRAM macros. They are the set-up script and its settings apart from the two above, the cell list, the power grid, placement, scan swap and stitch, clock tree, hold repair, routing, post-route ECO, extraction, fill, stream out, views and pictures, and the checks of the final layout. Scan stitching expects the ports scan_en, scan_in[i] and scan_out[i]. The targets of the checks in ``flow/check_settings.tcl`` and the outline and tap values in ``flow/floorplan_settings.tcl`` are this specification's, and the next block sets them from its own. The layer RC table is fitted to this block and is the next block's starting table (section 4).

@@ -12,7 +12,7 @@ enargite_enc Integration Notes
 
 enargite_enc is the block-sort entropy encoder of the inline storage compression chip, which carries sixteen copies of it. Each copy is one hardened block on ASAP7 with nine SRAM macros, 241.056 x 218.160 um, clocked by core_clk at 800 MHz and by ring_clk at 100 MHz. It takes sorted 4 KB blocks on a 32-bit valid/ready stream from the stream switch, which abuts its north edge, and returns them compressed on a 64-bit stream at the same edge. The configuration and status ring, scan, clocks and resets enter on the west edge. The function, ports and protocols are specified in the enargite_enc Interface Specification, and the design in the enargite_enc Design Specification.
 
-The figures below are those of layout L4 and of the extraction of sign-off run F6, which read the same final DEF. Sign-off run F7 rebuilt that DEF byte for byte from a clean checkout. The block is not signed off (section 11). A later layout, with a change in the selector and the same outline, will replace L4, and every figure measured on the layout will then be taken again by the make targets of section 2.
+The figures below are those of layout L8 and of the extraction of sign-off run F10, which rebuilt L8 byte for byte from a clean checkout of commit 59612d7 and read its final DEF. The block is not signed off (section 11).
 
 2 Hand-off views
 ================
@@ -31,14 +31,14 @@ The views are built by ``make views`` after a layout and a whole sign-off run of
 |              | enargite_enc_FF.lib    | constraints without set_driving_cell | every output a clock arc and each    |
 |              |                        | (section 10)                         | clock port its tree's delay          |
 +--------------+------------------------+--------------------------------------+--------------------------------------+
-| Netlist      | enargite_enc.v         | Routed netlist of 751,143 instances, | Links with the kit's cells and the   |
+| Netlist      | enargite_enc.v         | Routed netlist of 750,394 instances, | Links with the kit's cells and the   |
 |              |                        | fill and tap cells included          | macros, ports and instance count     |
 |              |                        |                                      | against the layout                   |
 +--------------+------------------------+--------------------------------------+--------------------------------------+
 | Parasitics   | enargite_enc_SS.spef,  | Sign-off's extraction of each        | Read onto the netlist at its corner. |
 |              | enargite_enc_TT.spef,  | corner. The kit has one set of       | A driver without parasitics is       |
 |              | enargite_enc_FF.spef   | extraction rules, so the three files | accepted only on a net without load, |
-|              |                        | hold the same values                 | as on an unused SRAM output (24 such |
+|              |                        | hold the same values                 | as on an unused SRAM output (26 such |
 |              |                        |                                      | drivers)                             |
 +--------------+------------------------+--------------------------------------+--------------------------------------+
 | Constraints  | enargite_enc_func.sdc, | Both modes, written from the final   | Must stand alone, so that a line     |
@@ -55,7 +55,7 @@ The views are built by ``make views`` after a layout and a whole sign-off run of
 |              |                        | stay empty cells                     | five macro types                     |
 +--------------+------------------------+--------------------------------------+--------------------------------------+
 
-Run H1 built and read back every view of layout L4 in 91 s. Read back on the netlist and F6's extraction, the functional constraints gave setup slacks of +121.5, +306.8 and +384.5 ps and hold slacks of +12.4, +12.0 and +9.3 ps at SS, TT and FF, and the shift constraints a setup slack of +3,899.6 ps at SS. These are shown for reference, and sign-off's own figures stand in the enargite_enc runs table.
+``make views`` built and read back every view of layout L8 on F10's extraction. Read back on the netlist and that extraction, the functional constraints gave setup slacks of +91.7, +307.4 and +383.7 ps and hold slacks of +22.3, +15.5 and +10.6 ps at SS, TT and FF, and the shift constraints a setup slack of +3,902.8 ps at SS. These are shown for reference. Sign-off's own worst figures in run F10 are +107.0 ps setup (functional mode at SS) and +10.7 ps hold (FF). The read-back's setup slack at SS lies 15.3 ps below sign-off's on the same extraction, as the flow's own final figure does. The cause was not traced (Runs S7 to F10: closure of the RTL with the table fold, section 5).
 
 Some figures rest on assumptions and are estimates. The SRAM macros have a typical timing view only, which every corner uses with a 10% derate, so every path and clock figure that touches a macro is an estimate. Their power is taken as the specification's 2.5 mW a macro together with what their Liberty states, so the power and IR-drop figures of section 7 are estimates too.
 
@@ -67,7 +67,7 @@ Some figures rest on assumptions and are estimates. The SRAM macros have a typic
 3.1 North edge
 --------------
 
-Both streams sit on the north edge, on M5, in the stream switch's pin order, with the intake west of the output and every bus in bit order from bit 0 at the west. Each pin is 0.024 um wide and 0.240 um deep, with its outer side on the die edge, and the pins stand 1.440 um apart. The groups are given below, with the x of the first and last pin centre from the die's west edge, measured on layout L4.
+Both streams sit on the north edge, on M5, in the stream switch's pin order, with the intake west of the output and every bus in bit order from bit 0 at the west. Each pin is 0.024 um wide and 0.240 um deep, with its outer side on the die edge, and the pins stand 1.440 um apart. The groups are given below, with the x of the first and last pin centre from the die's west edge, measured on layout L8.
 
 +--------------------------------+-------+-----------+--------------+--------------+
 | Group                          | Pins  | Direction | First x (um) | Last x (um)  |
@@ -96,7 +96,7 @@ The stream switch abuts the north edge and must place its matching pins at these
 3.2 West edge
 -------------
 
-The ring, clock, reset and scan pins sit on the west edge, on M4, in one group from north to south. Each pin is 0.240 um deep and 0.024 um wide, with its outer side on the die edge, and the pins stand 1.440 um apart. The table gives each pin's distance below the die's north-west corner and its y from the south edge, measured on layout L4.
+The ring, clock, reset and scan pins sit on the west edge, on M4, in one group from north to south. Each pin is 0.240 um deep and 0.024 um wide, with its outer side on the die edge, and the pins stand 1.440 um apart. The table gives each pin's distance below the die's north-west corner and its y from the south edge, measured on layout L8.
 
 +------------------------------+-----------+------------------------+----------------------+
 | Pins                         | Direction | Below the corner (um)  | y (um)               |
@@ -178,26 +178,26 @@ The chip must guarantee the following for every copy:
 5.1 Insertion delay
 -------------------
 
-The chip's tree must balance the sixteen copies against each other and against the stream switch, so each copy's insertion delay is given below, from its clock pin to the clock pins of its sinks. It was measured on layout L4 with the extraction of sign-off run F6, at each corner in a session of its own, without the OCV derates, for a rising edge at the pin with an ideal (0 ps) transition. The early and late figures lie about 15 ps apart at SS even without derates, because the timer loads each net with the least pin capacitance that the kit's Liberty gives for early arrivals and the greatest for late ones. The mean is that of each sink's midpoint between early and late. Scan shift mode gives the same figures, since the clock passes the same cells in both modes.
+The chip's tree must balance the sixteen copies against each other and against the stream switch, so each copy's insertion delay is given below, from its clock pin to the clock pins of its sinks. It was measured on layout L8 with the extraction of sign-off run F10, at each corner in a session of its own, without the OCV derates, for a rising edge at the pin with an ideal (0 ps) transition. The early and late figures lie about 15 ps apart at SS even without derates, because the timer loads each net with the least pin capacitance that the kit's Liberty gives for early arrivals and the greatest for late ones. The mean is that of each sink's midpoint between early and late. Scan shift mode gives the same figures, since the clock passes the same cells in both modes.
 
 +------------------------------------------------------------+---------+---------+---------+
 | Figure (ps)                                                | SS      | TT      | FF      |
 +============================================================+=========+=========+=========+
-| core_clk to its 10,779 flops, least early                  | 227.0   | 171.8   | 140.7   |
+| core_clk to its 10,801 flops, least early                  | 208.9   | 157.1   | 128.3   |
 +------------------------------------------------------------+---------+---------+---------+
-| core_clk to its flops, mean                                | 241.3   | 182.9   | 150.6   |
+| core_clk to its flops, mean                                | 224.8   | 170.2   | 139.8   |
 +------------------------------------------------------------+---------+---------+---------+
-| core_clk to its flops, greatest late                       | 259.3   | 196.2   | 161.3   |
+| core_clk to its flops, greatest late                       | 244.6   | 185.3   | 153.6   |
 +------------------------------------------------------------+---------+---------+---------+
-| core_clk to the nine SRAM clock pins, mean (estimate)      | 249.3   | 188.7   | 155.1   |
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 230.0   | 174.0   | 142.5   |
 +------------------------------------------------------------+---------+---------+---------+
-| core_clk to the SRAM clock pins, greatest late (estimate)  | 264.6   | 202.4   | 168.5   |
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 253.3   | 194.4   | 161.1   |
 +------------------------------------------------------------+---------+---------+---------+
-| ring_clk to its 150 flops, least early                     | 60.5    | 47.1    | 39.2    |
+| ring_clk to its 150 flops, least early                     | 72.6    | 56.1    | 46.7    |
 +------------------------------------------------------------+---------+---------+---------+
-| ring_clk to its flops, mean                                | 63.9    | 49.3    | 41.0    |
+| ring_clk to its flops, mean                                | 76.5    | 60.3    | 51.0    |
 +------------------------------------------------------------+---------+---------+---------+
-| ring_clk to its flops, greatest late                       | 69.1    | 52.9    | 43.6    |
+| ring_clk to its flops, greatest late                       | 80.0    | 63.3    | 54.0    |
 +------------------------------------------------------------+---------+---------+---------+
 
 A slower edge at the pin adds to every figure. The means at a 100 ps transition, measured the same way, are given below.
@@ -205,31 +205,31 @@ A slower edge at the pin adds to every figure. The means at a 100 ps transition,
 +----------------------------------------------+---------+---------+---------+
 | Mean at a 100 ps transition (ps)             | SS      | TT      | FF      |
 +==============================================+=========+=========+=========+
-| core_clk to its flops                        | 257.3   | 194.0   | 158.2   |
+| core_clk to its flops                        | 239.2   | 179.8   | 146.3   |
 +----------------------------------------------+---------+---------+---------+
-| core_clk to the SRAM clock pins (estimate)   | 265.3   | 199.8   | 162.7   |
+| core_clk to the SRAM clock pins (estimate)   | 244.4   | 183.6   | 148.9   |
 +----------------------------------------------+---------+---------+---------+
-| ring_clk to its flops                        | 78.4    | 59.4    | 47.9    |
+| ring_clk to its flops                        | 89.5    | 69.1    | 57.1    |
 +----------------------------------------------+---------+---------+---------+
 
-The registers behind the stream ports see core_clk at a mean of 241.2 ps (inputs) and 241.5 ps (outputs) at SS, within 0.3 ps of the mean of all flops. The timing models carry the least early and greatest late delay of each clock as its clock tree path, as a function of the transition at the pin.
+The registers behind the stream ports see core_clk at a mean of 225.6 ps (inputs) and 225.4 ps (outputs) at SS, within 0.8 ps of the mean of all flops. The timing models carry the least early and greatest late delay of each clock as its clock tree path, as a function of the transition at the pin.
 
 5.2 Clock pins
 --------------
 
-The constraints limit the transition on every clock path to 100 ps, from the clock pin to the register clock pins, and the chip must deliver each clock to its pin within that limit. The block's tree meets it with the worst transition and the pin loads below, measured on layout L4 with F6's extraction (transition) and taken from the timing models of run H1 (capacitance).
+The constraints limit the transition on every clock path to 100 ps, from the clock pin to the register clock pins, and the chip must deliver each clock to its pin within that limit. The block's tree meets it with the worst transition and the pin loads below, measured on layout L8 with F10's extraction (transition) and taken from the timing models that ``make views`` wrote from L8 (capacitance).
 
 +------------------------------------------------------------+---------+---------+---------+
 | Figure                                                     | SS      | TT      | FF      |
 +============================================================+=========+=========+=========+
-| Worst transition in the core_clk tree, at the u_symbuf0    | 85.4    | 71.8    | 65.3    |
+| Worst transition in the core_clk tree, at the u_symbuf0    | 81.8    | 71.0    | 66.1    |
 | clock pin (ps)                                             |         |         |         |
 +------------------------------------------------------------+---------+---------+---------+
-| Worst transition in the ring_clk tree (ps)                 | 34.2    | 25.7    | 22.5    |
+| Worst transition in the ring_clk tree (ps)                 | 49.3    | 40.8    | 37.8    |
 +------------------------------------------------------------+---------+---------+---------+
-| core_clk pin capacitance (fF)                              | 8.24    | 8.42    | 8.70    |
+| core_clk pin capacitance (fF)                              | 12.00   | 12.18   | 12.45   |
 +------------------------------------------------------------+---------+---------+---------+
-| ring_clk pin capacitance (fF)                              | 12.10   | 12.28   | 12.56   |
+| ring_clk pin capacitance (fF)                              | 16.30   | 16.48   | 16.76   |
 +------------------------------------------------------------+---------+---------+---------+
 
 5.3 Clock relations
@@ -269,7 +269,7 @@ core_rst_n and ring_rst_n are active low and asynchronous, and each is synchroni
 
 Each copy holds a 64-bit segment of the configuration and status ring on ring_clk. The chip chains the copies by connecting ring_out of one to ring_in of the next, and broadcasts ring_shift and ring_update to all of them. ring_in goes straight into the segment's bit 63 and ring_out comes straight from its bit 0, so each copy adds one register stage to the chain and a bit on ring_in appears on ring_out after 64 shift edges. On a ring_clk edge with ring_shift at 1 and ring_update at 0 every segment shifts by one bit toward bit 0. On an edge with ring_update at 1 each segment hands bits 12:0 to its configuration and loads its status, whatever ring_shift is. The Interface Specification, section 6 gives the fields and the crossing times.
 
-The connection from ring_out of one copy to ring_in of the next must fit the budgets of section 4 (5 ns each side of a 10 ns cycle). ring_clk reaches the flops 60.5 to 69.1 ps after its pin at SS (section 5), so the chip must hold the ring_clk skew between neighbouring copies below the least delay from one copy's ring_clk pin through its ring_out flop to the next copy's ring_in, to keep hold.
+The connection from ring_out of one copy to ring_in of the next must fit the budgets of section 4 (5 ns each side of a 10 ns cycle). ring_clk reaches the flops 72.6 to 80.0 ps after its pin at SS (section 5), so the chip must hold the ring_clk skew between neighbouring copies below the least delay from one copy's ring_clk pin through its ring_out flop to the next copy's ring_in, to keep hold.
 
 7 Power
 =======
@@ -277,7 +277,7 @@ The connection from ring_out of one copy to ring_in of the next must fit the bud
 7.1 Rails and straps
 --------------------
 
-The block has one supply, VDD, and one ground, VSS. The grid is built from rails on M1 and M2 along the rows, straps on M5, M6 and M7, and straps on M8 and M9, with the supply pins on M9. The straps are listed below, measured on the final DEF of layout L4. The centre of the first strap is given from the die's west edge for vertical straps and from its south edge for horizontal ones.
+The block has one supply, VDD, and one ground, VSS. The grid is built from rails on M1 and M2 along the rows, straps on M5, M6 and M7, and straps on M8 and M9, with the supply pins on M9. The straps are listed below, measured on the final DEF of layout L8. The centre of the first strap is given from the die's west edge for vertical straps and from its south edge for horizontal ones.
 
 +------------------+------------+------------+--------------+------------------+------------------+
 | Layer            | Direction  | Width (um) | Pitch per    | VDD straps,      | VSS straps,      |
@@ -303,39 +303,38 @@ The chip's grid connects to the 88 M9 pins. The VDD pins are centred from x = 5.
 7.3 IR drop and power
 ---------------------
 
-The specification's limit of 2% static IR drop per rail is taken as the block's own share, from its M9 pins to its cells, with ideal supplies at the pins. The drop of the chip's grid up to the pins adds to it and must be budgeted by the chip. The figures below are those of sign-off run F6 on the sustained workload, with 2.5 mW assumed for each SRAM macro, and they are estimates.
+The specification's limit of 2% static IR drop per rail is taken as the block's own share, from its M9 pins to its cells, with ideal supplies at the pins. The drop of the chip's grid up to the pins adds to it and must be budgeted by the chip. The figures below are those of sign-off run F10 on the sustained workload, with 2.5 mW assumed for each SRAM macro, and they are estimates.
 
 +------------------------------------+--------------------+--------+
 | Figure                             | Value              | Run    |
 +====================================+====================+========+
-| Static IR drop, worst rail         | 1.95 mV (0.28%)    | F6     |
+| Static IR drop, worst rail         | 1.95 mV (0.28%)    | F10    |
 +------------------------------------+--------------------+--------+
-| Power on the workload, one copy    | 53.6 mW            | F6     |
+| Power on the workload, one copy    | 53.6 mW            | F10    |
 +------------------------------------+--------------------+--------+
-| Of which in the SRAM macros        | 43.1 mW            | F6     |
+| Of which in the SRAM macros        | 43.1 mW            | F10    |
 +------------------------------------+--------------------+--------+
-| Leakage, one copy                  | 1.2 mW             | F6     |
+| Leakage, one copy                  | 1.2 mW             | F10    |
 +------------------------------------+--------------------+--------+
-| Sixteen copies on the workload     | About 858 mW       | F6     |
+| Sixteen copies on the workload     | About 858 mW       | F10    |
 +------------------------------------+--------------------+--------+
 
 8 Scan
 ======
 
-Full scan runs through eight chains. Chain i shifts from scan_in[i] to scan_out[i], and the chains are balanced to within one flop. Every scan flop drives the chain from its inverting output, so a bit is inverted at every flop, and the two lockup latches do not invert. The chains of layout L4 are listed below, from the scan input on.
+Full scan runs through eight chains, which hold the 10,951 scan flops. Chain i shifts from scan_in[i] to scan_out[i], and the chains are balanced to within one flop. Every scan flop drives the chain from its inverting output, so a bit is inverted at every flop, and the three lockup latches do not invert. The chains of layout L8 are listed below, from the scan input on.
 
 +---------------+-------------------------+---------+----------+------------------------------------------------+
 | Chain         | Ports                   | Flops   | Lockup   | Clock domains from scan_in                     |
 |               |                         |         | latches  |                                                |
 +===============+=========================+=========+==========+================================================+
-| 0             | scan_in[0], scan_out[0] | 1,366   | 1        | 1,223 core_clk flops, latch, 143 ring_clk      |
-|               |                         |         |          | flops                                          |
+| 0             | scan_in[0], scan_out[0] | 1,369   | 1        | 61 ring_clk flops, latch, 1,308 core_clk flops |
 +---------------+-------------------------+---------+----------+------------------------------------------------+
-| 1             | scan_in[1], scan_out[1] | 1,366   | 1        | 7 ring_clk flops, latch, 1,359 core_clk flops  |
+| 1             | scan_in[1], scan_out[1] | 1,369   | 1        | 8 ring_clk flops, latch, 1,361 core_clk flops  |
 +---------------+-------------------------+---------+----------+------------------------------------------------+
-| 2, 3, 4, 6, 7 | scan_in[i], scan_out[i] | 1,366   | 0        | core_clk only                                  |
+| 2             | scan_in[2], scan_out[2] | 1,368   | 1        | 1,287 core_clk flops, latch, 81 ring_clk flops |
 +---------------+-------------------------+---------+----------+------------------------------------------------+
-| 5             | scan_in[5], scan_out[5] | 1,367   | 0        | core_clk only                                  |
+| 3 to 7        | scan_in[i], scan_out[i] | 1,369   | 0        | core_clk only                                  |
 +---------------+-------------------------+---------+----------+------------------------------------------------+
 
 In shift mode scan_en and scan_mode are 1, both clocks run at 100 MHz with aligned edges, and every port is budgeted at 5 ns each side (section 4). The project's gate-level shift simulation holds both reset pins high and ring_shift and ring_update at 0 during shift, and the chip's test set-up should do the same. In scan_mode the reset synchronizers are bypassed and each domain reset follows its inverted pin, so the tester controls the resets directly. In functional operation scan_en and scan_mode must be held at 0. The functional constraints hold them by case analysis, so the timing model has no arc on these two pins.
@@ -361,32 +360,21 @@ The hand-off constraints name internal register pins as the reference of every p
 11 Open items
 =============
 
-The block is not signed off. The whole sign-off command passed on layout L4 (runs F6 and F7), and the items below stay open. The first four are the pending misses of the sign-off configuration.
+The block is not signed off. The whole sign-off command passed on layout L8 (run F10), and the items below stay open. The first two are the pending misses of the sign-off configuration.
 
 +------------------------+----------------------------------+----------------------------------------------+
 | Item                   | State                            | Effect on integration                        |
 +========================+==================================+==============================================+
-| Global-route slack     | 35.5 ps apart, 25 ps allowed     | None on the views, a target of the flow      |
-| against sign-off       | (F6)                             |                                              |
+| Global-route slack     | 47.6 ps apart, 25 ps allowed     | None on the views, a target of the flow      |
+| against sign-off       | (L8, F10)                        |                                              |
 +------------------------+----------------------------------+----------------------------------------------+
-| Net capacitance        | 59.8% of nets within 10%, 90%    | None on the views, a target of the flow      |
-| against extraction     | wanted (F6)                      |                                              |
-+------------------------+----------------------------------+----------------------------------------------+
-| Path delay against     | 5 of sign-off's 100 worst paths  | None on the views, a target of the flow      |
-| extraction             | outside 5% (F6)                  |                                              |
-+------------------------+----------------------------------+----------------------------------------------+
-| Worst-case block       | 14,780 cycles against 10,240 at  | The sustained mean of 5,220 cycles a block   |
-|                        | MERGE_WIDTH 8 (B2)               | meets the goal, while a stream of worst-case |
-|                        |                                  | blocks takes 14,780 cycles a block           |
-+------------------------+----------------------------------+----------------------------------------------+
-| Later layout           | L4 will be replaced after a      | Every figure here is to be measured again    |
-|                        | change in the selector, on the   | with make views and make integration-figures |
-|                        | same outline                     |                                              |
+| Net capacitance        | 61.3% of nets within 10%, 90%    | None on the views, a target of the flow      |
+| against extraction     | wanted (L8, F10)                 |                                              |
 +------------------------+----------------------------------+----------------------------------------------+
 | SRAM layouts           | The kit has no layout for the    | The GDS holds them as empty cells, which the |
 |                        | five macro types                 | chip's stream must fill. Sign-off's DRC and  |
 |                        |                                  | LVS took them as black boxes, and its DRC    |
-|                        |                                  | ran on 110 of the die's 550 windows (F6)     |
+|                        |                                  | ran on 110 of the die's 550 windows (F10)    |
 +------------------------+----------------------------------+----------------------------------------------+
 | SRAM timing and power  | Typical-only timing, assumed     | The figures of sections 5 and 7 that rest on |
 |                        | power                            | them are estimates                           |

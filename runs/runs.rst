@@ -62,6 +62,8 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 | L8  | routed, ECO, filled, GDS streamed  | 8             | +91.7     | 0       | +10.6 | 0        | 0   | \-        |
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F10 | clean rebuild of L8, SIGNOFF PASS  | 8             | +107.0    | 0       | +10.7 | 0        | 0   | 8,670     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
