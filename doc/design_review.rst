@@ -17,23 +17,22 @@ Before design work the plan was read, against the requirements alone, by readers
 +========+===================================+=============+===================================+========================+
 | DR-1   | Random bytes give six tables of   | High        | Packages stored pre-paired        | workload               |
 |        | about 258 leaves. The fourteen    |             | (DR-9), fourteen merges (DR-2)    | (block_cycles), worst  |
-|        | merges alone take 445 cycles a    |             | and one table store access a row  | (block_cycles_worst)   |
-|        | table at 16 items a cycle, and    |             | in the code pass (DR-8). The      |                        |
+|        | merges alone take 445 cycles a    |             | and one table store access a row  | (block_cycles_worst),  |
+|        | table at 16 items a cycle, and    |             | in the code pass (DR-8). The      | random, mixed          |
 |        | with serial gathering a block     |             | cycle formula of each step is     |                        |
-|        | takes about 10,500 cycles against |             | published. The throughput goal    |                        |
-|        | 7,168.                            |             | binds the mean over the sustained |                        |
-|        |                                   |             | workload, and the worst case is   |                        |
-|        |                                   |             | published and tracked beside it.  |                        |
-|        |                                   |             | Gathering table t+1 during the    |                        |
-|        |                                   |             | merges of table t was withdrawn,  |                        |
-|        |                                   |             | and the tables are processed in   |                        |
-|        |                                   |             | series (DR-16). The measured      |                        |
-|        |                                   |             | worst case is over the target,    |                        |
-|        |                                   |             | 14,780 cycles against 10,240 at   |                        |
-|        |                                   |             | MERGE_WIDTH 8 in bench run B1 and |                        |
-|        |                                   |             | 11,704 against 7,168 at 16 in     |                        |
-|        |                                   |             | bench run B0. The sustained mean  |                        |
-|        |                                   |             | of run B1 is 5,220 cycles.        |                        |
+|        | takes about 10,500 cycles against |             | published. Gathering table t+1    |                        |
+|        | 7,168.                            |             | during the merges of table t was  |                        |
+|        |                                   |             | withdrawn, and the tables are     |                        |
+|        |                                   |             | processed in series (DR-16). The  |                        |
+|        |                                   |             | worst case measured 14,780 cycles |                        |
+|        |                                   |             | against 10,240 at MERGE_WIDTH 8   |                        |
+|        |                                   |             | in bench run B1 and 11,704        |                        |
+|        |                                   |             | against 7,168 at 16 in run B0.    |                        |
+|        |                                   |             | The sort budget, reviewed in      |                        |
+|        |                                   |             | section 3, now binds every block, |                        |
+|        |                                   |             | and the worst block takes 9,811   |                        |
+|        |                                   |             | cycles at MERGE_WIDTH 8 in run    |                        |
+|        |                                   |             | B5.                               |                        |
 +--------+-----------------------------------+-------------+-----------------------------------+------------------------+
 | DR-2   | One table holds all 258 symbols,  | High        | Decisions for fourteen merges     | directed (all 258      |
 |        | so each list keeps 514 positions, |             | only, 9 words of 64 bits each,    | symbols in one table   |
