@@ -187,4 +187,4 @@ R7's measurement replaces the route-shape cause of section 3. The segments of L4
 7 Open
 ======
 
-All three results stay missed and are listed in the pending list, with R5's figures. Four ways of estimating were tried (the platform's table, the fitted table, the extraction rules and the fitted crowding factors), and R7 calibrated the global route itself. The global routes already match the detailed routes in length, so what could still close the results is a capacitance per um at global route that follows each net's neighbours as the extraction sees them.
+Layout L8, the release layout, was measured by the correlation check of sign-off run F10. Sign-off's 100 worst paths all lie within 5% of their extracted delay there (worst +4.6%, median +1.0%), so that result is met. The other two stay missed and are listed in the pending list with F10's figures: 61.3% of the nets over 20 um lie within 10% of their extracted capacitance, and the global-route setup slack of +59.4 ps lies 47.6 ps from sign-off's +107.0 ps. Of that 47.6 ps, 32.3 ps lie between the global-route estimate and the extraction, both timed by the router's timer (+59.4 against the flow's final +91.7 ps on a SPEF equal to sign-off's), and 15.3 ps between the router's timer and sign-off's on the same parasitics, which was not traced further. On L4 the two timers agreed within 0.5 ps on their worst paths. Before L8, all three results were missed, with R5's figures. Four ways of estimating were tried (the platform's table, the fitted table, the extraction rules and the fitted crowding factors), and R7 calibrated the global route itself. The global routes already match the detailed routes in length, so what could still close the results is a capacitance per um at global route that follows each net's neighbours as the extraction sees them.
