@@ -7,7 +7,7 @@
 Release 1.0 of enargite_enc
 =============================
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints, flow and sign-off configuration equal those of commit 59612d7, from which run F10 built the release. F10 was ``make signoff`` in a clean clone with an empty build folder. It rebuilt layout L8 byte for byte, and the whole sign-off command gave SIGNOFF PASS with 28 checks passed and its figures recorded in runs/signoff.csv. The project's own checks passed except the correlation check, whose two misses stand in the pending list. The block is therefore not signed off against every target of the specification. The closure record gives the runs that led to the release.
+Release 1.0 is commit 4ad2f91. Its RTL, constraints, flow and sign-off configuration equal those of commit 59612d7, from which run F10 built the release. F10 was ``make signoff`` in a clean clone with an empty build folder. It rebuilt layout L8 byte for byte, and the whole sign-off command gave SIGNOFF PASS with 28 checks passed and its figures recorded in runs/signoff.csv. The project's own checks passed except the correlation check, whose two misses stand in the pending list. The block is therefore not signed off against every target of the specification. The closure record gives the runs that led to the release.
 
 The release run's main figures are given below.
 

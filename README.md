@@ -14,7 +14,7 @@ memories around the centre channel. `doc/images/placed.png` shows the placement 
 
 ## Status
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal those of commit 59612d7, on which
+Release 1.0 is commit 4ad2f91. Its RTL, constraints and flow equal those of commit 59612d7, on which
 run F10, `make signoff` from a clean checkout, rebuilt layout L8 to GDS, and the whole sign-off command gave **SIGNOFF PASS** (28 checks, both modes, SS, TT and
 FF) with its figures recorded in `runs/signoff.csv`. The project's own checks pass but one: the
 correlation of the global-route estimate with the extraction misses two of its three targets, which stand
