@@ -187,7 +187,7 @@ The sorter's time grows with the number of tables and with their leaves, so the 
 | 204 to 258  | 3                      | 1                       |
 +-------------+------------------------+-------------------------+
 
-If T is greater than T_D, every selector is folded to sel[g] mod T_D and the block has T_D tables. Otherwise the selectors and T stand. The founding above is not changed by the fold, and table_limit and threshold act on the founding only. Tables 0 to T_D - 1 keep their leaders, so every folded table holds at least one group. From here on sel[g] and T are the folded values, and the counts, the header and EOB's table all follow them.
+If T is greater than T_D, every selector is folded to sel[g] mod T_D and the block has T_D tables. Otherwise the selectors and T stand. The founding above is not changed by the fold, and table_limit and threshold act on the founding only. Tables 0 to T_D - 1 keep their leaders, so every folded table holds at least one group. From here on sel[g] and T are the folded values, and the counts, the header and EOB's table all follow them. A block with T greater than T_D is called folded, and the status field blocks_folded counts it (section 6.2).
 
 The count of symbol r in table t is the number of positions p that hold r and have sel[g(p)] = t.
 
@@ -349,10 +349,13 @@ The status fields are captured by an update and read by shifting.
 +---------+------------------+--------------------------------------------------------------------+
 | 49      | busy             | A block or fragment is in the encoder                              |
 +---------+------------------+--------------------------------------------------------------------+
-| 63:50   |                  | Zero                                                               |
+| 63:50   | blocks_folded    | Folded blocks (section 4.2) among those counted in blocks_done,    |
+|         |                  | modulo 2^14. From release 1.1, zero in release 1.0.                |
 +---------+------------------+--------------------------------------------------------------------+
 
 The counters are kept on core_clk and reach the ring by the status transfer, which repeats continuously. busy is 1 from the first beat of a block or fragment until its last beat has been sent or it has been dropped. config_pending is kept on the ring side.
+
+A folded block is counted in blocks_folded on the core_clk edge at which blocks_done counts it, when its last beat is sent. Both counters enter the snapshot on one core_clk edge, so in every snapshot blocks_folded equals the number of folded blocks among the blocks that blocks_done counts, modulo 2^14. A folded block that is still in the encoder is not yet counted, and a block that a core reset drops is counted in neither field. A dropped fragment is never counted, since it sends no last beat. The field exists from release 1.1. In release 1.0 bits 63:50 read as zero.
 
 6.3 Holding register and transfer
 ---------------------------------
@@ -393,6 +396,10 @@ The table gives the outcome wherever two requests meet on one resource, or state
 | ring_update on the edge at     | The snapshot holds the last status transfer completed before the |
 | which a status transfer        | edge. The new status appears at the next update.                 |
 | completes                      |                                                                  |
++--------------------------------+------------------------------------------------------------------+
+| The last beat of a block and   | The snapshot takes blocks_done, last_beats and blocks_folded as  |
+| the loading of the status      | they stood before the edge, so the block is counted in all three |
+| snapshot on one core_clk edge  | at the next snapshot.                                            |
 +--------------------------------+------------------------------------------------------------------+
 | config_pending and the update  | The snapshot shows the state before the edge, so config_pending  |
 | that captures it               | does not yet count the configuration that this update takes.     |
@@ -461,12 +468,12 @@ A reset of one domain clears that domain alone. The table gives the outcome of e
 +====================+==============================================================================+
 | Core reset alone   | Every block in the encoder is dropped, in the intake, the sorter and the     |
 |                    | emitter. A block partly sent ends without out_last, and the reset marker     |
-|                    | follows. The beat count restarts at beat 1. blocks_done, last_beats and      |
-|                    | framing_errors return to 0. The pending configuration is discarded, and the  |
-|                    | core asks the ring for the current one, which is the waiting configuration   |
-|                    | in the holding register if there is one and the shadow otherwise. in_ready   |
-|                    | rises after it arrives. The segment, the holding register and the shadow     |
-|                    | keep their contents.                                                         |
+|                    | follows. The beat count restarts at beat 1. blocks_done, last_beats,         |
+|                    | framing_errors and blocks_folded return to 0. The pending configuration is   |
+|                    | discarded, and the core asks the ring for the current one, which is the      |
+|                    | waiting configuration in the holding register if there is one and the shadow |
+|                    | otherwise. in_ready rises after it arrives. The segment, the holding         |
+|                    | register and the shadow keep their contents.                                 |
 +--------------------+------------------------------------------------------------------------------+
 | Ring reset alone   | The segment is cleared to 0 and a partial shift is lost. The holding         |
 |                    | register returns to the defaults, which are sent to the core once and        |

@@ -86,9 +86,11 @@ The intake takes at most one beat every four cycles and handles one byte a cycle
 
 The counter sends even stream positions to u_hist0 and odd ones to u_hist1. A memory reads the row of the symbol on one cycle and writes it back incremented on the next, and because positions alternate, no two updates of one memory overlap. Each memory has 256 row-valid flops, and an invalid row reads as zero, so no clearing pass is needed. The flags are cleared once the count pass has read the last row, and when a fragment is dropped. Symbols 256 and 257 have no memory row and are counted in the selector.
 
-The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. Symbol 256, move-to-front index 255, is counted per parity for the current group, for the previous group and for each leader, so it enters the distance like any other symbol. Its two parities are added to a total per table when each group is decided. Symbol 257, EOB, occurs once, so its count is 1 in the table of the last group and 0 in the others. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. It also counts the distinct symbols D of the block as they first occur, and after the last group it folds the tables to T_D, one table a cycle (Interface Specification, section 4.2). The count pass then reads both histogram memories row by row, adds the lanes of the groups of each table, takes rows 256 and 257 from the totals, and writes the six counts of each row into the table store.
+The selector has no pass of its own over the histograms. Each row read also returns the lanes of the current table leaders, so the distance from the group being counted to each leader is updated by one per symbol. The distance starts at 128, the leader's symbol count. A symbol at parity q lowers it by one when the group's count of that symbol at parity q is below the leader's before the increment, and raises it by one otherwise. Symbol 256, move-to-front index 255, is counted per parity for the current group, for the previous group and for each leader, so it enters the distance like any other symbol. Its two parities are added to a total per table when each group is decided. Symbol 257, EOB, occurs once, so its count is 1 in the table of the last group and 0 in the others. At the end of each group the selector joins the group to a table or founds a new one, as the Interface Specification, section 4.2 defines. It also counts the distinct symbols D of the block as they first occur, and after the last group it folds the tables to T_D, one table a cycle (Interface Specification, section 4.2). From release 1.1 a fold also sets the block's fold flag, which is handed over with the block. The count pass then reads both histogram memories row by row, adds the lanes of the groups of each table, takes rows 256 and 257 from the totals, and writes the six counts of each row into the table store.
 
 The sorter takes the block's table store on the block handshake at the end of the count pass and processes the tables one after another (section 5). Its code pass writes each row once with the six codes and lengths and streams the header's length fields to the emitter in the same pass. The emitter sends the fixed header fields and the selectors as 24-bit items, one a cycle, as soon as it has the block's metadata, then the length fields, one transfer a cycle, then one symbol a cycle. It reads the symbol buffer once every four symbols and the table store once a symbol.
+
+From release 1.1 the emitter takes the fold flag with the block's metadata and copies it into a register of its own when it issues the block's last symbol. The status counters in u_ring read that register on block_done, the pulse of the block's last beat, and count the block in blocks_folded on the same edge as in blocks_done (Interface Specification, section 6.2). One register is enough. The header of the next block alone holds at least 1,069 bits (34 + 3G + 1,032T with G and T at least 1), and the emitter's queue and the bit packer hold fewer than 600 bits behind the output register (eight items of at most 24 bits, the shift and merge stages, the partial beat and three output beats). The last beat of a block has therefore left before the next block's last symbol is issued.
 
 The top level holds the two reset synchronizers, the table store owner register with its port multiplexer, the bank multiplexers of the symbol buffers, the nine macro wrappers and the six units. The table store passes from the count pass to the sorter on the block handshake, from the sorter to the emitter on codes_done, and back to the next count pass on table_release. Block k uses symbol buffer bank k mod 2. A buffer takes the intake's write when the intake writes its bank and otherwise serves the emitter's read.
 
@@ -431,7 +433,7 @@ The configuration moves from ring_clk to core_clk and the status back, each thro
 - The status payload register is loaded only when the core raises its request and is not cleared by a core reset. The ring side can still be sampling it for up to three ring_clk cycles after the request falls.
 - A ring reset puts the defaults into the holding register and leaves the shadow alone. The shadow changes only through an idle handshake, so it is stable whenever the core may sample it.
 
-The core acknowledges a configuration at once into its pending register, so a transfer never waits for a block. The status is sent continuously, one transfer after another.
+The core acknowledges a configuration at once into its pending register, so a transfer never waits for a block. The status is sent continuously, one transfer after another. From release 1.1 the status payload holds 64 bits, blocks_folded included, and the ring side keeps 63 of them, since config_pending is its own. The scheme and the crossing entries are unchanged.
 
 6.3 Resets
 ----------
@@ -777,3 +779,54 @@ The outline is frozen with the RTL. The sign-off configuration holds the die at 
 +--------------------------------+------------------------------------+
 | MERGE_WIDTH                    | 8                                  |
 +--------------------------------+------------------------------------+
+
+16 Release 1.1 functional ECO
+=============================
+
+16.1 Change
+-----------
+
+Release 1.1 adds the status field blocks_folded in bits 63:50 of the ring segment (Interface Specification, sections 4.2 and 6.2). The change is made as a functional ECO on the routed database of release 1.0 (layout L8), so that the committed RTL, model, testbench, constraints and layout scripts stay those of release 1.0 and still rebuild L8. The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy under ``build/eco1/``.
+
+The table lists the registers that the change adds or alters.
+
++----------------------------------+-------+----------+--------------------------------------------------+
+| Register                         | Bits  | Clock    | Change                                           |
++==================================+=======+==========+==================================================+
+| u_selector.blk_folded            | 1     | core_clk | New. Set by a fold, cleared with the tables when |
+|                                  |       |          | the block is handed over or a fragment is rolled |
+|                                  |       |          | back                                             |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_emitter.meta_folded            | 1     | core_clk | New. Taken with the block's metadata             |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_emitter.block_folded           | 1     | core_clk | New. Loaded when the last symbol is issued       |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_ring.blocks_folded             | 14    | core_clk | New counter, counts on block_done with the fold  |
+|                                  |       |          | flag, cleared by the core reset                  |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_ring.status_snapshot[63:50]    | 14    | core_clk | New bits of the status payload                   |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_ring.status_held[62:49]        | 14    | ring_clk | New bits of the ring side's copy                 |
++----------------------------------+-------+----------+--------------------------------------------------+
+| u_ring.segment[63:50]            | 14    | ring_clk | Existing. An update now loads status_held[62:49] |
+|                                  |       |          | instead of 0                                     |
++----------------------------------+-------+----------+--------------------------------------------------+
+
+The new bits travel in the existing status transfer. The payload register is loaded only while the core's request is low and held while it is high, as before, so the crossing scheme and its entries in the sign-off configuration are unchanged.
+
+16.2 ECO steps
+--------------
+
+Release 1.0 has no spare cells, so this is an all-layer ECO. The steps are scripted and run by ``make eco``.
+
+1. The patched RTL is synthesized with the same script and settings as release 1.0.
+2. The new registers are those of the patched netlist that release 1.0's netlist lacks. A changed register is one whose input cone in the patched netlist reaches a new register. The input cone of each new or changed register is taken from the patched netlist down to register outputs, ports and macro outputs, which exist by name in L8.
+3. The ECO stage reads L8's final database and removes the filler cells. It adds the cones' cells and nets by query, connects the cones' inputs to L8's nets of the same registers and ports, reconnects the changed registers, and deletes the cells of their old cones that then drive nothing.
+4. The new flops are the scan twins that the scan swap uses. Each is stitched into a chain between two flops of its own clock domain that lie near it, never at a chain end, so no lockup latch is added, the chain-end rule of section 12 holds, and the chains stay within one flop of each other. Scan enable comes from the nearest branch buffer of the scan_en tree. The clock pin hangs on the nearest leaf net of L8's tree of its clock.
+5. Each new cell is placed at the centre of the pins that it connects to and legalized into free sites, with every cell of L8 fixed.
+6. The changed nets are routed by incremental global and detailed routing. The post-route timing ECO stage, the fill and the GDS of release 1.0's flow then run on the result.
+
+16.3 Frozen keeps and targets
+-----------------------------
+
+The sign-off configuration of release 1.1 includes the locked limits of the level unchanged and adds a frozen table whose start is L8's final DEF. It keeps the ports, the pin shapes, the pin order, the outline and the placement of every cell of L8. Filler cells are not compared. The logic and the clock tree are not kept, since the change adds registers and clock loads.
