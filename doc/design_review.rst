@@ -240,3 +240,71 @@ The sort budget changed the architecture after the RTL freeze, so that every blo
 |        |                              |           | given.                       |                              |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
 
+
+
+4 Review of release 1.1
+=======================
+
+Release 1.1 adds the blocks_folded status field by a functional ECO (Design Specification, section 16). The requirements, the changed sections of both specifications and the ECO plan were read by a reader who had no part in them, who worked cases through them against the RTL change and against L8's netlist, chain report and DEF, and synthesized the patched RTL once. The cases that held no fault were a fold whose last beat leaves during a status transfer, a core reset while the count moves or on the edge of block_done, a ring reset alone and during a transfer, two folds in consecutive blocks, the counter's wrap, the reset marker, a dropped fragment, a table limit below T_D, MERGE_WIDTH 16 and the crossing entries. The single fold register of the emitter was checked against the packer's capacity, which holds about 430 bits behind the last beat against at least 1,069 header bits of the next block. The faults found are below, each with its fix.
+
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| ID     | Failing case                 | Severity  | Fix                          | Status                       | Covered by       |
++========+==============================+===========+==============================+==============================+==================+
+| DR-25  | The clock rule of the ECO    | High      | Only leaf nets that no clock | Fixed                        | ECO stage check, |
+|        | plan took the nearest leaf   |           | gate drives are taken, and   |                              | sign-off equiv   |
+|        | net of a flop's clock tree.  |           | the ECO stage stops if a     |                              | and rtl on the   |
+|        | Leaves behind clock gates    |           | chosen net lies behind a     |                              | ECO layout       |
+|        | are part of the core_clk     |           | clock gate.                  |                              |                  |
+|        | tree, and the intake's gated |           |                              |                              |                  |
+|        | leaves cover the north band, |           |                              |                              |                  |
+|        | where the new counter bits   |           |                              |                              |                  |
+|        | lie. A counter bit on such a |           |                              |                              |                  |
+|        | leaf is clocked only while   |           |                              |                              |                  |
+|        | the intake works, so the     |           |                              |                              |                  |
+|        | fold of the last block of a  |           |                              |                              |                  |
+|        | stream would not be counted. |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-26  | New registers were to be     | Medium    | Registers are matched by RTL | Fixed                        | ECO derivation   |
+|        | found by instance name.      |           | name without the flop-type   |                              | report           |
+|        | Synthesis names              |           | suffix, and the derivation   |                              |                  |
+|        | u_ring.segment[63:50] by     |           | stops unless it finds the 45 |                              |                  |
+|        | their inferred flop type,    |           | new registers of section     |                              |                  |
+|        | which changes when their     |           | 16.1.                        |                              |                  |
+|        | synchronous clear goes, so   |           |                              |                              |                  |
+|        | the rule found 59 new        |           |                              |                              |                  |
+|        | registers and 14 missing     |           |                              |                              |                  |
+|        | ones instead of 45 new ones, |           |                              |                              |                  |
+|        | and would have added 14      |           |                              |                              |                  |
+|        | duplicate segment flops.     |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-27  | Stitching each new flop near | Medium    | Each chain is allotted its   | Fixed                        | scan-sim and     |
+|        | it cannot keep the chains    |           | count first, and chains 4 to |                              | chain report of  |
+|        | within one flop. The 45 new  |           | 7 take their new flops by    |                              | the ECO layout   |
+|        | flops lie in the north band, |           | scan connections of about    |                              |                  |
+|        | while chains 4 to 7 lie in   |           | 100 um, timed in shift mode. |                              |                  |
+|        | the south half and need five |           |                              |                              |                  |
+|        | or six each.                 |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-28  | The frozen placement keep    | Medium    | Those cells are listed as    | Fixed                        | frozen check of  |
+|        | fails on any start cell      |           | exceptions with their        |                              | the ECO sign-off |
+|        | removed, and the ECO removes |           | reason. Fillers are not      |                              |                  |
+|        | the old input logic of       |           | compared, and the timing     |                              |                  |
+|        | u_ring.segment[63:50].       |           | stage keeps every cell of L8 |                              |                  |
+|        |                              |           | in place.                    |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-29  | The specification counted a  | Low       | The Interface Specification, | Fixed                        | ring and resets  |
+|        | block on the edge of its     |           | sections 6.2 and 7, count    |                              | runs             |
+|        | last beat, but block_done is |           | the block on the edge after  |                              | (blocks_folded   |
+|        | registered, so the counters  |           | its last beat.               |                              | against          |
+|        | move one edge later, and a   |           |                              |                              | blocks_done on   |
+|        | snapshot loaded on the edge  |           |                              |                              | every snapshot)  |
+|        | after the last beat does not |           |                              |                              |                  |
+|        | yet show the block.          |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+| DR-30  | A folded block was defined   | Low       | Folded is defined by the     | Fixed                        | random, directed |
+|        | as one with T greater than   |           | founded table count before   |                              |                  |
+|        | T_D, after the sentence that |           | the fold.                    |                              |                  |
+|        | makes T the folded value, so |           |                              |                              |                  |
+|        | read literally no block is   |           |                              |                              |                  |
+|        | folded.                      |           |                              |                              |                  |
++--------+------------------------------+-----------+------------------------------+------------------------------+------------------+

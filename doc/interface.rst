@@ -187,7 +187,7 @@ The sorter's time grows with the number of tables and with their leaves, so the 
 | 204 to 258  | 3                      | 1                       |
 +-------------+------------------------+-------------------------+
 
-If T is greater than T_D, every selector is folded to sel[g] mod T_D and the block has T_D tables. Otherwise the selectors and T stand. The founding above is not changed by the fold, and table_limit and threshold act on the founding only. Tables 0 to T_D - 1 keep their leaders, so every folded table holds at least one group. From here on sel[g] and T are the folded values, and the counts, the header and EOB's table all follow them. A block with T greater than T_D is called folded, and the status field blocks_folded counts it (section 6.2).
+If T is greater than T_D, every selector is folded to sel[g] mod T_D and the block has T_D tables. Otherwise the selectors and T stand. The founding above is not changed by the fold, and table_limit and threshold act on the founding only. Tables 0 to T_D - 1 keep their leaders, so every folded table holds at least one group. From here on sel[g] and T are the folded values, and the counts, the header and EOB's table all follow them. A block whose founded table count T exceeds T_D, so that the fold applies, is called folded, and the status field blocks_folded counts it (section 6.2).
 
 The count of symbol r in table t is the number of positions p that hold r and have sel[g(p)] = t.
 
@@ -355,7 +355,7 @@ The status fields are captured by an update and read by shifting.
 
 The counters are kept on core_clk and reach the ring by the status transfer, which repeats continuously. busy is 1 from the first beat of a block or fragment until its last beat has been sent or it has been dropped. config_pending is kept on the ring side.
 
-A folded block is counted in blocks_folded on the core_clk edge at which blocks_done counts it, when its last beat is sent. Both counters enter the snapshot on one core_clk edge, so in every snapshot blocks_folded equals the number of folded blocks among the blocks that blocks_done counts, modulo 2^14. A folded block that is still in the encoder is not yet counted, and a block that a core reset drops is counted in neither field. A dropped fragment is never counted, since it sends no last beat. The field exists from release 1.1. In release 1.0 bits 63:50 read as zero.
+blocks_done, last_beats and blocks_folded count a block on the core_clk edge after the one on which its last beat transfers, so a folded block enters blocks_folded on the same edge as blocks_done. The three counters enter the snapshot on one core_clk edge, so in every snapshot blocks_folded equals the number of folded blocks among the blocks that blocks_done counts, modulo 2^14. A folded block that is still in the encoder is not yet counted, and a block that a core reset drops is counted in neither field. A dropped fragment is never counted, since it sends no last beat. The field exists from release 1.1. In release 1.0 bits 63:50 read as zero.
 
 6.3 Holding register and transfer
 ---------------------------------
@@ -397,9 +397,10 @@ The table gives the outcome wherever two requests meet on one resource, or state
 | which a status transfer        | edge. The new status appears at the next update.                 |
 | completes                      |                                                                  |
 +--------------------------------+------------------------------------------------------------------+
-| The last beat of a block and   | The snapshot takes blocks_done, last_beats and blocks_folded as  |
-| the loading of the status      | they stood before the edge, so the block is counted in all three |
-| snapshot on one core_clk edge  | at the next snapshot.                                            |
+| The last beat of a block and   | The counters count the block on the edge after its last beat. A  |
+| the loading of the status      | snapshot loaded on that edge or earlier shows the block in none  |
+| snapshot                       | of blocks_done, last_beats and blocks_folded, and a later one in |
+|                                | all three.                                                       |
 +--------------------------------+------------------------------------------------------------------+
 | config_pending and the update  | The snapshot shows the state before the edge, so config_pending  |
 | that captures it               | does not yet count the configuration that this update takes.     |

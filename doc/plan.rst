@@ -90,7 +90,7 @@ The selector has no pass of its own over the histograms. Each row read also retu
 
 The sorter takes the block's table store on the block handshake at the end of the count pass and processes the tables one after another (section 5). Its code pass writes each row once with the six codes and lengths and streams the header's length fields to the emitter in the same pass. The emitter sends the fixed header fields and the selectors as 24-bit items, one a cycle, as soon as it has the block's metadata, then the length fields, one transfer a cycle, then one symbol a cycle. It reads the symbol buffer once every four symbols and the table store once a symbol.
 
-From release 1.1 the emitter takes the fold flag with the block's metadata and copies it into a register of its own when it issues the block's last symbol. The status counters in u_ring read that register on block_done, the pulse of the block's last beat, and count the block in blocks_folded on the same edge as in blocks_done (Interface Specification, section 6.2). One register is enough. The header of the next block alone holds at least 1,069 bits (34 + 3G + 1,032T with G and T at least 1), and the emitter's queue and the bit packer hold fewer than 600 bits behind the output register (eight items of at most 24 bits, the shift and merge stages, the partial beat and three output beats). The last beat of a block has therefore left before the next block's last symbol is issued.
+From release 1.1 the emitter takes the fold flag with the block's metadata and copies it into a register of its own when it issues the block's last symbol. The status counters in u_ring read that register on block_done, the registered pulse of the block's last beat, and count the block in blocks_folded on the same edge as in blocks_done, the edge after the last beat (Interface Specification, section 6.2). One register is enough. The header of the next block alone holds at least 1,069 bits (34 + 3G + 1,032T with G and T at least 1), and the emitter's queue and the bit packer hold fewer than 600 bits behind the output register (eight items of at most 24 bits, the shift and merge stages, the partial beat and three output beats). The last beat of a block has therefore left before the next block's last symbol is issued.
 
 The top level holds the two reset synchronizers, the table store owner register with its port multiplexer, the bank multiplexers of the symbol buffers, the nine macro wrappers and the six units. The table store passes from the count pass to the sorter on the block handshake, from the sorter to the emitter on codes_done, and back to the next count pass on table_release. Block k uses symbol buffer bank k mod 2. A buffer takes the intake's write when the intake writes its bank and otherwise serves the emitter's read.
 
@@ -820,13 +820,13 @@ The new bits travel in the existing status transfer. The payload register is loa
 Release 1.0 has no spare cells, so this is an all-layer ECO. The steps are scripted and run by ``make eco``.
 
 1. The patched RTL is synthesized with the same script and settings as release 1.0.
-2. The new registers are those of the patched netlist that release 1.0's netlist lacks. A changed register is one whose input cone in the patched netlist reaches a new register. The input cone of each new or changed register is taken from the patched netlist down to register outputs, ports and macro outputs, which exist by name in L8.
-3. The ECO stage reads L8's final database and removes the filler cells. It adds the cones' cells and nets by query, connects the cones' inputs to L8's nets of the same registers and ports, reconnects the changed registers, and deletes the cells of their old cones that then drive nothing.
-4. The new flops are the scan twins that the scan swap uses. Each is stitched into a chain between two flops of its own clock domain that lie near it, never at a chain end, so no lockup latch is added, the chain-end rule of section 12 holds, and the chains stay within one flop of each other. Scan enable comes from the nearest branch buffer of the scan_en tree. The clock pin hangs on the nearest leaf net of L8's tree of its clock.
+2. Registers are matched by their RTL names, without the suffix that synthesis adds for the inferred flop type, since that suffix changes with the logic in front of a flop (u_ring.segment[63:50] lose their synchronous clear). The new registers are the 45 of section 16.1. A changed register is one that release 1.0 has and whose input cone in the patched netlist reaches a new register. The input cone of each new or changed register is taken from the patched netlist down to register outputs, ports and macro outputs, which exist by name in L8.
+3. The ECO stage reads L8's final database and removes the filler cells. It adds the cones' cells and nets by query, connects the cones' inputs to L8's nets of the same registers and ports, reconnects the changed registers, and deletes the cells of their old cones that then drive nothing. Those cells are the only cells of L8 that the ECO removes, and the frozen table lists them as exceptions.
+4. The new flops are the scan twins that the scan swap uses. The 10,996 flops then give chains of 1,374 or 1,375 flops, so each chain is first allotted the number of new flops that brings it there, five to seven. Each new flop is then stitched into its chain between two consecutive flops of its own clock domain, the pair nearest to it, never at a chain end, so no lockup latch is added and the chain-end rule of section 12 holds. The 14 new ring_clk flops go only into the three chains that already pass through the ring domain (0, 1 and 2 in L8, with room for 19), and chain 2, which ends on a ring_clk flop, still holds the most ring_clk flops. Chains 4 to 7 lie in the south half, so their new flops join them by scan connections of about 100 um, which run at 100 MHz in shift mode only. Scan enable comes from the nearest branch buffer of the scan_en tree. The clock pin hangs on the nearest leaf net of L8's tree of its own clock that no clock gate drives, since a leaf behind a clock gate would clock the flop only while its unit works. The stage stops if the chosen net lies behind a clock gate.
 5. Each new cell is placed at the centre of the pins that it connects to and legalized into free sites, with every cell of L8 fixed.
 6. The changed nets are routed by incremental global and detailed routing. The post-route timing ECO stage, the fill and the GDS of release 1.0's flow then run on the result.
 
 16.3 Frozen keeps and targets
 -----------------------------
 
-The sign-off configuration of release 1.1 includes the locked limits of the level unchanged and adds a frozen table whose start is L8's final DEF. It keeps the ports, the pin shapes, the pin order, the outline and the placement of every cell of L8. Filler cells are not compared. The logic and the clock tree are not kept, since the change adds registers and clock loads.
+The sign-off configuration of release 1.1 includes the locked limits of the level unchanged and adds a frozen table whose start is L8's final DEF. It keeps the ports, the pin shapes, the pin order, the outline and the placement of every cell of L8. Filler cells are not compared. The cells of the old input logic of u_ring.segment[63:50], which the ECO removes, are listed as exceptions with that reason. The logic and the clock tree are not kept, since the change adds registers and clock loads.
