@@ -118,6 +118,7 @@ bench:
 BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_DIR         = build/sim
+SIM_DESIGN      = design.json
 # The resets run also starts from random register and memory contents.
 RANDOM_START_SEEDS = 1 2 3
 
@@ -125,21 +126,22 @@ RANDOM_START_SEEDS = 1 2 3
 
 sim:
 	@mkdir -p $(SIM_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); \
+	python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); \
 	  print("\n".join(d["files"] + ["rtl/models/" + m + ".sv" for m in d["macros"]] + d["bench"]["files"]))' \
 	  > $(SIM_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(SIM_DIR)/runs.txt
 	@while IFS= read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' /' ',_'); \
 	  $(call SIM_RUN,$(SIM_DIR)/files.f,$$run) > $(SIM_DIR)/$$name.log 2>&1; \
 	  if tail -1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS'; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run (see $(SIM_DIR)/$$name.log)"; exit 1; fi; \
 	done < $(SIM_DIR)/runs.txt
-	@for seed in $(RANDOM_START_SEEDS); do \
-	  $(call SIM_RANDOM_RUN,$(SIM_DIR)/files.f,+test=resets,$$seed) > $(SIM_DIR)/resets_random_$$seed.log 2>&1; \
-	  if tail -1 $(SIM_DIR)/resets_random_$$seed.log | grep -qx 'BENCH PASS'; then echo "pass  +test=resets from random start $$seed"; \
-	  else echo "FAIL  +test=resets from random start $$seed (see $(SIM_DIR)/resets_random_$$seed.log)"; exit 1; fi; \
+	@run=$$(grep -m 1 -E '^\+test=resets( |$$)' $(SIM_DIR)/runs.txt) || { echo "FAIL  the bench has no resets run"; exit 1; }; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	  $(call SIM_RANDOM_RUN,$(SIM_DIR)/files.f,$$run,$$seed) > $(SIM_DIR)/resets_random_$$seed.log 2>&1; \
+	  if tail -1 $(SIM_DIR)/resets_random_$$seed.log | grep -qx 'BENCH PASS'; then echo "pass  $$run from random start $$seed"; \
+	  else echo "FAIL  $$run from random start $$seed (see $(SIM_DIR)/resets_random_$$seed.log)"; exit 1; fi; \
 	done
 
 # ------------------------------------------------------------------
@@ -151,8 +153,9 @@ sim:
 SIGNOFF_FULL_CORES = 8
 
 # The whole level, both modes, on the routed layout and its GDS, then the
-# project's own checks of the targets that the command does not measure.
-# The run records its main figures in runs/signoff.csv, which is then
+# project's own checks of the targets that the command does not measure,
+# first for release 1.0 and then for the ECO of release 1.1 on it. Each
+# run records its main figures in runs/signoff.csv, which is then
 # committed. The correlation check reads the extraction that the run
 # leaves. Every part runs, and a failure of any one fails the target.
 OWN_CHECKS = own-checks scan-sim reset-xcheck correlation
@@ -161,6 +164,7 @@ signoff: layout
 	@status=0; \
 	signoff run -j $(SIGNOFF_FULL_CORES) --record $(SIGNOFF_TOML) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -220,9 +224,12 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The RTL checks, the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early constraint checks.
+# The RTL checks of both releases, the flow through placement with its
+# own checks, the equivalence of the placed netlist and the early
+# constraint checks.
 ci: bench sim
+	$(MAKE) eco-bench
+	$(MAKE) eco-sim
 	$(MAKE) cell-list
 	$(MAKE) synth
 	$(MAKE) place
@@ -250,3 +257,5 @@ clean-tech:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+include eco/eco.mk

@@ -250,11 +250,11 @@ Release 1.1 adds the blocks_folded status field by a functional ECO (Design Spec
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
 | ID     | Failing case                 | Severity  | Fix                          | Status                       | Covered by       |
 +========+==============================+===========+==============================+==============================+==================+
-| DR-25  | The clock rule of the ECO    | High      | Only leaf nets that no clock | Fixed                        | ECO stage check, |
-|        | plan took the nearest leaf   |           | gate drives are taken, and   |                              | sign-off equiv   |
-|        | net of a flop's clock tree.  |           | the ECO stage stops if a     |                              | and rtl on the   |
-|        | Leaves behind clock gates    |           | chosen net lies behind a     |                              | ECO layout       |
-|        | are part of the core_clk     |           | clock gate.                  |                              |                  |
+| DR-25  | The clock rule of the ECO    | High      | A new flop takes the leaf    | Fixed                        | ECO stage, sign- |
+|        | plan took the nearest leaf   |           | net of the nearest flop that |                              | off equiv and    |
+|        | net of a flop's clock tree.  |           | the tree reaches from the    |                              | rtl on the ECO   |
+|        | Leaves behind clock gates    |           | clock port through buffers   |                              | layout           |
+|        | are part of the core_clk     |           | alone.                       |                              |                  |
 |        | tree, and the intake's gated |           |                              |                              |                  |
 |        | leaves cover the north band, |           |                              |                              |                  |
 |        | where the new counter bits   |           |                              |                              |                  |
