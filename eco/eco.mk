@@ -215,14 +215,19 @@ ECO_OWN_CHECKS  = eco-own-checks eco-layout-check eco-scan-sim eco-reset-xcheck 
 
 .PHONY: eco-signoff eco-own-checks eco-layout-check eco-views
 
-eco-own-checks: $(ECO_LAYOUT_DIR)/final.odb
+# The ECO keeps the base floorplan, which the utilization check reads.
+$(ECO_LAYOUT_DIR)/floorplan.def: $(ECO_BASE_DIR)/floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-own-checks: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/floorplan.def
 	$(MAKE) --no-print-directory $(ECO_BUILT) own-checks $(ECO_LAYOUT_VARS)
 
 # The placement rules of the base layout, held on the ECO's final DEF
 eco-layout-check: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/scan_chains.rpt
 	python3 scripts/check_layout.py \
 	  --floorplan $(ECO_BASE_DIR)/floorplan.def \
-	  --placed    $(ECO_LAYOUT_DIR)/final.def \
+	  --placed    $(ECO_LAYOUT_DIR)/final.def --routed \
 	  --chains    $(ECO_LAYOUT_DIR)/scan_chains.rpt \
 	  --settings  flow/floorplan_settings.tcl \
 	  --tech      $(TECH_DIR) \

@@ -540,7 +540,10 @@ class Checker:
         supplies = {p["use"] for p in self.placed["pins"].values() if p["use"] in ("POWER", "GROUND")}
         if supplies != {"POWER", "GROUND"}:
             self.fail(f"supply pins found for {sorted(supplies)} only")
-        wrong = sorted(l for l in self.placed["routed_layers"] if not low <= number(l) <= high)
+        # A routed layout reaches the cells' pins on M1, so there M1 is
+        # taken for pin access and the signal layers are the router's.
+        allowed_low = 1 if self.args.routed else low
+        wrong = sorted(l for l in self.placed["routed_layers"] if not allowed_low <= number(l) <= high)
         if wrong:
             self.fail(f"signal wires on {wrong}")
         wrong = sorted(l for l in self.placed["special_layers"] if number(l) > number(supply))
@@ -615,7 +618,7 @@ class Checker:
                 if element["role"] == "lockup":
                     if previous_flop is None:
                         self.fail(f"chain {index}: lockup {name} has no flop before it")
-                    elif self.pin_net.get((name, "CLK")) != self.pin_net.get((previous_flop["instance"], "CLK")):
+                    elif self.source(name, "CLK") != self.source(previous_flop["instance"], "CLK"):
                         self.fail(f"chain {index}: lockup {name} is not clocked with {previous_flop['instance']}")
                     previous = (name, "Q")
                     continue
@@ -698,6 +701,7 @@ def main():
     parser.add_argument("--settings", default="flow/floorplan_settings.tcl")
     parser.add_argument("--tech", default="build/tech")
     parser.add_argument("--limits", default="signoff/enargite_enc.limits.toml")
+    parser.add_argument("--routed", action="store_true", help="the design DEF is routed, with its clock tree")
     args = parser.parse_args()
 
     checker = Checker(args)
