@@ -46,6 +46,37 @@ def without_ports(text, ports):
     return match.group(1) + ",\n    ".join(names) + body
 
 
+# Synthesis names a register instance after its inferred flop type
+# ($_DFFE_PP_ and the like). An ECO can change that type in the patched
+# synthesis while the layout keeps the instance, so a check of two
+# netlists drops the suffix on both sides.
+INSTANCE   = re.compile(r"^(\s*[A-Za-z_][A-Za-z0-9_]*\s+)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s*\()", re.M)
+FLOP_TYPE  = re.compile(r"\$_[A-Z0-9_]+_$")
+IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def without_flop_types(text):
+    names = {plain(name) for name in IDENTIFIER.findall(text)}
+    renamed = set()
+
+    def rename(match):
+        name = plain(match.group(2))
+        if not FLOP_TYPE.search(name):
+            return match.group(0)
+        short = FLOP_TYPE.sub("", name)
+        if short in names or short in renamed:
+            fail(f"{name} without its flop type would be {short}, a name in use")
+        renamed.add(short)
+        return f"{match.group(1)}\\{short} {match.group(3)}"
+
+    text = INSTANCE.sub(rename, text)
+    return text, renamed
+
+
 def run_logged(command, log, cwd=None, timeout=None):
     with open(log, "w") as stream:
         process = subprocess.Popen(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT,
@@ -58,33 +89,7 @@ def run_logged(command, log, cwd=None, timeout=None):
             fail(f"{command[0]} ran past {timeout} s, see {log}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--tech-mk", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--job", required=True)
-    parser.add_argument("--parameter", action="append", default=[])
-    parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--threads", type=int, required=True)
-    parser.add_argument("--budget-wall-s", type=int, required=True)
-    parser.add_argument("--synth-tool", default="gatesyn")
-    parser.add_argument("--equiv-tool", default="eqcheck")
-    parser.add_argument("rtl", nargs="+")
-    args = parser.parse_args()
-
-    # eqcheck refuses a path through a symbolic link and inputs in its
-    # working folder, so it runs in the resolved folder with the inputs
-    # in a folder below it.
-    work = Path(args.work).resolve()
-    inputs = work / "in"
-    if not (inputs / "stages" / "hints.lec").is_file():
-        fail(f"no synthesis stages in {inputs / 'stages'}")
-
-    # Reference
-    libraries = [os.path.realpath(file) for file in
-                 make_list(args.tech_mk, "CELL_LIBS_SS") + make_list(args.tech_mk, "MACRO_LIBS")]
+def write_reference(args, work, inputs, libraries):
     command = [args.synth_tool, "ref", "--top", args.top, "-o", str(inputs / "ref.v"),
                "--findings", str(inputs / "ref.findings")]
     for file in libraries:
@@ -101,10 +106,65 @@ def main():
         if line.split(" ", 1)[0] in ("x", "undriven", "z", "latch", "full_case", "parallel_case", "stop"):
             print(f"equiv: reference finding: {line}")
 
-    # Netlist copy without the scan outputs
-    netlist = Path(args.netlist).resolve()
-    netlist_text = netlist.read_text()
-    (inputs / "net.v").write_text(without_ports(netlist_text, args.remove_port))
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech-mk", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--job", required=True)
+    parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--budget-wall-s", type=int, required=True)
+    parser.add_argument("--synth-tool", default="gatesyn")
+    parser.add_argument("--equiv-tool", default="eqcheck")
+    parser.add_argument("--golden-netlist")
+    parser.add_argument("--strip-flop-types", action="store_true")
+    parser.add_argument("rtl", nargs="*")
+    args = parser.parse_args()
+    if bool(args.golden_netlist) == bool(args.rtl):
+        fail("give either the RTL files or --golden-netlist")
+    if args.strip_flop_types and not args.golden_netlist:
+        fail("--strip-flop-types needs a netlist on both sides")
+
+    # eqcheck refuses a path through a symbolic link and inputs in its
+    # working folder, so it runs in the resolved folder with the inputs
+    # in a folder below it.
+    work = Path(args.work).resolve()
+    inputs = work / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+    if args.rtl and not (inputs / "stages" / "hints.lec").is_file():
+        fail(f"no synthesis stages in {inputs / 'stages'}")
+
+    libraries = [os.path.realpath(file) for file in
+                 make_list(args.tech_mk, "CELL_LIBS_SS") + make_list(args.tech_mk, "MACRO_LIBS")]
+    if args.rtl:
+        write_reference(args, work, inputs, libraries)
+
+    # Netlist copies without the scan outputs
+    copies = [(Path(args.netlist).resolve(), inputs / "net.v")]
+    if args.golden_netlist:
+        copies.append((Path(args.golden_netlist).resolve(), inputs / "gold.v"))
+    digests = {}
+    renamed = []
+    for source, copy in copies:
+        text = source.read_text()
+        digests[source] = hashlib.sha256(text.encode()).hexdigest()[:16]
+        text = without_ports(text, args.remove_port)
+        if args.strip_flop_types:
+            text, names = without_flop_types(text)
+            renamed.append(names)
+            print(f"equiv: {len(names)} instances lose their flop type in {copy.name}")
+        copy.write_text(text)
+    netlist = copies[0][0]
+
+    # The renamed registers are the same on both sides, so that no name
+    # of one side is left without its twin on the other.
+    if renamed and renamed[0] != renamed[1]:
+        only = sorted(renamed[0] ^ renamed[1])
+        fail(f"{len(only)} renamed instances are on one side only, such as {only[0]}")
 
     # Job
     job = Path(args.job).read_text()
@@ -147,9 +207,12 @@ def main():
         f"registers            {' golden, '.join(str(n) for n in counted.get('stores', []))} netlist",
         f"instances_dropped    {' golden, '.join(str(n) for n in counted.get('instances_dropped', []))} netlist",
         f"wall_s               {wall_s:.1f}",
-        f"netlist              {netlist} sha256 {hashlib.sha256(netlist_text.encode()).hexdigest()[:16]}",
+        f"netlist              {netlist} sha256 {digests[netlist]}",
         f"tool_line            {verdict_line}",
     ]
+    if args.golden_netlist:
+        golden = copies[1][0]
+        summary.insert(-1, f"golden_netlist       {golden} sha256 {digests[golden]}")
     (work / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
 

@@ -97,3 +97,18 @@ define EQUIV_COMMAND
 	  --budget-wall-s $(EQUIV_WALL_S) --synth-tool $(SYNTH_TOOL) --equiv-tool $(EQUIV_TOOL) \
 	  $(RTL_FILES)
 endef
+
+# A routed netlist against the synthesized netlist of the same RTL, for
+# a layout ECO. Both sides are gate level, and both copies lose the flop
+# type that synthesis appends to a register's name.
+EQUIV_ECO_JOB  = tools/equiv_eco_job.yaml
+EQUIV_GOLDEN_NETLIST =
+
+define EQUIV_ECO_COMMAND
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	python3 tools/equiv.py --work $(EQUIV_DIR) --top $(TOP) --tech-mk $(TECH_DIR)/tech.mk \
+	  --golden-netlist $(EQUIV_GOLDEN_NETLIST) --netlist $(EQUIV_NETLIST) --strip-flop-types \
+	  --job $(EQUIV_ECO_JOB) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+	  --budget-wall-s $(EQUIV_WALL_S) --equiv-tool $(EQUIV_TOOL)
+endef
