@@ -150,9 +150,27 @@ eco-layout-all: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/$(TOP).gds $(ECO_L
 # Equivalence of the ECO netlist and the patched RTL
 # ------------------------------------------------------------------
 
-# The base target's commands, with the ECO's synthesis, RTL and folder.
-# The final netlist holds fill and taps, which have no function, so the
-# check reads a copy without them.
+# Two proofs in a chain: the synthesized patched RTL against that RTL,
+# as the base target does it, then the ECO's final netlist against that
+# synthesis. The ECO netlist keeps all but about 300 cells of the base
+# layout, so the stages of the patched synthesis do not guide a direct
+# proof against the RTL, which stayed undecided at its time limit.
+.PHONY: eco-equiv-synth eco-equiv-layout
+
+eco-equiv: eco-equiv-synth eco-equiv-layout
+
+# Patched synthesis against the patched RTL
+eco-equiv-synth: private SYNTH_DIR     = $(ECO_SYNTH_DIR)
+eco-equiv-synth: private RTL_FILES     = $(ECO_RTL_FILES)
+eco-equiv-synth: private EQUIV_DIR     = $(shell realpath -m $(ECO_DIR)/equiv_synth)
+eco-equiv-synth: private EQUIV_NETLIST = $(ECO_NETLIST)
+
+eco-equiv-synth: $(ECO_NETLIST)
+	$(EQUIV_COMMAND)
+
+# ECO netlist against the patched synthesis. The final netlist holds
+# fill and taps, which have no function, so the check reads a copy
+# without them.
 ECO_EQUIV_NETLIST = $(ECO_DIR)/equiv_netlist/$(TOP).v
 
 $(ECO_EQUIV_NETLIST): $(ECO_LAYOUT_DIR)/final.odb
@@ -162,13 +180,12 @@ $(ECO_EQUIV_NETLIST): $(ECO_LAYOUT_DIR)/final.odb
 	! grep -q -E '^[[:space:]]*(FILLER|TAPCELL)' $@.tmp
 	mv $@.tmp $@
 
-eco-equiv: private SYNTH_DIR     = $(ECO_SYNTH_DIR)
-eco-equiv: private RTL_FILES     = $(ECO_RTL_FILES)
-eco-equiv: private EQUIV_DIR     = $(shell realpath -m $(ECO_DIR)/equiv)
-eco-equiv: private EQUIV_NETLIST = $(ECO_EQUIV_NETLIST)
+eco-equiv-layout: private EQUIV_DIR            = $(shell realpath -m $(ECO_DIR)/equiv_layout)
+eco-equiv-layout: private EQUIV_NETLIST        = $(ECO_EQUIV_NETLIST)
+eco-equiv-layout: private EQUIV_GOLDEN_NETLIST = $(ECO_NETLIST)
 
-eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_NETLIST)
-	$(EQUIV_COMMAND)
+eco-equiv-layout: $(ECO_EQUIV_NETLIST) $(ECO_NETLIST)
+	$(EQUIV_ECO_COMMAND)
 
 # ------------------------------------------------------------------
 # Gate-level checks of the ECO netlist
