@@ -71,6 +71,15 @@ proc net_loads {net} {
   return $loads
 }
 
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  error "eco1: [$inst getName] has no output"
+}
+
 proc signal_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
@@ -119,6 +128,16 @@ proc target_net {target} {
         error "eco1: no port $name"
       }
       set net [$bterm getNet]
+
+      # Where the base layout buffers an input port, logic meets the
+      # port behind its buffer. scan_mode, a constant in both modes,
+      # drives logic directly in the base layout too.
+      if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+        set loads [net_loads $net]
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          set net [[net_driver_of [[lindex $loads 0] getInst]] getNet]
+        }
+      }
     }
     default {
       error "eco1: connection $target is not understood"

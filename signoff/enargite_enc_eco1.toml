@@ -112,17 +112,16 @@ max    = 218.16
 # ------------------------------------------------------------------
 
 # The ECO takes out only the old input logic of u_ring.segment[63:50],
-# which loaded zeros on an update, and the buffer of ring_in, whose one
-# load was in that logic. Filler cells are not compared.
+# which loaded zeros on an update. Filler cells are not compared.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_090779_", "_090780_", "_090781_", "_090782_", "_090783_", "_090784_", "_090785_",
           "_090786_", "_090787_", "_090788_", "_090789_", "_090790_", "_090791_", "_090792_",
-          "_068642_", "_076725_", "rebuffer6031", "rebuffer6040", "rebuffer938", "input6222"]
+          "_068642_", "_076725_", "rebuffer6031", "rebuffer6040", "rebuffer938"]
 reason = "release 1.1 adds the blocks_folded status field by a functional ECO on layout L8; every other cell of L8 keeps its place, and the ports, pins and outline stay"
 
-# ECO targets, from the derivation of the change (311 cells added, 20
+# ECO targets, from the derivation of the change (311 cells added, 19
 # removed) with room for the timing repair, and from the nets that the
 # change touches (313 new, about 200 of L8 reconnected)
 [[goal]]
@@ -131,7 +130,7 @@ max    = 360
 
 [[goal]]
 figure = "cells_removed"
-max    = 20
+max    = 19
 
 [[goal]]
 figure = "cells_moved"
