@@ -280,8 +280,8 @@ Release 1.1 adds the blocks_folded status field by a functional ECO (Design Spec
 | DR-27  | Stitching each new flop near | Medium    | Each chain is allotted its   | Fixed                        | scan-sim and     |
 |        | it cannot keep the chains    |           | count first, and chains 4 to |                              | chain report of  |
 |        | within one flop. The 45 new  |           | 7 take their new flops by    |                              | the ECO layout   |
-|        | flops lie in the north band, |           | scan connections of about    |                              |                  |
-|        | while chains 4 to 7 lie in   |           | 100 um, timed in shift mode. |                              |                  |
+|        | flops lie in the north band, |           | scan connections of up to    |                              |                  |
+|        | while chains 4 to 7 lie in   |           | 400 um, timed in shift mode. |                              |                  |
 |        | the south half and need five |           |                              |                              |                  |
 |        | or six each.                 |           |                              |                              |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+

@@ -822,11 +822,29 @@ Release 1.0 has no spare cells, so this is an all-layer ECO. The steps are scrip
 1. The patched RTL is synthesized with the same script and settings as release 1.0.
 2. Registers are matched by their RTL names, without the suffix that synthesis adds for the inferred flop type, since that suffix changes with the logic in front of a flop (u_ring.segment[63:50] lose their synchronous clear). The new registers are the 45 of section 16.1. A changed register is one that release 1.0 has and whose input cone in the patched netlist reaches a new register. The input cone of each new or changed register is taken from the patched netlist down to register outputs, ports and macro outputs, which exist by name in L8.
 3. The ECO stage reads L8's final database and removes the filler cells. It adds the cones' cells and nets by query, connects the cones' inputs to L8's nets of the same registers and ports, reconnects the changed registers, and deletes the cells of their old cones that then drive nothing. Those cells are the only cells of L8 that the ECO removes, and the frozen table lists them as exceptions.
-4. The new flops are the scan twins that the scan swap uses. The 10,996 flops then give chains of 1,374 or 1,375 flops, so each chain is first allotted the number of new flops that brings it there, five to seven. Each new flop is then stitched into its chain between two consecutive flops of its own clock domain, the pair nearest to it, never at a chain end, so no lockup latch is added and the chain-end rule of section 12 holds. The 14 new ring_clk flops go only into the three chains that already pass through the ring domain (0, 1 and 2 in L8, with room for 19), and chain 2, which ends on a ring_clk flop, still holds the most ring_clk flops. Chains 4 to 7 lie in the south half, so their new flops join them by scan connections of about 100 um, which run at 100 MHz in shift mode only. Scan enable comes from the nearest branch buffer of the scan_en tree. The clock pin hangs on the leaf net of the nearest flop that L8's tree of the same clock reaches from its port through buffers alone, since a leaf behind a clock gate would clock the flop only while its unit works.
+4. The new flops are the scan twins that the scan swap uses. The 10,996 flops then give chains of 1,374 or 1,375 flops, so each chain is first allotted the number of new flops that brings it there, five to seven. Each new flop is then stitched into its chain between two consecutive flops of its own clock domain, the pair nearest to it, never at a chain end, so no lockup latch is added and the chain-end rule of section 12 holds. The 14 new ring_clk flops go only into the three chains that already pass through the ring domain (0, 1 and 2 in L8, with room for 19), and chain 2, which ends on a ring_clk flop, still holds the most ring_clk flops. Chains 4 to 7 lie in the south half, so their new flops join them by scan connections of up to about 400 um, which carry data at 100 MHz in shift mode only. Scan enable comes from the nearest branch buffer of the scan_en tree. The clock pin hangs on the leaf net of the nearest flop that L8's tree of the same clock reaches from its port through buffers alone, since a leaf behind a clock gate would clock the flop only while its unit works.
 5. Each new cell is placed at the centre of the pins that it connects to and legalized into free sites, with every cell of L8 fixed.
 6. The changed nets are routed by incremental global and detailed routing. The post-route timing ECO stage, the fill and the GDS of release 1.0's flow then run on the result.
 
 16.3 Frozen keeps and targets
 -----------------------------
 
-The sign-off configuration of release 1.1 includes the locked limits of the level unchanged and adds a frozen table whose start is L8's final DEF. It keeps the ports, the pin shapes, the pin order, the outline and the placement of every cell of L8. Filler cells are not compared. The cells of the old input logic of u_ring.segment[63:50], which the ECO removes, are listed as exceptions with that reason. The logic and the clock tree are not kept, since the change adds registers and clock loads.
+The sign-off configuration of release 1.1 includes the locked limits of the level unchanged and adds a frozen table whose start is L8's final DEF. It keeps the ports, the pin shapes, the pin order, the outline and the placement of every cell of L8. Filler cells are not compared. The cells of the old input logic of u_ring.segment[63:50], which the ECO removes, are listed as exceptions with that reason. The logic and the clock tree are not kept, since the change adds registers and clock loads. The ECO's own targets are goals on the frozen check's figures, set from the derived change before the layout ran, as given below.
+
++----------------+--------------+----------------------------------------------------+
+| Figure         | Target       | Basis                                              |
++================+==============+====================================================+
+| cells_added    | At most 360  | 311 cells of the derived change, and room for the  |
+|                |              | timing repair of the new paths                     |
++----------------+--------------+----------------------------------------------------+
+| cells_removed  | At most 19   | The 19 cells of the old input logic of             |
+|                |              | segment[63:50]                                     |
++----------------+--------------+----------------------------------------------------+
+| cells_moved    | 0            | No cell of L8 moves                                |
++----------------+--------------+----------------------------------------------------+
+| nets_rerouted  | At most 600  | 313 new nets and about 200 of L8's nets whose pins |
+|                |              | change (cones' inputs, scan, scan enable and clock |
+|                |              | leaves)                                            |
++----------------+--------------+----------------------------------------------------+
+
+The runs of the ECO and their figures are recorded in the run record of K1 to F13.
