@@ -1,11 +1,14 @@
 ..
    ==================================================================
-   release.rst : release 1.0 of enargite_enc
+   release.rst : releases 1.0 and 1.1 of enargite_enc
    ==================================================================
 
-=============================
-Release 1.0 of enargite_enc
-=============================
+====================================
+Releases 1.0 and 1.1 of enargite_enc
+====================================
+
+1 Release 1.0
+=============
 
 Release 1.0 is commit 4ad2f91. Its RTL, constraints, flow and sign-off configuration equal those of commit 59612d7, from which run F10 built the release. F10 was ``make signoff`` in a clean clone with an empty build folder. It rebuilt layout L8 byte for byte, and the whole sign-off command gave SIGNOFF PASS with 28 checks passed and its figures recorded in runs/signoff.csv. The project's own checks passed except the correlation check, whose two misses stand in the pending list. The block is therefore not signed off against every target of the specification. The closure record gives the runs that led to the release.
 
@@ -66,3 +69,40 @@ The release run's main figures are given below.
 ``make integration-figures`` measured the pins, straps, chains and clock insertion of the integration notes on the same build.
 
 The open items of the release are the two correlation targets: 61.3% of the nets over 20 um lie within 10% of their extracted capacitance against 90%, and the global-route slack (+59.4 ps) lies 47.6 ps from sign-off's against 25 ps. The macros' timing and power views are typical only, so power, IR drop and the timing of macro paths are estimates.
+
+Run F12 rebuilt release 1.0 from a clean checkout of commit f994334 with an empty build folder, as the first part of the release 1.1 run below. It rebuilt L8's final DEF byte for byte and gave SIGNOFF PASS with the same figures as F10, and the correlation check missed the same two targets.
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit f994334, the ECO of section 16 of the Design Specification on layout L8, which adds the status field blocks_folded. Its RTL, model and testbench are release 1.0's with the patches of ``eco/``, and its layout is K2. Run F12 and F13 were one ``make signoff`` in a clean clone of that commit with an empty build folder (60 minutes). After release 1.0's sign-off (F12) it built the patched copy, its synthesis (S8), the derived change and the ECO layout, which came out byte for byte as K2 in the working tree, and ran the whole sign-off command on the ECO's configuration with ``--record`` (F13). The command gave SIGNOFF PASS with 29 checks passed, the frozen check and the ECO's targets among them, and the own checks of the ECO layout passed: VT share, outline, clock tree in both modes at SS, TT and FF, the layout check, scan-sim through every chain, reset-xcheck and both steps of the ECO equivalence. The run record of K1 to F13 gives the change, the frozen check and what failed on the way.
+
+The main figures of both parts are given below.
+
++------------------------------------------+--------------------+--------------------+
+| Figure                                   | Release 1.1 (F13)  | Release 1.0 (F12)  |
++==========================================+====================+====================+
+| Setup slack, both modes, SS, TT and FF   | +107.2 ps          | +107.0 ps          |
++------------------------------------------+--------------------+--------------------+
+| Hold slack                               | +10.6 ps           | +10.7 ps           |
++------------------------------------------+--------------------+--------------------+
+| Worst-case block                         | 9,809 cycles       | 9,809 cycles       |
+| (bench_block_cycles_worst)               |                    |                    |
++------------------------------------------+--------------------+--------------------+
+| Sustained workload (bench_block_cycles)  | 5,370.2 cycles     | 5,370.2 cycles     |
++------------------------------------------+--------------------+--------------------+
+| Cells synthesized                        | 60,630             | 60,328             |
++------------------------------------------+--------------------+--------------------+
+| Cell area                                | 8,705 um2          | 8,670 um2          |
++------------------------------------------+--------------------+--------------------+
+| Power on the workload, TT (estimate)     | 53.7 mW            | 53.65 mW           |
++------------------------------------------+--------------------+--------------------+
+| Static IR drop (estimate)                | 0.28%              | 0.28%              |
++------------------------------------------+--------------------+--------------------+
+| Frozen check: cells added, removed,      | 319, 19, 0, 1; 518 | \-                 |
+| moved, resized; nets rerouted            |                    |                    |
++------------------------------------------+--------------------+--------------------+
+
+``make eco-views`` then built the hand-off views of K2 from the same build and read each back in about two minutes: a GDS of 300 cells with 140 port and 2 supply labels, an abstract of 142 pins, timing models at SS, TT and FF with 140 pins each, and a netlist of 749,498 instances that links with each corner's parasitics and both constraint modes (28 unloaded drivers without parasitics). Read back, the functional constraints gave +92.2 ps setup at SS and +10.6 ps hold at FF, the figures of the flow's own timer.
+
+The open items of release 1.1 are those of release 1.0: the two correlation targets, whose figures are L8's, since the ECO runs no global route, and the estimates that rest on the macros' typical-only views.

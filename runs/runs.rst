@@ -64,6 +64,18 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 | F10 | clean rebuild of L8, SIGNOFF PASS  | 8             | +107.0    | 0       | +10.7 | 0        | 0   | 8,670     |
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S8  | synthesis, release 1.1 RTL         | 8             | \-        | \-      | \-    | \-       | \-  | 7,394     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| K1  | functional ECO on L8, GDS          | 8             | +92.1     | 0       | +10.4 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F11 | sign-off of K1, electrical fails   | 8             | +107.4    | 0       | +10.4 | 0        | 0   | 8,705     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| K2  | ECO, ports behind their buffers    | 8             | +92.2     | 0       | +10.6 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F12 | clean rebuild of L8, SIGNOFF PASS  | 8             | +107.0    | 0       | +10.7 | 0        | 0   | 8,670     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F13 | clean ECO run (K2), SIGNOFF PASS   | 8             | +107.2    | 0       | +10.6 | 0        | 0   | 8,705     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
@@ -87,9 +99,16 @@ The bench runs are listed apart, since they time the RTL in cycles.
 | B6  | lock, design, bench, coverage, mutants, commit        | 8           | 5,370.2      | 9,809.0      |
 |     | 14001b7                                               |             |              |              |
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B7  | release 1.1 RTL in F11: lock, design, bench, coverage,| 8           | 5,370.2      | 9,809.0      |
+|     | mutants                                               |             |              |              |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B8  | release 1.1 RTL: mutants of a second draw (seed 2)    | 8           | \-           | \-           |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
 
 S5, P3 and B2 are the continuous-integration run of commit 3ccbd31, which also proved the placed netlist equal to the RTL (1,731 of 1,731 points, run E1) and passed the early constraint checks on the placed layout (constrained, exceptions, sdc and taps, run X1). B2's mutation check caught 26 of 30 mutants over all modules and 17 of 20 in control logic; runs/bench.rst lists the survivors.
 
 S6 is the synthesis of the frozen RTL with the layer table fitted to L2's extraction, from which L3 and L4 were built; runs/second_route.rst records L3 and L4, runs/second_signoff.rst F4 to F7, and runs/correlation.rst the layer RC fit and the correlation runs R1 to R6.
 
 L5 and L6 were built from S6's netlist, as L4 was, to try the post-route ECO with sign-off's extractor (runs/post_route_eco.rst) and the hold repair of missed ends with the chain-end rule (runs/hold_and_chain_ends.rst). S7 is the synthesis of the RTL with the table fold, and L7, F9, L8 and the sign-off runs on L8 are recorded in runs/closure.rst. B3 to B6 are recorded in runs/bench.rst, R7 in runs/correlation.rst, and the layer residuals R8 and the stage-margin comparisons M1 to M4 in the flow documentation and plan section 7.
+
+T1 to T8 traced the timer difference on L8 and the hold buffer on its worst path (runs/timer_and_hold_buffer.rst). S8 is the synthesis of the RTL of release 1.1, from which the ECO of L8 was derived, and K1, K2, F11 to F13, B7 and B8 are recorded in runs/eco1.rst. F12 and F13 are the two parts of one ``make signoff`` from a clean checkout.

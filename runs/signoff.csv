@@ -18,3 +18,22 @@ enargite_enc,setup_slack_ns,0.106983
 enargite_enc,synth_cells,60328
 enargite_enc,timed_endpoints,47153
 enargite_enc,wire_length_um,567299
+enargite_enc_eco1,bench_block_cycles,5370.2
+enargite_enc_eco1,bench_block_cycles_random,9629
+enargite_enc_eco1,bench_block_cycles_worst,9809
+enargite_enc_eco1,bench_code_cycles,267
+enargite_enc_eco1,bench_count_cycles,291
+enargite_enc_eco1,bench_sort_cycles,2341
+enargite_enc_eco1,cell_area_um2,8704.6
+enargite_enc_eco1,core_area_um2,50623.6
+enargite_enc_eco1,die_area_um2,52588.8
+enargite_enc_eco1,excepted_endpoints,176
+enargite_enc_eco1,exceptions,12
+enargite_enc_eco1,hold_slack_ns,0.010624
+enargite_enc_eco1,max_delays_ns,1.25
+enargite_enc_eco1,period_ns,1.25
+enargite_enc_eco1,power_mw,53.6985
+enargite_enc_eco1,setup_slack_ns,0.107171
+enargite_enc_eco1,synth_cells,60630
+enargite_enc_eco1,timed_endpoints,47335
+enargite_enc_eco1,wire_length_um,571881
