@@ -55,7 +55,7 @@ The views are built by ``make views`` after a layout and a whole sign-off run of
 |              |                        | stay empty cells                     | five macro types                     |
 +--------------+------------------------+--------------------------------------+--------------------------------------+
 
-``make views`` built and read back every view of layout L8 on F10's extraction. Read back on the netlist and that extraction, the functional constraints gave setup slacks of +91.7, +307.4 and +383.7 ps and hold slacks of +22.3, +15.5 and +10.6 ps at SS, TT and FF, and the shift constraints a setup slack of +3,902.8 ps at SS. These are shown for reference. Sign-off's own worst figures in run F10 are +107.0 ps setup (functional mode at SS) and +10.7 ps hold (FF). The read-back's setup slack at SS lies 15.3 ps below sign-off's on the same extraction, as the flow's own final figure does. The cause was not traced (Runs S7 to F10: closure of the RTL with the table fold, section 5).
+``make views`` built and read back every view of layout L8 on F10's extraction. Read back on the netlist and that extraction, the functional constraints gave setup slacks of +91.7, +307.4 and +383.7 ps and hold slacks of +22.3, +15.5 and +10.6 ps at SS, TT and FF, and the shift constraints a setup slack of +3,902.8 ps at SS. These are shown for reference. Sign-off's own worst figures in run F10 are +107.0 ps setup (functional mode at SS) and +10.7 ps hold (FF). The read-back's setup slack at SS lies 15.3 ps below sign-off's on the same extraction, as the flow's own final figure does, because the read-back's timer adds delay for gate inputs that switch together, which sign-off's does not (Runs T1 to T8, section 2).
 
 Some figures rest on assumptions and are estimates. The SRAM macros have a typical timing view only, which every corner uses with a 10% derate, so every path and clock figure that touches a macro is an estimate. Their power is taken as the specification's 2.5 mW a macro together with what their Liberty states, so the power and IR-drop figures of section 7 are estimates too.
 
@@ -383,3 +383,53 @@ The block is not signed off. The whole sign-off command passed on layout L8 (run
 |                        | the supply pins                  | the pins (section 7.2) has been tried with a |
 |                        |                                  | chip grid                                    |
 +------------------------+----------------------------------+----------------------------------------------+
+
+12 Release 1.1
+==============
+
+Release 1.1 is layout K2, the functional ECO of Design Specification section 16 on layout L8. It adds the status field blocks_folded in bits 63:50 of the ring segment, which read as zero in release 1.0: the number of blocks since the core reset, modulo 2^14, whose founded tables the sort budget folded, counted with blocks_done when the block's last beat has been sent (Interface Specification, section 6.2). Firmware that reads the status sees the same fields as before in bits 49:0. The ports, pins, outline and the place of every cell of L8 are unchanged, as the frozen check of run F13 shows, so the pin tables of section 3, the power grid of section 7 and the placement rules of section 9 hold for both releases. ``make eco-views`` builds and reads back the hand-off views of K2 in ``build/eco1/views``.
+
+The figures that moved are given below. The timing, power and IR figures are sign-off's, on its extraction of each layout.
+
++--------------------------------+--------------------+--------------------+------------+
+| Figure                         | Release 1.0 (L8)   | Release 1.1 (K2)   | Runs       |
++================================+====================+====================+============+
+| Setup slack, worst of both     | +107.0 ps          | +107.2 ps          | F10, F13   |
+| modes and corners              |                    |                    |            |
++--------------------------------+--------------------+--------------------+------------+
+| Hold slack, worst              | +10.7 ps           | +10.6 ps           | F10, F13   |
++--------------------------------+--------------------+--------------------+------------+
+| Power on the workload, one     | 53.6 mW            | 53.7 mW            | F10, F13   |
+| copy (estimate)                |                    |                    |            |
++--------------------------------+--------------------+--------------------+------------+
+| Static IR drop, worst rail     | 0.28%              | 0.28%              | F10, F13   |
+| (estimate)                     |                    |                    |            |
++--------------------------------+--------------------+--------------------+------------+
+| core_clk register skew, SS     | 21.6 ps            | 22.7 ps            | F10, K2    |
++--------------------------------+--------------------+--------------------+------------+
+| Worst clock transition, SS     | 81.8 ps            | 81.8 ps            | F10, K2    |
++--------------------------------+--------------------+--------------------+------------+
+| Scan flops                     | 10,951             | 10,996             | L8, K2     |
++--------------------------------+--------------------+--------------------+------------+
+| Standard cells without fill    | 66,230             | 66,529             | L8, K2     |
+| and taps                       |                    |                    |            |
++--------------------------------+--------------------+--------------------+------------+
+
+The clock insertion delays of section 5.1 were not measured again on K2. The new flops hang on existing leaves of the tree, and the register skew and transition figures above are the project's clock tree check of K2.
+
+The scan chains of release 1.1 are given below. The new flops were stitched between flops of their own clock domain, so the lockup latches and the chain ends are those of release 1.0.
+
++----------+---------+-----------+----------------------------------------------------+
+| Chain    | Flops   | Lockup    | Clock domains from scan_in                         |
+|          |         | latches   |                                                    |
++==========+=========+===========+====================================================+
+| 0        | 1,375   | 1         | 67 ring_clk flops, latch, 1,308 core_clk flops     |
++----------+---------+-----------+----------------------------------------------------+
+| 1        | 1,375   | 1         | 14 ring_clk flops, latch, 1,361 core_clk flops     |
++----------+---------+-----------+----------------------------------------------------+
+| 2        | 1,375   | 1         | 1,292 core_clk flops, latch, 83 ring_clk flops     |
++----------+---------+-----------+----------------------------------------------------+
+| 3        | 1,375   | 0         | core_clk only                                      |
++----------+---------+-----------+----------------------------------------------------+
+| 4 to 7   | 1,374   | 0         | core_clk only                                      |
++----------+---------+-----------+----------------------------------------------------+

@@ -14,34 +14,44 @@ memories around the centre channel. `doc/images/placed.png` shows the placement 
 
 ## Status
 
-Release 1.0 is commit 4ad2f91. Its RTL, constraints and flow equal those of commit 59612d7, on which
-run F10, `make signoff` from a clean checkout, rebuilt layout L8 to GDS, and the whole sign-off command gave **SIGNOFF PASS** (28 checks, both modes, SS, TT and
-FF) with its figures recorded in `runs/signoff.csv`. The project's own checks pass but one: the
-correlation of the global-route estimate with the extraction misses two of its three targets, which stand
-in `signoff/pending` after four RC models and a calibrated global route were tried (runs R1 to R7). The
-block is therefore **not signed off** against every target of the specification. The RTL and the outline
-(241.056 x 218.160 um) are frozen; the RTL was changed once after the freeze, for the worst-case block.
-`runs/` records every run named below.
+Two releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
+functional ECO on release 1.0's routed database: the RTL, model and testbench changes are patches in `eco/`,
+and `make eco` applies them to a copy and changes layout L8 by script, keeping every cell of L8 in place.
 
-The table gives each target against its measured figure.
+| Release | Commit | Layout | Sign-off run | Verdict |
+|---|---|---|---|---|
+| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10, and F12 from a clean checkout of f994334 | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.1 | f994334 | K2, the ECO of L8 | F13, in the same run as F12 | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
+
+F12 and F13 are one `make signoff` from a clean checkout of commit f994334: it rebuilt L8 byte for byte, ran the
+whole sign-off command on it, then built the ECO and ran the command on its own configuration, which includes
+the same locked limits, a frozen table on L8 and the ECO's targets. The project's own checks pass on both layouts
+but one: the correlation of the global-route estimate with the extraction misses two of its three targets,
+which stand in `signoff/pending` after four RC models and a calibrated global route were tried (runs R1 to R7).
+The ECO runs no global route, so its correlation figures are L8's. Neither release is therefore **signed off**
+against every target of the specification. The RTL and the outline (241.056 x 218.160 um) of release 1.0 are
+frozen. `runs/` records every run named below.
+
+The table gives each target against its measured figure for release 1.1, with release 1.0's where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz) | setup slack +107.0 ps, hold slack +10.7 ps, both modes, SS, TT and FF, extracted | F10 |
-| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | B5, F10 |
-| Every block, worst case | at most 10,240 cycles | 9,809 cycles (longest single block 9,811; random blocks 9,629; mixed stream 9,819 at most) | B5, F10 |
-| Cells | about 50,000 planned, corrected to about 60,000 | 60,328 synthesized; 64,498 logic, 1,413 hold and 253 clock tree cells routed | S7, L8 |
-| SLVT share | at most 35% of cells | 9.0% of the routed cells | F10 |
-| Outline | rectangle, aspect 1.0 to 1.3, 52% at the start; die area at most 52,590 um2 | die 241.056 x 218.160 um (52,589 um2), aspect 1.105, 51.7% at the floorplan | F10 |
-| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | L8 |
-| Scan | eight balanced chains | 8 chains of 1,368 or 1,369 flops, 3 lockup latches, shifted in simulation | F10 |
-| Clock skew, core_clk registers | within the 30 ps allowance | 21.6 ps at SS, 18.4 ps at FF | F10 |
-| Clock transition | 100 ps on clock paths, set by the constraints | 81.8 ps worst, at SS | F10 |
-| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.28% (an estimate, since macro power is assumed) | F10 |
-| DRC, LVS, routing | clean | pass | F10 |
-| Power on the workload | reported | 53.7 mW (estimate) | F10 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | F10 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | F10 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz) | setup slack +107.2 ps, hold slack +10.6 ps, both modes, SS, TT and FF, extracted (release 1.0: +107.0 ps, +10.7 ps) | F13, F12 |
+| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | B7, F13 |
+| Every block, worst case | at most 10,240 cycles | 9,809 cycles (longest single block 9,811; random blocks 9,629; mixed stream 9,819 at most) | B5, F13 |
+| Cells | about 50,000 planned, corrected to about 60,000 | 60,630 synthesized from the release 1.1 RTL; 64,790 logic, 1,417 hold and 253 clock tree cells routed | S8, K2 |
+| ECO targets | cells added at most 360, removed at most 19, none moved, nets rerouted at most 600 | 319 cells added, 19 removed, none moved, 518 nets rerouted; ports, pins, pin order, outline and placement kept | F13 |
+| SLVT share | at most 35% of cells | 8.9% of the routed cells | K2 |
+| Outline | rectangle, aspect 1.0 to 1.3, 52% at the start; die area at most 52,590 um2 | die 241.056 x 218.160 um (52,589 um2), aspect 1.105, 51.7% at the floorplan | F13 |
+| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | K2 |
+| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 3 lockup latches, shifted in simulation | K2, F13 |
+| Clock skew, core_clk registers | within the 30 ps allowance | 22.7 ps at SS | K2 |
+| Clock transition | 100 ps on clock paths, set by the constraints | 81.8 ps worst, at SS | K2 |
+| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.28% (an estimate, since macro power is assumed) | F13 |
+| DRC, LVS, routing | clean | pass | F13 |
+| Power on the workload | reported | 53.7 mW (estimate) | F13 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | F13 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control; a second draw (seed 2) 24 of 30, survivors unobservable | F13, B8 |
 | Net capacitance against extraction | 90% of nets over 20 um within 10% | 61.3%, missed | F10 |
 | Path delay against extraction | the 100 worst paths within 5% | 100 of sign-off's 100 worst | F10 |
 | Global-route slack against sign-off | within 25 ps | 47.6 ps apart (+59.4 against +107.0 ps), missed | F10 |
@@ -79,9 +89,15 @@ endpoints, constraints that match nothing, illegal macros, unconnected supplies)
 floorplan and scan targets, the equivalence of the placed netlist with the RTL, and the sign-off command's
 early constraint checks on the placed layout.
 
+`make ci` also runs the same sign-off checks and the simulator's runs on the patched copy of release 1.1
+(`make eco-bench`, `make eco-sim`).
+
 `make signoff` rebuilds the level to GDS, runs the whole sign-off command with `--record` and then the
-project's own checks (`own-checks`, `scan-sim`, `reset-xcheck`, `correlation`); it takes about 30 minutes
-and up to 36 GB. Commit `runs/signoff.csv` after it.
+project's own checks (`own-checks`, `scan-sim`, `reset-xcheck`, `correlation`). It then builds the ECO of
+release 1.1 (`make eco`), runs the command on `signoff/enargite_enc_eco1.toml` with `--record` and the own
+checks on the ECO layout (`eco-own-checks`, `eco-layout-check`, `eco-scan-sim`, `eco-reset-xcheck`,
+`eco-equiv`). It takes about 60 minutes and up to 36 GB. Commit `runs/signoff.csv` after it.
+`make eco-views` writes and reads back the hand-off views of the ECO layout, as `make views` does for L8.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
 the integration notes, `make stage-margins` compares each stage's endpoint slack with sign-off's, and `make layer-rc-fit FIT_RUN=NAME` fits the signal layers' RC
