@@ -21,7 +21,7 @@ and `make eco` applies them to a copy and changes layout L8 by script, keeping e
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10, and F12 from a clean checkout of f994334 | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.1 | f994334 | K2, the ECO of L8 | F13, in the same run as F12 | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
+| 1.1 | f994334 (later commits add documents, run records and a CI package) | K2, the ECO of L8 | F13, in the same run as F12 | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
 
 F12 and F13 are one `make signoff` from a clean checkout of commit f994334: it rebuilt L8 byte for byte, ran the
 whole sign-off command on it, then built the ECO and ran the command on its own configuration, which includes
