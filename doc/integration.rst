@@ -415,7 +415,27 @@ The figures that moved are given below. The timing, power and IR figures are sig
 | and taps                       |                    |                    |            |
 +--------------------------------+--------------------+--------------------+------------+
 
-The clock insertion delays of section 5.1 were not measured again on K2. The new flops hang on existing leaves of the tree, and the register skew and transition figures above are the project's clock tree check of K2.
+The new flops hang on existing leaves of the tree. The clock insertion delays of section 5.1, measured in the same way on K2 with the extraction of run F13 (``make eco-integration-figures``), are given below. The greatest late delay of ring_clk grew by 7.2 ps at SS, on the leaf that took all 14 new ring_clk flops, and the core_clk figures moved by at most 1.1 ps.
+
++------------------------------------------------------------+---------+---------+---------+
+| Figure (ps), release 1.1                                   | SS      | TT      | FF      |
++============================================================+=========+=========+=========+
+| core_clk to its 10,832 flops, least early                  | 208.9   | 157.1   | 128.4   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to its flops, mean                                | 225.0   | 170.3   | 140.0   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to its flops, greatest late                       | 245.7   | 185.4   | 153.6   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to the SRAM clock pins, mean (estimate)           | 230.3   | 174.1   | 142.6   |
++------------------------------------------------------------+---------+---------+---------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 254.0   | 194.9   | 161.5   |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its 164 flops, least early                     | 72.6    | 56.1    | 46.7    |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its flops, mean                                | 77.7    | 61.1    | 51.7    |
++------------------------------------------------------------+---------+---------+---------+
+| ring_clk to its flops, greatest late                       | 87.2    | 68.1    | 57.4    |
++------------------------------------------------------------+---------+---------+---------+
 
 The scan chains of release 1.1 are given below. The new flops were stitched between flops of their own clock domain, so the lockup latches and the chain ends are those of release 1.0.
 

@@ -230,7 +230,7 @@ ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_DIR)/checks SIGN
 ECO_BUILT       = -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/$(TOP).gds
 ECO_OWN_CHECKS  = eco-own-checks eco-layout-check eco-scan-sim eco-reset-xcheck eco-equiv
 
-.PHONY: eco-signoff eco-own-checks eco-layout-check eco-views
+.PHONY: eco-signoff eco-own-checks eco-layout-check eco-views eco-integration-figures
 
 # The ECO keeps the base floorplan, which the utilization check reads.
 $(ECO_LAYOUT_DIR)/floorplan.def: $(ECO_BASE_DIR)/floorplan.def
@@ -252,6 +252,9 @@ eco-layout-check: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/scan_chains.rpt
 
 eco-views: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory $(ECO_BUILT) views views-check $(ECO_LAYOUT_VARS)
+
+eco-integration-figures: $(ECO_LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_BUILT) integration-figures $(ECO_LAYOUT_VARS) INTEGRATION_DIR=$(ECO_DIR)/integration
 
 eco-signoff: eco-layout-all
 	@status=0; \
