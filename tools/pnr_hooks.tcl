@@ -36,8 +36,18 @@ proc stage_options {command} {
 # did not follow the estimated ones from branch to branch, so the clock
 # tree stage reads the extraction rules before the tree is built, and
 # its repairs work on the same estimates.
+#
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, and adds their extra delay on the late side, which sign-off's
+# timer does not (runs T1 to T8). A flow variant whose settings give
+# timer_joint_inputs 0 times them one by one, as sign-off does.
 proc stage_step {step} {
   switch -- $step {
+    timer {
+      if {[info exists ::timer_joint_inputs]} {
+        set_joint_inputs $::timer_joint_inputs
+      }
+    }
     clock_tree {
       set_extraction_rules_file $::env(LAYOUT_RCX_RULES)
       estimate_parasitics -placement
