@@ -11,6 +11,9 @@ CONSTRAINTS   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SIGNOFF_TOML  = signoff/$(TOP).toml
 SIGNOFF_CORES = 3
 
+# A variant of the flow adds its own settings file after the release's.
+SETTINGS_FILES = flow/settings.mk
+
 include flow/settings.mk
 include tools/tools.mk
 
@@ -39,13 +42,13 @@ endef
 # ------------------------------------------------------------------
 
 $(TECH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,flow/tech_setup.py flow/settings.mk flow/layer_rc_fit.tsv $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT))
+	$(call content_stamp,flow/tech_setup.py $(SETTINGS_FILES) flow/layer_rc_fit.tsv $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT))
 
 TECH_FILES = $(addprefix $(TECH_DIR)/,cells.tsv dont_use_synthesis.txt dont_use_layout.txt \
                cell_list.txt tech.tcl tech.mk layer_rc.tcl settings.tcl settings.json)
 
 $(TECH_FILES) &: $(TECH_DIR)/inputs.sha256
-	python3 flow/tech_setup.py --settings flow/settings.mk --out $(TECH_DIR)
+	python3 flow/tech_setup.py $(addprefix --settings ,$(SETTINGS_FILES)) --out $(TECH_DIR)
 
 setup: $(TECH_FILES)
 
@@ -148,23 +151,30 @@ sim:
 # Sign-off
 # ------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
 SIGNOFF_FULL_CORES = 8
 
 # The whole level, both modes, on the routed layout and its GDS, then the
-# project's own checks of the targets that the command does not measure,
-# first for release 1.0 and then for the ECO of release 1.1 on it. Each
-# run records its main figures in runs/signoff.csv, which is then
+# project's own checks of the targets that the command does not measure.
+# The run records its main figures in runs/signoff.csv, which is then
 # committed. The correlation check reads the extraction that the run
 # leaves. Every part runs, and a failure of any one fails the target.
 OWN_CHECKS = own-checks scan-sim reset-xcheck correlation
 
-signoff: layout
+signoff-level: layout
 	@status=0; \
 	signoff run -j $(SIGNOFF_FULL_CORES) --record $(SIGNOFF_TOML) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Release 1.0, the ECO of release 1.1 on it, and the 900 MHz grade, one
+# after the other, since each whole run needs most of the memory.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory g900-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -243,9 +253,13 @@ ci: bench sim
 
 # Scan enable and scan mode are held at 0, and the scan outputs are left
 # out on both sides. Only a full proof passes.
-.PHONY: equiv
+.PHONY: equiv equiv-netlist
 
 equiv: $(LAYOUT_DIR)/place.odb
+	$(EQUIV_COMMAND)
+
+# The same proof on EQUIV_NETLIST as it stands, which its caller builds
+equiv-netlist:
 	$(EQUIV_COMMAND)
 
 # ------------------------------------------------------------------
@@ -259,3 +273,4 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 include eco/eco.mk
+include grade/grade.mk

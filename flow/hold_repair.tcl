@@ -60,8 +60,15 @@ proc repair_hold {layout_dir stage} {
 
   # Options by stage from the tool hook, which holds the global-route
   # repair to the ends that miss
+  # A flow variant may keep hold buffers off paths within a guard of
+  # setup slack, so that they pad the hold end's branch and not a launch
+  # segment that setup-critical paths share.
+  set guard {}
+  if {[info exists ::hold_setup_guard_ps] && $::hold_setup_guard_ps > 0} {
+    set guard [list -setup_margin $::hold_setup_guard_ps]
+  }
   set before [instance_names]
-  repair_timing -hold -hold_margin $margin {*}[stage_options repair_hold_$stage]
+  repair_timing -hold -hold_margin $margin {*}$guard {*}[stage_options repair_hold_$stage]
   set added [mark_new_instances $before hold]
   puts "$stage: $added hold cells"
 

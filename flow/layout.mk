@@ -12,6 +12,8 @@ OPENROAD       ?= openroad
 LAYOUT_DIR      = build/layout
 LAYOUT_THREADS  = $(or $(PNR_THREADS),4)
 LAYOUT_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+LAYOUT_HOOKS   ?= tools/pnr_hooks.tcl
+LAYOUT_LIMITS   = signoff/$(TOP).limits.toml
 
 LAYOUT_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) \
                   LAYOUT_TECH_DIR=$(TECH_DIR) \
@@ -63,9 +65,10 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/pdn.odb FORCE
 	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl flow/floorplan_settings.tcl \
-	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) \
+	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_HOOKS) \
 	  $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt),$(PNR_VERSION))
 
+$(LAYOUT_DIR)/place.odb: private LAYOUT_ENV += LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha256
 	$(call layout_stage,place)
 
@@ -92,7 +95,7 @@ layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
 	  --chains    $(LAYOUT_DIR)/scan_chains.rpt \
 	  --settings  flow/floorplan_settings.tcl \
 	  --tech      $(TECH_DIR) \
-	  --limits    signoff/$(TOP).limits.toml
+	  --limits    $(LAYOUT_LIMITS)
 
 LAYOUT_TARGETS += $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place_loops.rpt $(LAYOUT_DIR)/placed.png layout-check
 EARLY_INPUT     = $(LAYOUT_DIR)/place.def
@@ -107,7 +110,6 @@ clean-layout:
 # These stages time both modes at SS and FF. Options that only one
 # place-and-route tool takes come from its hook file. The ECO and fill
 # stages time on parasitics that the open timer extracts from their DEF.
-LAYOUT_HOOKS  ?= tools/pnr_hooks.tcl
 LATE_SCRIPTS   = flow/floorplan_settings.tcl flow/route_settings.tcl flow/scenes.tcl \
                  flow/stage_reports.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS)
 LATE_TECH      = $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt)

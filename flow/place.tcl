@@ -21,6 +21,16 @@ foreach lib [concat $cell_libs(SS) $macro_libs] {
 read_db $layout_dir/pdn.odb
 read_sdc $::env(LAYOUT_SDC)
 
+# Tool hooks, as in the later stages
+proc stage_options {command} {
+  return {}
+}
+proc stage_step {step} {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+stage_step timer
+
 # Wire parasitics
 source $tech_dir/layer_rc.tcl
 set_wire_rc -signal -layers {M2 M3}

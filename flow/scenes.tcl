@@ -72,3 +72,6 @@ proc stage_step {step} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
+
+# Timer settings of the flow variant, if any
+stage_step timer
