@@ -261,3 +261,30 @@ eco-signoff: eco-layout-all
 	signoff run -j $(SIGNOFF_FULL_CORES) --record $(ECO_SIGNOFF_TOML) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+# ------------------------------------------------------------------
+# Picture of the ECO's changes
+# ------------------------------------------------------------------
+
+# Cells added and nets rerouted between the base and ECO final DEFs
+ECO_CHANGES = $(addprefix $(ECO_LAYOUT_DIR)/eco_changes,.rpt _cells.txt _nets.txt)
+
+$(ECO_CHANGES) &: $(ECO_BASE_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --base $(ECO_BASE_DIR)/final.def --eco $(ECO_LAYOUT_DIR)/final.def \
+	  --cells $(ECO_LAYOUT_DIR)/eco_changes_cells.txt --nets $(ECO_LAYOUT_DIR)/eco_changes_nets.txt \
+	  --report $(ECO_LAYOUT_DIR)/eco_changes.rpt
+
+# The highlight commands act only in a GUI session, so the script runs
+# with -gui on the offscreen platform, and -exit ends it on an error.
+# A failed save_image is only a warning, hence the test for the file.
+$(ECO_LAYOUT_DIR)/eco_changes.png: $(ECO_CHANGES) flow/picture_eco.tcl
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH_DIR=$(TECH_DIR) LAYOUT_PICTURE_DEF=$(ECO_LAYOUT_DIR)/final.def \
+	  LAYOUT_PICTURE_CELLS=$(ECO_LAYOUT_DIR)/eco_changes_cells.txt LAYOUT_PICTURE_NETS=$(ECO_LAYOUT_DIR)/eco_changes_nets.txt \
+	  LAYOUT_PICTURE=$@ $(OPENROAD) -no_init -gui -exit flow/picture_eco.tcl \
+	  > $(ECO_LAYOUT_DIR)/eco_changes_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/eco_changes_picture.log; exit 1; }
+	@test -s $@ || { echo "eco-picture: $@ was not written"; tail -20 $(ECO_LAYOUT_DIR)/eco_changes_picture.log; exit 1; }
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT_DIR)/eco_changes.png
