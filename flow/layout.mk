@@ -199,6 +199,27 @@ own-checks: $(LAYOUT_DIR)/final.odb
 	exit $$status
 
 # ------------------------------------------------------------------
+# Setup slack spent by hold cells
+# ------------------------------------------------------------------
+
+# The hold cells on the worst setup paths, timed on the extraction of
+# the last whole sign-off run of this layout, with their delay on each
+# path. A report, not a check: the grade's hold repair keeps its buffers
+# off launch segments that setup-critical paths share.
+HOLD_COST_PATHS = 100
+
+.PHONY: hold-cost
+
+hold-cost: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/hold_cost.rpt
+	@$(SIGNOFF_OF_LAYOUT)
+	$(CHECK_ENV) HOLD_COST_PATHS=$(HOLD_COST_PATHS) LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(PNR) -exit flow/hold_cost.tcl > $(CHECKS_DIR)/hold_cost.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/hold_cost.log; exit 1; }
+	@grep '^result' $(CHECKS_DIR)/hold_cost.rpt
+
+# ------------------------------------------------------------------
 # Correlation with sign-off extraction
 # ------------------------------------------------------------------
 
