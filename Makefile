@@ -118,8 +118,8 @@ bench:
 	signoff run -j $(BENCH_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
 
 # The same runs in the team's simulator, in four states.
-BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 SIM_DIR         = build/sim
 SIM_DESIGN      = design.json
 # The resets run also starts from random register and memory contents.
