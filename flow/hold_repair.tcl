@@ -2,6 +2,37 @@
 # hold_repair.tcl : hold repair with a wider margin at the macros
 # ==================================================================
 
+# Nets whose driver has a functional setup slack under the guard, so
+# that some setup path under the guard runs through them
+proc setup_critical_nets {guard_ps} {
+  set_mode func
+  set nets {}
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $guard_ps} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $nets
+}
+
+proc instance_names_new {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
 # Clock pins of the macros
 proc macro_clock_pins {} {
   set pins {}
@@ -60,15 +91,22 @@ proc repair_hold {layout_dir stage} {
 
   # Options by stage from the tool hook, which holds the global-route
   # repair to the ends that miss
-  # A flow variant may keep hold buffers off paths within a guard of
-  # setup slack, so that they pad the hold end's branch and not a launch
-  # segment that setup-critical paths share.
-  set guard {}
-  if {[info exists ::hold_setup_guard_ps] && $::hold_setup_guard_ps > 0} {
-    set guard [list -setup_margin $::hold_setup_guard_ps]
-  }
   set before [instance_names]
-  repair_timing -hold -hold_margin $margin {*}$guard {*}[stage_options repair_hold_$stage]
+  if {[info exists ::hold_setup_guard_ps]} {
+    # A flow variant keeps hold buffers off the nets of setup paths under
+    # the guard in a first pass, so that they pad the hold end's own
+    # branch and not a launch segment that setup-critical paths share.
+    # A second pass, with every net free, repairs what the first left,
+    # such as an end whose whole path is setup-critical.
+    set protected [setup_critical_nets $::hold_setup_guard_ps]
+    puts "$stage: [llength $protected] nets of setup paths under $::hold_setup_guard_ps ps kept from hold buffers"
+    set_dont_touch $protected
+    repair_timing -hold -hold_margin $margin {*}[stage_options repair_hold_$stage]
+    unset_dont_touch $protected
+    set guarded [llength [instance_names_new $before]]
+    puts "$stage: $guarded hold cells off the guarded nets"
+  }
+  repair_timing -hold -hold_margin $margin {*}[stage_options repair_hold_$stage]
   set added [mark_new_instances $before hold]
   puts "$stage: $added hold cells"
 

@@ -17,5 +17,16 @@ TIMER_JOINT_INPUTS  = 0
 # Hold repair
 # ------------------------------------------------------------------
 
-# Hold buffers keep off pins whose setup slack is under this guard
-HOLD_SETUP_GUARD_PS = 60
+# Hold buffers keep off the nets of setup paths under this slack
+HOLD_SETUP_GUARD_PS = 150
+
+# ------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------
+
+# Derived from the grade's first layout and sign-off run (L9, F14):
+# the largest loss of each stage against sign-off, rounded up to 10 ps
+SYNTH_MARGIN_PS     = 150
+PLACE_MARGIN_PS     = 110
+CTS_MARGIN_PS       = 50
+GRT_MARGIN_PS       = 40
