@@ -848,3 +848,93 @@ The sign-off configuration of release 1.1 includes the locked limits of the leve
 +----------------+--------------+----------------------------------------------------+
 
 The runs of the ECO and their figures are recorded in the run record of K1 to F13.
+
+17 900 MHz speed grade
+======================
+
+17.1 Period and scope
+---------------------
+
+The chip's DDR5-7200 controller bin runs its controller clock at 1:4, so the encoder of that bin runs core_clk at 900 MHz, a period of 1.111 ns at SS, 0.63 V, 100 C. The grade keeps the function of release 1.1, the memories, scan, ports and port budgets, and the outline, pins and pin order of layout L8, so that it takes the same site on the chip. Every limit other than the period is that of the 800 MHz level, and the setup and hold uncertainty stay 30 ps and 8 ps.
+
+The grade is a fresh implementation of the release 1.1 RTL at the new period. It is built by the release flow in its own folder (``make g900-NAME`` runs the target NAME for the grade), with the grade's functional constraints, which set the period, and the grade's settings, which are read after the release's. Releases 1.0 and 1.1 keep their constraints, settings and layouts.
+
+17.2 What sets the period at 1.25 ns
+------------------------------------
+
+At 1.111 ns every path has 139 ps less. Run T9 timed every functional setup endpoint at SS on layouts L8 and K2 with the flow's timer, sign-off's extraction of runs F12 and F13, and gate inputs timed one by one as in sign-off's timer. Its worst slacks are +107.02 and +107.21 ps, against sign-off's +106.98 and +107.17 ps. The endpoints within 139 ps of the worst are counted below by path class. A path is a macro access when it starts at a macro output or ends at a macro input, and a port path when it starts or ends at a port.
+
++--------------------------------+------------------+------------------+--------------------------+
+| Path class                     | L8 (F12):        | K2 (F13):        | Short at 1.111 ns        |
+|                                | endpoints, worst | endpoints, worst |                          |
+|                                | (ps)             | (ps)             |                          |
++================================+==================+==================+==========================+
+| Counter to selector,           | 6, +107.0        | 6, +107.2        | All six                  |
+| u_counter.update_lane to       |                  |                  |                          |
+| u_selector.stage2_below        |                  |                  |                          |
++--------------------------------+------------------+------------------+--------------------------+
+| Other register to register     | 639, +131.0      | 829, +131.0      | 3 (L8), 4 (K2):          |
+|                                |                  |                  | u_selector.tf_wd and u_s |
+|                                |                  |                  | orter.u_limit.below[3]   |
++--------------------------------+------------------+------------------+--------------------------+
+| Macro access                   | 53, +173.8       | 54, +173.8       | None                     |
++--------------------------------+------------------+------------------+--------------------------+
+| Port                           | 16, +177.9       | 16, +177.8       | None                     |
++--------------------------------+------------------+------------------+--------------------------+
+| Clock-gate enable              | 0 (worst of five | 0 (worst of five | None                     |
+|                                | +392.7)          | +353.1)          |                          |
++--------------------------------+------------------+------------------+--------------------------+
+
+With nothing changed, L8 would miss 1.111 ns at 9 endpoints by up to 32.0 ps (total 170.8 ps) and K2 at 10 by up to 31.8 ps. The six counter-to-selector paths set the period. Each runs from one u_counter.update_lane flop through 23 cells to a selector comparison, and two buffers on its first segment take 127 ps of it: the hold buffer hold6386 (53.6 ps), which the tree stage's hold repair put between the flop and the inverter that feeds both the selector and the histogram write data, and a repair buffer (73.4 ps). Most of the other register paths in the window are the move-to-front loop of u_intake (364 endpoints in L8, worst +175.6 ps, so +36.6 ps at 1.111 ns), the selector's count pass (132, worst +135.6 ps) and the emitter's reads into the code table (39, worst +179.3 ps).
+
+The macros have a typical view only. At SS their access is timed as 239.8 ps, the typical 218 ps with the 10% late derate of the constraints, and their setup as 50 ps, both estimates. The worst macro path is the address of u_pkg1 (+173.8 ps, so +34.8 ps at 1.111 ns), and the histogram write data of u_hist1 has +193.3 ps. The clock-gate enables keep more than 350 ps, and the port paths, whose budgets stay 450 ps in and 560 ps out because the stream switch's own delays do not shrink, keep 178 ps or more.
+
+17.3 Closure plan
+-----------------
+
+The grade closes by the flow alone, in this order.
+
+1. Synthesis at 1.111 ns, with the release's script and a 150 ps margin, maps the selector and counter paths for the shorter period. SLVT stays at the synthesis's choice, far under the 35% cap.
+2. Every stage from placement on times gate inputs one by one, as sign-off's timer does, so that repair does not spend area on up to 30 ps of pessimism on the selector's reconvergent gates (runs T1 to T8).
+3. The hold repair of each stage first keeps its buffers off every net whose driver has less than 150 ps of functional setup slack at SS, so that a hold end is padded on its own branch or at its load pins, and not on a launch segment that setup-critical paths share. A second pass, with every net free, then repairs what the first left, such as an end whose whole path is setup-critical. ``make hold-cost`` gives the delay of hold cells on the 100 worst setup paths of the routed layout, from sign-off's extraction.
+4. The floorplan, macro places, power grid and tree settings stay those of L8. The macro paths keep more than 30 ps at 1.111 ns even in L8, and the loops that cannot be pipelined (section 7) sit beside their macros already. The scan chains are stitched anew on the grade's placement.
+5. No RTL change is planned. A pipeline stage in the selector's count pass or after the counter would add cycles to every block period, whose worst case stands at 9,809 of the 10,240 cycles allowed (section 3.4). A change for timing needs a reason in the grade's placed timing, a patch of its own over release 1.1's RTL, and the bench's cycle figures within the goals.
+
+Placement must reach a setup slack at SS of at least -55 ps, 5% of the period, with scan flops, clock gates, OCV and uncertainty in, before the tree is built, and global route must show no overflow and timing nearly met before detailed routing.
+
+17.4 Constraints of the grade
+-----------------------------
+
+The grade's functional constraints set core_clk to 1111 ps and read the release's functional constraints otherwise. At 1.25 ns core_clk and ring_clk meet on a common edge every 10 ns, so a scan connection from one clock to the other was timed against a whole core_clk period. At 1.111 ns they meet only every 11.11 us, beyond the timer's reach, and the first placement of the grade timed a scan input into a ring_clk flop against two edges 1 ps apart (-648 ps). Scan enable at 0 deselects every scan input in functional mode, so the grade bounds the scan inputs into ring_clk flops, the ring_clk paths to the scan outputs and the paths from the lockup latches by one core_clk period, as the other crossings are bounded, with no hold check. Shift mode times these paths as one domain at 100 MHz, unchanged.
+
+17.5 Stage margins
+------------------
+
+The grade's first layout (L9) and its sign-off run (F14) were compared endpoint by endpoint, as section 7 describes (``make g900-stage-margins``). The table gives the largest loss of each stage over the core_clk endpoints under 300 ps at the stage, and the margins that follow.
+
++----------------+------------+------------------------------------+------------+
+| Stage          | Release    | Largest loss, L9 against F14 (ps)  | Grade      |
+|                | margin     |                                    | margin     |
+|                | (ps)       |                                    | (ps)       |
++================+============+====================================+============+
+| Synthesis      | 150        | Placement margin; the placed slack | 150        |
+|                |            | exceeds the synthesis estimate     |            |
++----------------+------------+------------------------------------+------------+
+| Placement      | 100        | +108.1 (u_pkg1 address, hold       | 110        |
+|                |            | buffers after placement)           |            |
++----------------+------------+------------------------------------+------------+
+| Clock tree     | 60         | +48.6                              | 50         |
++----------------+------------+------------------------------------+------------+
+| Global route   | 30         | +34.2                              | 40         |
++----------------+------------+------------------------------------+------------+
+| Final, own     | 0          | +5.4                               | 0          |
+| extraction     |            |                                    |            |
++----------------+------------+------------------------------------+------------+
+
+The grade's later layouts are built with these margins, which still tighten toward sign-off. They rest on one layout of the grade, and are measured again on the final one.
+
+17.6 Power and leakage
+----------------------
+
+Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Run F14 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies. At SS leakage is about seven times the TT figure.
+
