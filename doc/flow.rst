@@ -42,9 +42,11 @@ The ECO and fill stages time on parasitics that OpenROAD's extractor, the one th
 
 The post-route ECO runs between routing and fill on the routed database. It repairs the design rules, then setup without margin, since the parasitics are sign-off's, and hold to 10 ps, or 25 ps at the SRAM macro inputs. The cells and nets that it changed are then routed incrementally, and the parasitics are extracted again. ``eco.rpt`` lists the changes, or none, with the timing before and after. The stage fails when routing leaves a violation or an antenna, or when a slack ends below zero and below its earlier value.
 
-The flow's timer and sign-off's differ in one setting. The flow's timer by default times the inputs of a gate that carry the same signal as switching together and adds delay for them on late paths, which sign-off's timer does not. On L8 that left the flow's final setup slack 15.3 ps below sign-off's, and 30.3 ps on the flow's own worst path, while hold agreed within 0.1 ps (runs T1 to T8). The difference errs on the safe side for setup, so the frozen stages keep the default. The setting that removes it is given in the tools' notes.
+The flow's timer and sign-off's differ in one setting. The flow's timer by default times the inputs of a gate that carry the same signal as switching together and adds delay for them on late paths, which sign-off's timer does not. On L8 that left the flow's final setup slack 15.3 ps below sign-off's, and 30.3 ps on the flow's own worst path, while hold agreed within 0.1 ps (runs T1 to T8). The difference errs on the safe side for setup, so the frozen stages keep the default. The setting that removes it is given in the tools' notes. The 900 MHz grade's settings (``TIMER_JOINT_INPUTS = 0``) time such inputs one by one from placement on, in every stage and check session.
 
 Two weaknesses of the hold repair are left for the next layout of a block. The clock tree stage's repair also pads ends that meet its margin, since only the global-route and ECO repairs are held to the ends that miss. It also places its buffer at the first driver of a hold path, on a segment that setup-critical paths share. On L8, hold6386 behind u_counter.update_lane[16] pads four write-data pins of u_hist0 that would meet hold by 26.4 ps without it, and costs 24.0 ps of the block's setup slack in sign-off's timer (runs T5 and T8).
+
+The 900 MHz grade removes the second weakness. With ``HOLD_SETUP_GUARD_PS`` set, each hold repair runs twice. The first pass marks every net whose driver has less setup slack than the guard in functional mode at SS as untouchable, so that its buffers pad a hold end on its own branch or at its load pins. The second pass, with every net free again, repairs what the first left, such as an end whose whole path is setup-critical. ``make hold-cost`` reports the hold cells on the 100 worst setup paths of the routed layout and their delay on each path, timed on sign-off's extraction. On the grade's layout L9, built with the plain repair, hold cells stood on 14 of those paths and took 104.4 ps of the worst; on L10, with a guard of 150 ps, they stand on 3, all at macro address pins, and on none of the worst 20.
 
 2 Technology set-up
 ===================
