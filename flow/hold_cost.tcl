@@ -1,5 +1,5 @@
 # ==================================================================
-# hold_cost.tcl : setup slack spent by hold cells on worst paths
+# hold_cost.tcl : hold cells on the worst setup paths
 # ==================================================================
 
 set flow_dir   [file dirname [file normalize [info script]]]
@@ -59,6 +59,7 @@ if {[llength $paths] < $path_count} {
 }
 set paths [lrange $paths 0 [expr {$path_count - 1}]]
 set rank 0
+set shared {}
 set with_hold 0
 set largest 0.0
 set worst_path_cost {}
@@ -69,7 +70,10 @@ foreach path $paths {
   set cost  0.0
   set previous_arrival {}
   set previous_cell {}
-  foreach point [get_property $path points] {
+  set points [get_property $path points]
+  set last [expr {[llength $points] - 1}]
+  set index 0
+  foreach point $points {
     set pin     [get_property $point pin]
     set arrival [get_property $point arrival]
     set cell    [get_name [get_property $pin instance]]
@@ -77,9 +81,16 @@ foreach path $paths {
     if {$output && $cell eq $previous_cell && [hold_cell $cell]} {
       incr cells
       set cost [expr {$cost + $arrival - $previous_arrival}]
+      # A hold cell whose output net is the endpoint's own pads the hold
+      # end at its load pin. Any other stands on a segment of the path
+      # that other ends may share.
+      if {$index != $last - 1} {
+        lappend shared "$cell on the path to [get_full_name [get_property $path endpoint]]"
+      }
     }
     set previous_arrival $arrival
     set previous_cell    $cell
+    incr index
   }
   if {$cells > 0} {
     incr with_hold
@@ -93,7 +104,14 @@ foreach path $paths {
 }
 
 puts $report ""
-puts $report [format "result paths %d with_hold_cells %d worst_path_hold_delay_ps %.1f largest_hold_delay_ps %.1f" \
+foreach item $shared {
+  puts $report "miss  hold cell $item, not at the end's load pin"
+}
+puts $report [format "figures paths %d with_hold_cells %d worst_path_hold_delay_ps %.1f largest_hold_delay_ps %.1f" \
   [llength $paths] $with_hold $worst_path_cost $largest]
+puts $report "result  [expr {[llength $shared] ? {FAIL} : {PASS}}]  hold-cost"
 close $report
-puts "hold_cost: [llength $paths] paths, $with_hold with hold cells, largest hold delay [format %.1f $largest] ps"
+puts "hold_cost: [llength $paths] paths, $with_hold with hold cells, [llength $shared] away from the end's load pin, largest hold delay [format %.1f $largest] ps"
+if {[llength $shared] > 0} {
+  exit 1
+}

@@ -204,8 +204,9 @@ own-checks: $(LAYOUT_DIR)/final.odb
 
 # The hold cells on the worst setup paths, timed on the extraction of
 # the last whole sign-off run of this layout, with their delay on each
-# path. A report, not a check: the grade's hold repair keeps its buffers
-# off launch segments that setup-critical paths share.
+# path. It fails where one stands anywhere but at its end's load pin,
+# which the grade's hold repair is to keep to. Release 1.0's L8 fails
+# it on hold6386.
 HOLD_COST_PATHS = 100
 
 .PHONY: hold-cost
@@ -216,8 +217,8 @@ hold-cost: $(LAYOUT_DIR)/final.odb
 	@$(SIGNOFF_OF_LAYOUT)
 	$(CHECK_ENV) HOLD_COST_PATHS=$(HOLD_COST_PATHS) LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  $(PNR) -exit flow/hold_cost.tcl > $(CHECKS_DIR)/hold_cost.log 2>&1 \
-	  || { tail -5 $(CHECKS_DIR)/hold_cost.log; exit 1; }
-	@grep '^result' $(CHECKS_DIR)/hold_cost.rpt
+	  || { grep -E '^(miss|result)' $(CHECKS_DIR)/hold_cost.rpt || tail -5 $(CHECKS_DIR)/hold_cost.log; exit 1; }
+	@grep -E '^(miss|figures|result)' $(CHECKS_DIR)/hold_cost.rpt
 
 # ------------------------------------------------------------------
 # Correlation with sign-off extraction

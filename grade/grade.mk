@@ -26,7 +26,8 @@ G900_VARS = SETTINGS_FILES="flow/settings.mk $(G900_SETTINGS)" TECH_DIR=$(G900_D
             SIGNOFF_TOML=$(G900_TOML) LAYOUT_LIMITS=signoff/$(TOP)_900.limits.toml SIGNOFF_OUT=build/signoff/$(TOP)_900-locked \
             CORRELATION_DIR=$(G900_DIR)/correlation STAGE_MARGIN_DIR=$(G900_DIR)/stage_margins \
             VIEWS_DIR=$(G900_DIR)/views VIEWS_WORK=$(G900_DIR)/views_work INTEGRATION_DIR=$(G900_DIR)/integration \
-            EQUIV_DIR=$(shell realpath -m $(G900_DIR)/equiv) SIM_DESIGN=$(G900_DESIGN) SIM_DIR=$(G900_DIR)/sim
+            EQUIV_DIR=$(shell realpath -m $(G900_DIR)/equiv) BENCH_OUT=$(G900_DIR)/signoff-bench \
+            EARLY_OUT=$(G900_DIR)/signoff-early SIM_DESIGN=$(G900_DESIGN) SIM_DIR=$(G900_DIR)/sim
 
 # ------------------------------------------------------------------
 # Sources of the grade
@@ -108,7 +109,7 @@ g900-stand-in: $(G900_STAND_IN)
 
 # The whole grade: its layout, the whole sign-off command with --record,
 # and the project's own checks.
-G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final
+G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost
 
 g900-signoff: $(G900_DESIGN)
 	@status=0; \
