@@ -102,8 +102,10 @@ layout: $(LAYOUT_TARGETS)
 # Early sign-off of the constraints
 # ------------------------------------------------------------------
 
+EARLY_OUT = build/signoff-early
+
 early: $(EARLY_INPUT)
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT) --out build/signoff-early
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_TOML) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # ------------------------------------------------------------------
 # Function: bench and mutants on the RTL
@@ -113,9 +115,10 @@ early: $(EARLY_INPUT)
 
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 BENCH_CORES  = 12
+BENCH_OUT    = build/signoff-bench
 
 bench:
-	signoff run -j $(BENCH_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out build/signoff-bench
+	signoff run -j $(BENCH_CORES) $(SIGNOFF_TOML) --only $(BENCH_CHECKS) --out $(BENCH_OUT)
 
 # The same runs in the team's simulator, in four states.
 BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
@@ -234,18 +237,26 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The RTL checks of both releases, the flow through placement with its
+# The RTL checks of both releases and of the 900 MHz grade (the locked
+# bench, whose listed miss leaves the verdict open, and the stand-in),
+# and for the release and the grade the flow through placement with its
 # own checks, the equivalence of the placed netlist and the early
 # constraint checks.
 ci: bench sim
 	$(MAKE) eco-bench
 	$(MAKE) eco-sim
+	$(MAKE) g900-bench
+	$(MAKE) g900-stand-in
 	$(MAKE) cell-list
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) g900-place
+	$(MAKE) g900-layout-check
+	$(MAKE) g900-equiv
+	$(MAKE) g900-early
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL

@@ -308,3 +308,93 @@ Release 1.1 adds the blocks_folded status field by a functional ECO (Design Spec
 |        | read literally no block is   |           |                              |                              |                  |
 |        | folded.                      |           |                              |                              |                  |
 +--------+------------------------------+-----------+------------------------------+------------------------------+------------------+
+
+5 Review of the 900 MHz grade
+=============================
+
+The 900 MHz grade (Design Specification, section 17) was reviewed by a reader who had no part in it and who got the requirements, both specifications and the grade's limits, and read nothing else. The cases that held no fault were the core budget at 1.111 ns (about 872 ps of logic and wire against 1,000 at 1.25 ns), the histogram read-modify-write loop (+54.3 ps at 1.111 ns in L8, an estimate), the macro address paths (+34.8 ps) and the move-to-front loop (+36.6 ps), the clock-gate enables (+214 ps or more), hold at FF, which does not depend on the period, the crossings, whose data is sampled at least two synchronizer cycles after the request under either bound, the crossing times of 16 ring_clk cycles, the 40 ns minimum reset length (about 36 core_clk edges), the edge arithmetic of section 17.4, the outline against the die limit and the leakage of sixteen copies. The faults found are below, each with its fix.
+
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| ID     | Failing case                 | Severity  | Fix                          | Status     | Covered by       |
++========+==============================+===========+==============================+============+==================+
+| DR-31  | The hold repair of section   | High      | make hold-cost is a check:   | Fixed      | make g900-hold-  |
+|        | 17.3 could leave the path    |           | it fails where a hold cell   |            | cost on L10      |
+|        | that sets the period padded. |           | on one of the 100 worst      |            |                  |
+|        | update_lane drives one       |           | setup paths stands anywhere  |            |                  |
+|        | inverter that feeds both the |           | but at its end's load pin.   |            |                  |
+|        | selector (-32.0 ps at 1.111  |           | It fails L8 on hold6386 (12  |            |                  |
+|        | ns in L8) and the histogram  |           | paths).                      |            |                  |
+|        | write data. The first pass   |           |                              |            |                  |
+|        | may place nothing there, and |           |                              |            |                  |
+|        | the second pass is the       |           |                              |            |                  |
+|        | release's repair, which put  |           |                              |            |                  |
+|        | hold6386 (53.6 ps) on that   |           |                              |            |                  |
+|        | stem in L8.                  |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-32  | A fixed guard of 150 ps is   | Medium    | The repair breaks no setup   | No change  | Stage reports of |
+|        | less than a hold fix of      |           | check unless told to, and    |            | L10, make        |
+|        | several buffers costs (about |           | each stage reports its setup |            | g900-hold-cost   |
+|        | 70 ps each), and the second  |           | slack after hold repair      |            |                  |
+|        | pass has no setup guard, so  |           | against its margin. The      |            |                  |
+|        | hold repair could take setup |           | hold-cost check holds the    |            |                  |
+|        | below the stage margin.      |           | routed result.               |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-33  | The grade's stage margins    | Medium    | The margins are measured     | Fixed      | make g900-stage- |
+|        | rested on one layout and     |           | again on every layout of the |            | margins on L9    |
+|        | were under losses measured   |           | grade against its sign-off   |            | and L10          |
+|        | on the release's layouts L3  |           | run, and taken as the        |            |                  |
+|        | and L4 (clock tree +66.1 ps, |           | largest loss over the        |            |                  |
+|        | global route +50.4 ps).      |           | grade's layouts (L9 and L10: |            |                  |
+|        |                              |           | 110, 50 and 50 ps). The      |            |                  |
+|        |                              |           | release's L3 and L4 were     |            |                  |
+|        |                              |           | built with other tree        |            |                  |
+|        |                              |           | settings and timer.          |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-34  | Section 17.3 gave the worst  | Medium    | Section 17.3 gives at most   | Fixed      | worst run of the |
+|        | case as 9,809 of 10,240      |           | 80 cycles of headroom and    |            | stand-in bench   |
+|        | cycles, but 9,809 is the     |           | requires the bound of        |            | (B9, B10)        |
+|        | mean of the worst-case       |           | section 3.3 to hold for any  |            |                  |
+|        | stream. The bound of section |           | change. The grade has no RTL |            |                  |
+|        | 3.3 is 10,160 cycles, or     |           | change.                      |            |                  |
+|        | 10,240 if F is 80 cycles     |           |                              |            |                  |
+|        | larger, so one added stage   |           |                              |            |                  |
+|        | can break the locked bound.  |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-35  | Section 17.2 and the         | Low       | Section 17.2 gives both      | Fixed      | slack check of   |
+|        | Interface Specification gave |           | periods' figures, and the    |            | F15 (port paths) |
+|        | 800 MHz figures: port paths  |           | Interface Specification has  |            |                  |
+|        | +178 ps (+39 ps at 1.111     |           | a section for the grade.     |            |                  |
+|        | ns), 770 and 660 ps inside   |           |                              |            |                  |
+|        | the block (631 and 521 ps),  |           |                              |            |                  |
+|        | 31 synchronizer edges (35)   |           |                              |            |                  |
+|        | and 3.75 ns (3.33 ns).       |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-36  | The placement and global-    | Low       | Placement at least -55 ps    | Fixed      | place and route  |
+|        | route gates of section 17.3  |           | and global route at least    |            | reports of L10,  |
+|        | were not defined against the |           | -30 ps, both without the     |            | make             |
+|        | stage margin, and the 25 ps  |           | stage margin, and the        |            | g900-correlation |
+|        | correlation target was not   |           | correlation targets apply to |            |                  |
+|        | carried to the grade.        |           | the grade's own global       |            |                  |
+|        |                              |           | route.                       |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-37  | Section 6.4 said the clocks  | Low       | Section 6.4 states which     | Fixed      | Run T11: 69      |
+|        | are timed as asynchronous    |           | paths between the clocks are |            | core_clk to      |
+|        | groups, which would not      |           | bounded in each grade. Every |            | ring_clk and 18  |
+|        | allow the -648 ps scan path  |           | path between the clocks of   |            | ring_clk to      |
+|        | of section 17.4, and any     |           | the grade lies under an      |            | core_clk ends on |
+|        | path between the clocks      |           | exception.                   |            | L10, all under   |
+|        | without an exception is      |           |                              |            | max-delay        |
+|        | timed against edges 1 ps     |           |                              |            | exceptions, no   |
+|        | apart.                       |           |                              |            | hold check;      |
+|        |                              |           |                              |            | sign-off's       |
+|        |                              |           |                              |            | crossings and    |
+|        |                              |           |                              |            | exceptions       |
+|        |                              |           |                              |            | checks           |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-38  | Some figures of section 17   | Low       | Each figure names its run or | Fixed      | vt share check   |
+|        | named no run: the SLVT       |           | was taken out, and the macro |            | of L10           |
+|        | share, the leakage at SS and |           | margin is marked as an       |            |                  |
+|        | the macro margin, which is   |           | estimate with the access     |            |                  |
+|        | an estimate on typical       |           | time at which it fails.      |            |                  |
+|        | views.                       |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+

@@ -501,3 +501,27 @@ core_rst_n and ring_rst_n must each be held low for at least 4 ring_clk cycles (
 ------------------------------
 
 After a core reset the first output is the reset marker, and out_valid rises with it on edge 4 of the release or later. in_ready rises only after a configuration has arrived since the reset and only while its enable is 1. A beat offered in the first cycle after the reset therefore waits, and the first beat taken is beat 1 of a block. After a ring reset the first ring_shift or ring_update that acts is the one on edge 4 of the release. The segment then reads 0, and an update taken before the first status transfer has arrived captures 0 in the fields that the status transfer carries.
+
+9 900 MHz speed grade
+=====================
+
+The 900 MHz grade of release 1.1 (Design Specification, section 17) has the ports, formats, ring, fields and reset behaviour of sections 2 to 8, with core_clk at 900 MHz (1.111 ns). The port budgets of section 2.2 stay as they are, since the stream switch's own delays do not shrink, and the scan pins' func budget, half the period, becomes 555 ps. Every figure that the shorter period moves is given below. Figures in ring_clk cycles, including the crossing times of section 6.4 and the minimum reset length of 40 ns, are unchanged.
+
++--------------------------------------------+----------------------+----------------------+
+| Figure                                     | 800 MHz              | 900 MHz grade        |
++============================================+======================+======================+
+| core_clk period                            | 1,250 ps             | 1,111 ps             |
++--------------------------------------------+----------------------+----------------------+
+| Inside the block for a stream input path,  | About 770 ps         | About 631 ps         |
+| after the 30 ps setup uncertainty          |                      |                      |
++--------------------------------------------+----------------------+----------------------+
+| Inside the block for a stream output path  | About 660 ps         | About 521 ps         |
++--------------------------------------------+----------------------+----------------------+
+| Edges on which the core synchronizer       | At least 31          | At least 35          |
+| samples a 40 ns reset                      |                      |                      |
++--------------------------------------------+----------------------+----------------------+
+| Three core_clk cycles, within which the    | 3.75 ns              | 3.33 ns              |
+| ring side's idle level is seen in a reset  |                      |                      |
++--------------------------------------------+----------------------+----------------------+
+
+Cycle counts at the ports, such as the block periods and the four-cycle spacing of input transfers, are the same in both grades, so the grade moves 900/800 times as many bytes a second.

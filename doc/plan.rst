@@ -447,7 +447,7 @@ In scan_mode the synchronizer is bypassed and the domain reset follows the inver
 6.4 Modes
 ---------
 
-The modes are func and shift. In func, scan_en and scan_mode are 0 and the clocks are timed as two asynchronous groups. In shift, scan_en and scan_mode are 1 by case analysis, both clocks run at 100 MHz from their own pins and are timed as synchronous, and the chains cross between the domains only through a lockup latch. The clock gates are open in shift because their test enable is scan_mode.
+The modes are func and shift. In func, scan_en and scan_mode are 0 and the two clocks are asynchronous. The crossings of section 6.2 are bounded by exceptions. At 1.25 ns the scan connections between the clocks, which carry no data in func, are timed as synchronous paths over a whole core_clk period, and the 900 MHz grade bounds them as crossings (section 17.4). In shift, scan_en and scan_mode are 1 by case analysis, both clocks run at 100 MHz from their own pins and are timed as synchronous, and the chains cross between the domains only through a lockup latch. The clock gates are open in shift because their test enable is scan_mode.
 
 7 Timing budget
 ===============
@@ -887,20 +887,20 @@ At 1.111 ns every path has 139 ps less. Run T9 timed every functional setup endp
 
 With nothing changed, L8 would miss 1.111 ns at 9 endpoints by up to 32.0 ps (total 170.8 ps) and K2 at 10 by up to 31.8 ps. The six counter-to-selector paths set the period. Each runs from one u_counter.update_lane flop through 23 cells to a selector comparison, and two buffers on its first segment take 127 ps of it: the hold buffer hold6386 (53.6 ps), which the tree stage's hold repair put between the flop and the inverter that feeds both the selector and the histogram write data, and a repair buffer (73.4 ps). Most of the other register paths in the window are the move-to-front loop of u_intake (364 endpoints in L8, worst +175.6 ps, so +36.6 ps at 1.111 ns), the selector's count pass (132, worst +135.6 ps) and the emitter's reads into the code table (39, worst +179.3 ps).
 
-The macros have a typical view only. At SS their access is timed as 239.8 ps, the typical 218 ps with the 10% late derate of the constraints, and their setup as 50 ps, both estimates. The worst macro path is the address of u_pkg1 (+173.8 ps, so +34.8 ps at 1.111 ns), and the histogram write data of u_hist1 has +193.3 ps. The clock-gate enables keep more than 350 ps, and the port paths, whose budgets stay 450 ps in and 560 ps out because the stream switch's own delays do not shrink, keep 178 ps or more.
+The macros have a typical view only. At SS their access is timed as 239.8 ps, the typical 218 ps with the 10% late derate of the constraints, and their setup as 50 ps, both estimates. The worst macro path is the address of u_pkg1 (+173.8 ps, so +34.8 ps at 1.111 ns), and the histogram write data of u_hist1 has +193.3 ps. The clock-gate enables keep more than 350 ps at 1.25 ns, so more than 214 ps at 1.111 ns. The port paths, whose budgets stay 450 ps in and 560 ps out because the stream switch's own delays do not shrink, keep 178 ps or more at 1.25 ns and so 39 ps or more at 1.111 ns, and the block keeps about 631 ps for an input path and 521 ps for an output path (Interface Specification, section 9).
 
 17.3 Closure plan
 -----------------
 
 The grade closes by the flow alone, in this order.
 
-1. Synthesis at 1.111 ns, with the release's script and a 150 ps margin, maps the selector and counter paths for the shorter period. SLVT stays at the synthesis's choice, far under the 35% cap.
+1. Synthesis at 1.111 ns, with the release's script and a 150 ps margin, maps the selector and counter paths for the shorter period. SLVT stays at the synthesis's choice, which the VT share check holds to the 35% cap on the routed layout.
 2. Every stage from placement on times gate inputs one by one, as sign-off's timer does, so that repair does not spend area on up to 30 ps of pessimism on the selector's reconvergent gates (runs T1 to T8).
 3. The hold repair of each stage first keeps its buffers off every net whose driver has less than 150 ps of functional setup slack at SS, so that a hold end is padded on its own branch or at its load pins, and not on a launch segment that setup-critical paths share. A second pass, with every net free, then repairs what the first left, such as an end whose whole path is setup-critical. ``make hold-cost`` gives the delay of hold cells on the 100 worst setup paths of the routed layout, from sign-off's extraction.
-4. The floorplan, macro places, power grid and tree settings stay those of L8. The macro paths keep more than 30 ps at 1.111 ns even in L8, and the loops that cannot be pipelined (section 7) sit beside their macros already. The scan chains are stitched anew on the grade's placement.
-5. No RTL change is planned. A pipeline stage in the selector's count pass or after the counter would add cycles to every block period, whose worst case stands at 9,809 of the 10,240 cycles allowed (section 3.4). A change for timing needs a reason in the grade's placed timing, a patch of its own over release 1.1's RTL, and the bench's cycle figures within the goals.
+4. The floorplan, macro places, power grid and tree settings stay those of L8. The macro paths keep more than 30 ps at 1.111 ns even in L8 (an estimate on the typical views, which holds while the real SS access stays under about 270 ps), and the loops that cannot be pipelined (section 7) sit beside their macros already. The scan chains are stitched anew on the grade's placement.
+5. No RTL change is planned. A pipeline stage in the selector's count pass or after the counter would add cycles to every block period. The bench's worst-case stream measures 9,809 cycles on average (section 3.4), but the bound of section 3.3 for the worst block is 10,160 cycles and reaches 10,240 exactly if F is 80 cycles larger, so the worst case leaves at most 80 cycles. A change for timing needs a reason in the grade's placed timing, a patch of its own over release 1.1's RTL, the bench's cycle figures within the goals, and the bound of section 3.3 held with its added cycles.
 
-Placement must reach a setup slack at SS of at least -55 ps, 5% of the period, with scan flops, clock gates, OCV and uncertainty in, before the tree is built, and global route must show no overflow and timing nearly met before detailed routing.
+Placement must reach a setup slack at SS of at least -55 ps, 5% of the period, without its stage margin and with scan flops, clock gates, OCV and uncertainty in, before the tree is built. Global route must show no overflow and a setup slack of at least -30 ps without its margin before detailed routing. The correlation targets of section 7 hold for the grade as for the release, on the grade's own global route.
 
 17.4 Constraints of the grade
 -----------------------------
@@ -910,31 +910,31 @@ The grade's functional constraints set core_clk to 1111 ps and read the release'
 17.5 Stage margins
 ------------------
 
-The grade's first layout (L9) and its sign-off run (F14) were compared endpoint by endpoint, as section 7 describes (``make g900-stage-margins``). The table gives the largest loss of each stage over the core_clk endpoints under 300 ps at the stage, and the margins that follow.
+Each layout of the grade was compared with its sign-off run endpoint by endpoint, as section 7 describes (``make g900-stage-margins``). The table gives the largest loss of each stage over the core_clk endpoints under 300 ps at the stage, and the grade's margins, which are the largest loss over its layouts rounded up to 10 ps.
 
-+----------------+------------+------------------------------------+------------+
-| Stage          | Release    | Largest loss, L9 against F14 (ps)  | Grade      |
-|                | margin     |                                    | margin     |
-|                | (ps)       |                                    | (ps)       |
-+================+============+====================================+============+
-| Synthesis      | 150        | Placement margin; the placed slack | 150        |
-|                |            | exceeds the synthesis estimate     |            |
-+----------------+------------+------------------------------------+------------+
-| Placement      | 100        | +108.1 (u_pkg1 address, hold       | 110        |
-|                |            | buffers after placement)           |            |
-+----------------+------------+------------------------------------+------------+
-| Clock tree     | 60         | +48.6                              | 50         |
-+----------------+------------+------------------------------------+------------+
-| Global route   | 30         | +34.2                              | 40         |
-+----------------+------------+------------------------------------+------------+
-| Final, own     | 0          | +5.4                               | 0          |
-| extraction     |            |                                    |            |
-+----------------+------------+------------------------------------+------------+
++----------------+------------+--------------------+--------------+------------+
+| Stage          | Release    | L9 against F14     | L10 against  | Grade      |
+|                | margin     | (ps)               | F15 (ps)     | margin     |
+|                | (ps)       |                    |              | (ps)       |
++================+============+====================+==============+============+
+| Synthesis      | 150        | The placed slack   | As L9        | 150        |
+|                |            | exceeds the        |              |            |
+|                |            | synthesis estimate |              |            |
++----------------+------------+--------------------+--------------+------------+
+| Placement      | 100        | +108.1             | +108.2       | 110        |
++----------------+------------+--------------------+--------------+------------+
+| Clock tree     | 60         | +48.6              | +33.6        | 50         |
++----------------+------------+--------------------+--------------+------------+
+| Global route   | 30         | +34.2              | +41.8        | 50         |
++----------------+------------+--------------------+--------------+------------+
+| Final, own     | 0          | +5.4               | +1.6         | 0          |
+| extraction     |            |                    |              |            |
++----------------+------------+--------------------+--------------+------------+
 
-The grade's later layouts are built with these margins, which still tighten toward sign-off. They rest on one layout of the grade, and are measured again on the final one.
+L9 was built with the release's margins and L10 with 110, 50 and 40 ps. The largest losses of placement fall on macro address and leaf-word paths that take hold buffers after placement, and are far from the worst slack at sign-off (+146.1 and +161.7 ps). The final loss is under 10 ps, since the post-route ECO times on sign-off's extractor, and the post-route ECO repairs to 0 ps. The margins rest on two layouts of one design. Built with them, the grade's flow gives L10 again byte for byte, since global route repairs nothing at +80.3 ps, so L10 stays the grade's layout.
 
 17.6 Power and leakage
 ----------------------
 
-Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Run F14 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies. At SS leakage is about seven times the TT figure.
+Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Run F14 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies. Leakage at SS was not measured. The grade's final figures are given in its run record.
 

@@ -24,9 +24,9 @@ HOLD_SETUP_GUARD_PS = 150
 # Stage margins
 # ------------------------------------------------------------------
 
-# Derived from the grade's first layout and sign-off run (L9, F14):
-# the largest loss of each stage against sign-off, rounded up to 10 ps
+# The largest loss of each stage against sign-off on the grade's
+# layouts L9 and L10 (runs F14 and F15), rounded up to 10 ps
 SYNTH_MARGIN_PS     = 150
 PLACE_MARGIN_PS     = 110
 CTS_MARGIN_PS       = 50
-GRT_MARGIN_PS       = 40
+GRT_MARGIN_PS       = 50
