@@ -453,3 +453,68 @@ The scan chains of release 1.1 are given below. The new flops were stitched betw
 +----------+---------+-----------+----------------------------------------------------+
 | 4 to 7   | 1,374   | 0         | core_clk only                                      |
 +----------+---------+-----------+----------------------------------------------------+
+
+13 900 MHz grade
+================
+
+The 900 MHz grade of release 1.1 is layout L10 (Design Specification, section 17). It takes the site of release 1.0: the outline, ports, pins, pin order and supply pins are L8's, as the frozen check of run F15 shows, so the pin tables of section 3 and the grid connection of section 7 hold. Its cells are placed and routed anew, so the figures below are the grade's own. ``make g900-views`` writes and reads back its hand-off views in ``build/g900/views``, and ``make g900-integration-figures`` measures the clock figures.
+
+13.1 Clock and port timing
+--------------------------
+
+core_clk runs at 1.111 ns. The stream budgets of section 4 are unchanged, and the scan pins' func budget, half the period, is 555 ps. The chip's obligations of section 4 stand with the shorter period. The clocks meet on a common edge only every 11.11 us, so in func the grade's constraints bound the scan inputs into ring_clk flops, the ring_clk paths to the scan outputs and the lockup latches' paths by one core_clk period, as the crossings are bounded, and check no hold on them. A chip that times the grade flat takes these bounds with the hand-off constraints. The registers behind the stream ports see core_clk at a mean of 234.5 ps (inputs) and 234.4 ps (outputs) at SS, within 0.7 ps of the mean of all flops.
+
+13.2 Clock insertion
+--------------------
+
+The insertion delays below were measured on L10 with the extraction of run F15, as section 5.1 describes (rising edge, no derates, 0 ps transition at the pin). Scan shift mode gives the same figures.
+
++------------------------------------------------------------+----------+----------+----------+
+| Figure (ps), 900 MHz grade                                 | SS       | TT       | FF       |
++============================================================+==========+==========+==========+
+| core_clk to its 10,832 flops, least early                  | 220.2    | 167.4    | 135.8    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, mean                                | 233.8    | 177.0    | 145.2    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, greatest late                       | 248.7    | 189.0    | 156.8    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 240.8    | 181.8    | 148.9    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 251.0    | 190.3    | 157.3    |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its 164 flops, least early                     | 90.9     | 71.2     | 59.5     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, mean                                | 95.3     | 74.7     | 62.9     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, greatest late                       | 101.4    | 81.0     | 69.4     |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, mean at a 100 ps transition         | 249.6    | 187.9    | 152.7    |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, mean at a 100 ps transition         | 110.4    | 84.9     | 69.9     |
++------------------------------------------------------------+----------+----------+----------+
+
+The core_clk figures are about 9 ps above release 1.1's and the ring_clk figures about 18 ps above, since the grade's tree was built anew. The worst transition in the core_clk tree is 75.2 ps at SS, 52.9 ps at TT and 45.9 ps at FF, and in the ring_clk tree 49.1, 43.9 and 41.9 ps, within the 100 ps limit (own clock tree check of L10). The clock pins load the chip's tree with the capacitances of the grade's timing models, 7.41 fF (core_clk) and 11.59 fF (ring_clk) at SS.
+
+13.3 Scan
+---------
+
+The grade's chains were stitched anew on its placement. Each holds 1,374 or 1,375 flops, and chains 0, 2 and 3 pass between the clocks through one lockup latch each (chain 0: 3 ring_clk flops, then core_clk; chain 2: 76 ring_clk flops, then core_clk; chain 3: core_clk, then 85 ring_clk flops). The tester's view of the chains is that of section 8, with the grade's own chain report.
+
+13.4 Power
+----------
+
+The figures below are those of sign-off run F15 on the sustained workload at 900 MHz, with 2.5 mW assumed for each SRAM macro, and are estimates.
+
++------------------------------------+----------------------+----------------------+
+| Figure                             | Release 1.1 (F13)    | 900 MHz grade (F15)  |
++====================================+======================+======================+
+| Static IR drop, worst rail         | 1.95 mV (0.28%)      | 2.06 mV (0.29%)      |
++------------------------------------+----------------------+----------------------+
+| Power on the workload, one copy    | 53.7 mW              | 57.5 mW              |
++------------------------------------+----------------------+----------------------+
+| Of which in the SRAM macros        | 43.1 mW              | 45.5 mW              |
++------------------------------------+----------------------+----------------------+
+| Leakage at TT, one copy            | 1.24 mW              | 1.25 mW              |
++------------------------------------+----------------------+----------------------+
+| Sixteen copies on the workload     | About 859 mW         | About 920 mW         |
++------------------------------------+----------------------+----------------------+

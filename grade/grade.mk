@@ -108,8 +108,8 @@ g900-stand-in: $(G900_STAND_IN)
 	  --out $(G900_STAND_IN_OUT)
 
 # The whole grade: its layout, the whole sign-off command with --record,
-# and the project's own checks.
-G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost
+# the project's own checks, and the stand-in bench's RTL checks.
+G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost g900-stand-in
 
 g900-signoff: $(G900_DESIGN)
 	@status=0; \
