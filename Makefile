@@ -285,3 +285,5 @@ clean-synth:
 
 include eco/eco.mk
 include grade/grade.mk
+include tools/survivors.mk
+include verif/verif.mk

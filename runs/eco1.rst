@@ -98,7 +98,7 @@ nets_rerouted counts the new nets with the changed ones.
 
 A direct proof of the ECO netlist against the patched RTL stayed undecided at its 500 s limit, since the search hints of the patched synthesis describe cells that the ECO netlist does not hold. ``make eco-equiv`` therefore proves the patched synthesis against the patched RTL (1,731 of 1,731 points), and then the ECO's final netlist against that synthesis (23,723 of 23,723 points), in 30 s together. An input swap on one new cell fails the second step. Sign-off's own equiv compares the final netlist with the patched synthesis, and its rtl check with the patched RTL.
 
-The RTL checks of the ECO configuration within F11 (run B7) passed the bench's 11 runs on the patched RTL, with 98.6% of lines and 98.3% of branches covered and the mutants caught at 30 of 30 and 19 of 20 in control, the survivor being mutant 91 as in release 1.0. A second draw of mutants with another seed (run B8, ``--seed 2`` on the same patches) caught 24 of 30, under the bar of 85%. Its ten survivors lie in logic that release 1.1 did not change, and each was read against the specification: nine change only state that no output shows, such as a count register loaded on a row whose value is never read, and one (mutant 92, in the packer) only moves out_valid under back-pressure, which the specification leaves free. No test can catch them, so they stay listed.
+The RTL checks of the ECO configuration within F11 (run B7) passed the bench's 11 runs on the patched RTL, with 98.6% of lines and 98.3% of branches covered and the mutants caught at 30 of 30 and 19 of 20 in control, the survivor being mutant 91 as in release 1.0. A second draw of mutants with another seed (run B8, ``--seed 2`` on the same patches) caught 24 of 30, under the bar of 85%. Its ten survivors lie in logic that release 1.1 did not change. Each was applied as a patch, run on the bench and given to the equivalence checker (runs/b8_survivors.rst): none was proved and none changes what the specification fixes, so no test was written and all ten stay listed. Mutants 6, 30 and 92 can at most move a memory read or an output beat by cycles, mutant 10 drops a redundant term of the busy status, and the others change only state that no output reads or registers that already hold their reset value.
 
 The checks written for the ECO were each seen to fail once on a bad input. The derivation stopped on a layout that lacked the driver of a cut point. The check that the base flow's ECO stage keeps L8's cells in place failed on a moved cell and on a report without its section. The layout check of a routed DEF failed on a lockup latch moved to a core_clk leaf. The second equivalence step failed on an input swap in one new cell. The bench's blocks_folded check failed on RTL copies that counted a fold on every block, on none, took the fold flag every cycle, or kept the counter through a core reset.
 
