@@ -518,6 +518,7 @@ The figures below are those of sign-off run F15 on the sustained workload at 900
 +------------------------------------+----------------------+----------------------+
 | Sixteen copies on the workload     | About 859 mW         | About 920 mW         |
 +------------------------------------+----------------------+----------------------+
+
 13.5 Open items
 ---------------
 
