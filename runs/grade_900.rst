@@ -1,10 +1,10 @@
 ..
    ==================================================================
-   grade_900.rst : runs of the 900 MHz grade, S9 to F15 and T9 to T11
+   grade_900.rst : runs of the 900 MHz grade, S9 to F15 and T9 to T12
    ==================================================================
 
 =====================================================
-Runs S9 to F15 and T9 to T11: the 900 MHz speed grade
+Runs S9 to F15 and T9 to T12: the 900 MHz speed grade
 =====================================================
 
 The 900 MHz grade is release 1.1's RTL implemented again with core_clk at 1.111 ns in the outline and behind the pins of layout L8 (Design Specification, section 17). Each run below was made with ``make g900-NAME`` in the working tree, between commits 878c1b7 and 058461b, with the place-and-route stages on 8 threads, except C1.
@@ -58,6 +58,9 @@ The runs are listed below in the order they were made.
 +-------+------------------------------------------------+----------------------------------------------+
 | T11   | Every path between core_clk and ring_clk on    | 69 and 18 ends, all under max-delay          |
 |       | L10, F15's extraction                          | exceptions, no hold check                    |
++-------+------------------------------------------------+----------------------------------------------+
+| T12   | in_ready on L10 in the flow's timer and in     | +170.4 against +198.7 ps, from the reference |
+|       | sign-off's, F15's extraction                   | register of the output delay                 |
 +-------+------------------------------------------------+----------------------------------------------+
 | L10   | Rebuilt with the global-route margin of 50 ps  | Final DEF byte for byte that of L10          |
 +-------+------------------------------------------------+----------------------------------------------+
@@ -116,7 +119,7 @@ The first try at a guard protected the nets of the worst path of each end under 
 | Flow's final slack against sign-off's    | 19.0 ps under              | 0.2 ps under               |
 +------------------------------------------+----------------------------+----------------------------+
 
-The worst sign-off slack of L10 is 7.2 ps below L9's, on another path: the placement and tree margins changed with the hold repair, and the counter's row_valid paths now lead. The flow's final timing now agrees with sign-off's within 0.2 ps, where L9's worst flow path was an output port, which the flow's timer reads 16 to 30 ps lower than sign-off's on the same extraction. That port difference was seen in T9 too and its cause was not found. With the global-route margin raised to 50 ps after M6, the flow rebuilt L10 byte for byte, since global route had nothing to repair at +80.3 ps.
+The worst sign-off slack of L10 is 7.2 ps below L9's, on another path: the placement and tree margins changed with the hold repair, and the counter's row_valid paths now lead. The flow's final timing now agrees with sign-off's within 0.2 ps, where L9's worst flow path was an output port, which the flow's timer reads 16 to 30 ps lower than sign-off's on the same extraction. That port difference was seen in T9 too. Run T12 timed in_ready on L10 with F15's extraction in both timers: the flow's timer gives +170.4 ps and sign-off's +198.7 ps, with the same arrival (593.1 ps). The constraints take each output's reference register from the clock arrivals of the session, and the two sessions take different registers: the flow's timer u_sorter.u_pack.u_pairs.flush, whose clock it times early at 231.4 ps after the edge with 11.0 ps of reconvergence credit, and sign-off's timer u_emitter.u_packer.slot_last[0] at 270.8 ps with none. The later reference edge, less the credit, makes the 28.3 ps. Why the two sessions pick different registers was not traced further. With the global-route margin raised to 50 ps after M6, the flow rebuilt L10 byte for byte, since global route had nothing to repair at +80.3 ps.
 
 5 Sign-off of L10 (F15)
 =======================
@@ -190,4 +193,4 @@ Of L8's 47.6 ps, 15.3 ps came from the timer setting (T1 to T8), which the grade
 6 What was not run
 ==================
 
-The stand-in bench was not run on the netlists. The port difference between the flow's timer and sign-off's was not traced. SS leakage was not measured. The macro timing and power rest on typical views.
+The stand-in bench was not run on the netlists. Why the two timers take different reference registers for the output ports was not traced. SS leakage was not measured. The macro timing and power rest on typical views.
