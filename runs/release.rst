@@ -1,11 +1,11 @@
 ..
    ==================================================================
-   release.rst : releases 1.0 and 1.1 of enargite_enc
+   release.rst : releases 1.0, 1.1 and 1.2 of enargite_enc
    ==================================================================
 
-====================================
-Releases 1.0 and 1.1 of enargite_enc
-====================================
+==========================================
+Releases 1.0, 1.1 and 1.2 of enargite_enc
+==========================================
 
 1 Release 1.0
 =============
@@ -106,3 +106,45 @@ The main figures of both parts are given below.
 ``make eco-views`` then built the hand-off views of K2 from the same build and read each back in about two minutes: a GDS of 300 cells with 140 port and 2 supply labels, an abstract of 142 pins, timing models at SS, TT and FF with 140 pins each, and a netlist of 749,498 instances that links with each corner's parasitics and both constraint modes (28 unloaded drivers without parasitics). Read back, the functional constraints gave +92.2 ps setup at SS and +10.6 ps hold at FF, the figures of the flow's own timer.
 
 The open items of release 1.1 are those of release 1.0: the two correlation targets, whose figures are L8's, since the ECO runs no global route, and the estimates that rest on the macros' typical-only views.
+
+3 Release 1.2
+=============
+
+Release 1.2 is commit 867fcde, the 900 MHz speed grade of release 1.1 (Design Specification, section 17): release 1.1's RTL, implemented again with core_clk at 1.111 ns in the outline and behind the pins of L8, as layout L10. Runs F16 to F18 were one ``make signoff`` in a clean clone of that commit with an empty build folder (114 minutes). It rebuilt L8 and K2 byte for byte, and the whole sign-off command gave SIGNOFF PASS on both with the figures of F12 and F13 and their rows of runs/signoff.csv unchanged (F16, F17), with the same own-check results. It then built the grade, whose final DEF came out byte for byte as L10 in the working tree, and ran the whole sign-off command on the grade's configuration with ``--record`` (F18)::
+
+    SIGNOFF OPEN enargite_enc_900-locked (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The four open items are the locked bench's mixed run and the coverage, mutant and netlist checks that need it, listed in the pending list with their cause in the bench. The project's own checks of the grade passed, except correlation: VT share, outline, clock tree in both modes at SS, TT and FF, scan-sim, reset-xcheck, the routed layout check, the equivalence of the final netlist, hold-cost, and the stand-in bench, which passed every run with the coverage and mutant figures of release 1.1. The grade's run record gives the runs that led to it.
+
+The main figures of the grade are given below beside release 1.1's.
+
++----------------------------------------------+------------------------+------------------------+
+| Figure                                       | Release 1.2 (F18)      | Release 1.1 (F17)      |
++==============================================+========================+========================+
+| core_clk period                              | 1.111 ns               | 1.25 ns                |
++----------------------------------------------+------------------------+------------------------+
+| Setup slack, both modes, SS, TT and FF       | +107.9 ps              | +107.2 ps              |
++----------------------------------------------+------------------------+------------------------+
+| Hold slack                                   | +10.9 ps               | +10.6 ps               |
++----------------------------------------------+------------------------+------------------------+
+| SS period at zero setup slack                | 1,003.3 ps (T10)       | \-                     |
++----------------------------------------------+------------------------+------------------------+
+| Worst-case block (bench_block_cycles_worst)  | 9,809 cycles           | 9,809 cycles           |
++----------------------------------------------+------------------------+------------------------+
+| Sustained workload (bench_block_cycles)      | 5,370.2 cycles         | 5,370.2 cycles         |
++----------------------------------------------+------------------------+------------------------+
+| Cells synthesized                            | 60,874                 | 60,630                 |
++----------------------------------------------+------------------------+------------------------+
+| Cell area                                    | 8,714 um2              | 8,705 um2              |
++----------------------------------------------+------------------------+------------------------+
+| Power on the workload, TT (estimate)         | 57.5 mW at 900 MHz     | 53.7 mW at 800 MHz     |
++----------------------------------------------+------------------------+------------------------+
+| Static IR drop (estimate)                    | 0.29%                  | 0.28%                  |
++----------------------------------------------+------------------------+------------------------+
+| Frozen check on L8: ports, pins, pin order,  | Passed                 | Passed, with placement |
+| outline                                      |                        |                        |
++----------------------------------------------+------------------------+------------------------+
+
+``make g900-views`` built the hand-off views of L10 and read each back: a GDS of 300 cells with 140 port and 2 supply labels, an abstract of 142 pins, timing models at SS, TT and FF with 140 pins each, and a netlist of 748,884 instances that links with each corner's parasitics and both constraint modes (40 unloaded drivers without parasitics). Read back, the functional constraints gave +107.3 ps setup at SS and +11.5 ps hold at FF.
+
+The open items of release 1.2 are the locked bench's mixed run at this period (listed, with the stand-in passing), the three correlation targets on the grade's own global route (27.6 ps against 25, 60.3% of nets, 80 of 100 paths), and the estimates that rest on the macros' typical-only views.
