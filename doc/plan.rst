@@ -936,5 +936,5 @@ L9 was built with the release's margins and L10 with 110, 50 and 40 ps. The larg
 17.6 Power and leakage
 ----------------------
 
-Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Run F14 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies. Leakage at SS was not measured. The grade's final figures are given in its run record.
+Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Runs F14 and F15 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies, with 10.9% of the routed cells SLVT against 8.9% (L10 and K2). Leakage at SS was not measured. The grade's final figures are given in its run record.
 
