@@ -107,9 +107,18 @@ g900-stand-in: $(G900_STAND_IN)
 	signoff run -j $(BENCH_CORES) $(G900_TOML) -D bench=stand_in --only $(G900_STAND_IN_CHECKS) \
 	  --out $(G900_STAND_IN_OUT)
 
+# The stand-in bench on the synthesized and final netlists, once the
+# layout is built
+.PHONY: g900-stand-in-gatesim
+
+g900-stand-in-gatesim: $(G900_STAND_IN)
+	signoff run -j $(SIGNOFF_FULL_CORES) $(G900_TOML) -D bench=stand_in --only lock,design,gatesim \
+	  --out $(G900_DIR)/signoff-stand-in-gatesim
+
 # The whole grade: its layout, the whole sign-off command with --record,
 # the project's own checks, and the stand-in bench's RTL checks.
-G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost g900-stand-in
+G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost g900-stand-in \
+                  g900-stand-in-gatesim
 
 g900-signoff: $(G900_DESIGN)
 	@status=0; \

@@ -64,6 +64,9 @@ The runs are listed below in the order they were made.
 +-------+------------------------------------------------+----------------------------------------------+
 | L10   | Rebuilt with the global-route margin of 50 ps  | Final DEF byte for byte that of L10          |
 +-------+------------------------------------------------+----------------------------------------------+
+| B11   | make g900-stand-in-gatesim: the stand-in bench | 22 of 22 gatesim items pass                  |
+|       | on L10's synthesized and final netlists        |                                              |
++-------+------------------------------------------------+----------------------------------------------+
 
 2 Scan paths between the clocks (P4)
 ====================================
@@ -89,7 +92,7 @@ F14 failed the locked bench's mixed run, in Verilator and in the project's simul
     [140063.337 ns] input exhausted with 15 of 15 blocks done
     BENCH FAIL
 
-The run reads the status back to back while blocks are sent. After each status access the bench fails when the input is exhausted and the design has been idle for more than 400 ns, but it does not test again whether the block count was reached during the access. A status access takes 670 ns of ring_clk, so the last block ended during an access and more than 400 ns before its end. At 1.25 ns the last block happened to end outside that window. The same run fails on both netlists (gatesim), and coverage and mutants need every run to pass, so all four items are listed in the pending list with this reason. The stand-in bench (``grade/bench.patch``) adds the missing test and changes nothing else, and its configuration variant passes every run with 98.6% of lines and 98.3% of branches covered and mutants caught at 30 of 30 and 19 of 20 in control logic (B9), the same figures as release 1.1's at 1.25 ns (B7). Survivor 91 is the same as in release 1.1.
+The run reads the status back to back while blocks are sent. After each status access the bench fails when the input is exhausted and the design has been idle for more than 400 ns, but it does not test again whether the block count was reached during the access. A status access takes 670 ns of ring_clk, so the last block ended during an access and more than 400 ns before its end. At 1.25 ns the last block happened to end outside that window. The same run fails on both netlists (gatesim), and coverage and mutants need every run to pass, so all four items are listed in the pending list with this reason. The stand-in bench (``grade/bench.patch``) adds the missing test and changes nothing else, and its configuration variant passes every run, on the RTL with 98.6% of lines and 98.3% of branches covered and mutants caught at 30 of 30 and 19 of 20 in control logic (B9), the same figures as release 1.1's at 1.25 ns (B7), and on both netlists of L10 (B11). Survivor 91 is the same as in release 1.1.
 
 4 Hold buffers on setup-critical segments (L9, L10)
 ===================================================
@@ -193,4 +196,4 @@ Of L8's 47.6 ps, 15.3 ps came from the timer setting (T1 to T8), which the grade
 6 What was not run
 ==================
 
-The stand-in bench was not run on the netlists. Why the two timers take different reference registers for the output ports was not traced. SS leakage was not measured. The macro timing and power rest on typical views.
+Why the two timers take different reference registers for the output ports was not traced. SS leakage was not measured. The macro timing and power rest on typical views.

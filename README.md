@@ -36,7 +36,7 @@ grade's only open sign-off items come from the locked testbench of release 1.1: 
 exhausted after each status access without testing again whether the block count was reached, and at 1.111 ns
 a status access outlasts the last block by more than the bench's 400 ns window. That run, and the coverage,
 mutant and netlist checks that need it, stand in `signoff/pending`. The stand-in bench (`grade/bench.patch`,
-`make g900-stand-in`) adds the missing test and passes every run with the release's coverage and mutant figures.
+`make g900-stand-in`) adds the missing test and passes every run, on the RTL with the release's coverage and mutant figures and on both netlists (`make g900-stand-in-gatesim`).
 The project's own checks pass on all three layouts but one: the correlation of the global-route estimate with
 the extraction misses its targets (L8: two of three; the grade: all three, the slack by 2.6 ps), listed in
 `signoff/pending`. No release is therefore **signed off** against every target. `runs/` records every run
@@ -113,7 +113,7 @@ release 1.1 (`make eco`), runs the command on `signoff/enargite_enc_eco1.toml` w
 checks on the ECO layout (`eco-own-checks`, `eco-layout-check`, `eco-scan-sim`, `eco-reset-xcheck`,
 `eco-equiv`). Last it builds the 900 MHz grade, runs the command on `signoff/enargite_enc_900.toml` with
 `--record`, the same own checks on the grade's layout, the routed layout check, the equivalence of its final
-netlist (`g900-equiv-final`), `g900-hold-cost` and `g900-stand-in`. It takes about two hours and up to 36 GB. Commit `runs/signoff.csv` after it.
+netlist (`g900-equiv-final`), `g900-hold-cost`, `g900-stand-in` and `g900-stand-in-gatesim`. It takes about two hours and up to 36 GB. Commit `runs/signoff.csv` after it.
 `make eco-views` and `make g900-views` write and read back the hand-off views of K2 and L10, as `make views` does for L8, and every base target runs on the grade as `make g900-NAME`.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
