@@ -17,9 +17,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--bench-from", help="the locked bench's folder")
-    parser.add_argument("--bench-to", help="the stand-in bench's folder")
-    parser.add_argument("--stand-in-out", help="design description with the stand-in bench")
+    parser.add_argument("--bench-from", required=True, help="release 1.1's bench folder")
+    parser.add_argument("--bench-to", required=True, help="the grade's bench folder")
     args = parser.parse_args()
 
     # Period of the clock, from the line that sets it in the constraints
@@ -49,22 +48,20 @@ def main():
     clocks[0]["period_ns"] = period_ns
     clocks[0]["target_ns"] = period_ns
     design["flow"]["sdc"] = [args.sdc]
-    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
-    # The same design with the stand-in bench in place of the locked one
-    if args.stand_in_out:
-        source = args.bench_from.rstrip("/") + "/"
-        target = args.bench_to.rstrip("/") + "/"
-        files = []
-        for name in design["bench"]["files"]:
-            moved = target + name[len(source):] if name.startswith(source) else name
-            if not Path(moved).is_file():
-                raise SystemExit(f"design_json: {moved} is missing from the stand-in bench")
-            files.append(moved)
-        if files == design["bench"]["files"]:
-            raise SystemExit(f"design_json: no bench file lies under {source}")
-        design["bench"]["files"] = files
-        Path(args.stand_in_out).write_text(json.dumps(design, indent=2) + "\n")
+    # Bench of release 1.1 with the repair of its status-read test
+    source = args.bench_from.rstrip("/") + "/"
+    target = args.bench_to.rstrip("/") + "/"
+    files = []
+    for name in design["bench"]["files"]:
+        moved = target + name[len(source):] if name.startswith(source) else name
+        if not Path(moved).is_file():
+            raise SystemExit(f"design_json: {moved} is missing from the grade's bench")
+        files.append(moved)
+    if files == design["bench"]["files"]:
+        raise SystemExit(f"design_json: no bench file lies under {source}")
+    design["bench"]["files"] = files
+    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":

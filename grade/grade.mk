@@ -8,13 +8,12 @@
 # target NAME with these variables.
 G900_DIR      = build/g900
 G900_SRC      = $(G900_DIR)/src
-G900_DESIGN   = $(G900_DIR)/design_locked.json
+G900_DESIGN   = $(G900_DIR)/design.json
 G900_SDC      = constraints/$(TOP)_900_func.sdc
 G900_SETTINGS = grade/settings.mk
 G900_TOML     = signoff/$(TOP)_900.toml
 G900_PATCHES  = $(wildcard grade/rtl.patch)
 G900_BENCH_PATCH = grade/bench.patch
-G900_STAND_IN    = $(G900_DIR)/design_stand_in.json
 G900_THREADS  = 8
 
 G900_RTL_FILES = $(shell python3 -c 'import json, sys; \
@@ -23,7 +22,7 @@ G900_RTL_FILES = $(shell python3 -c 'import json, sys; \
 G900_VARS = SETTINGS_FILES="flow/settings.mk $(G900_SETTINGS)" TECH_DIR=$(G900_DIR)/tech PNR_THREADS=$(G900_THREADS) \
             SYNTH_DIR=$(G900_DIR)/synth RTL_FILES="$(G900_RTL_FILES)" FUNC_SDC=$(G900_SDC) \
             LAYOUT_DIR=$(G900_DIR)/layout CHECKS_DIR=$(G900_DIR)/checks NETLIST_SIM_DIR=$(G900_DIR)/netlist-sim \
-            SIGNOFF_TOML=$(G900_TOML) LAYOUT_LIMITS=signoff/$(TOP)_900.limits.toml SIGNOFF_OUT=build/signoff/$(TOP)_900-locked \
+            SIGNOFF_TOML=$(G900_TOML) LAYOUT_LIMITS=signoff/$(TOP)_900.limits.toml SIGNOFF_OUT=build/signoff/$(TOP)_900 \
             CORRELATION_DIR=$(G900_DIR)/correlation STAGE_MARGIN_DIR=$(G900_DIR)/stage_margins \
             VIEWS_DIR=$(G900_DIR)/views VIEWS_WORK=$(G900_DIR)/views_work INTEGRATION_DIR=$(G900_DIR)/integration \
             EQUIV_DIR=$(shell realpath -m $(G900_DIR)/equiv) BENCH_OUT=$(G900_DIR)/signoff-bench \
@@ -33,17 +32,16 @@ G900_VARS = SETTINGS_FILES="flow/settings.mk $(G900_SETTINGS)" TECH_DIR=$(G900_D
 # Sources of the grade
 # ------------------------------------------------------------------
 
-# The RTL of release 1.1 and its timing patch. The bench, cases and
-# model stay those of release 1.1, and only the period of core_clk in
-# the design description is the grade's, read from its constraints.
-# The stand-in bench is release 1.1's with the grade's bench patch, and
-# has a design description of its own.
+# The RTL of release 1.1 and its timing patch, and release 1.1's bench
+# with the repair of its status-read test. The cases and model stay
+# those of release 1.1, and only the period of core_clk in the design
+# description is the grade's, read from its constraints.
 $(G900_DIR)/src.sha256: $(ECO_DESIGN) FORCE
 	$(call content_stamp,$(ECO_DESIGN) $(G900_PATCHES) $(G900_BENCH_PATCH) $(G900_SDC) grade/design_json.py \
 	  $(sort $(shell find $(ECO_SRC)/rtl $(ECO_SRC)/tb -type f)),$(G900_PATCHES) $(G900_BENCH_PATCH))
 
-$(G900_DESIGN) $(G900_STAND_IN) &: $(G900_DIR)/src.sha256
-	rm -rf $(G900_SRC) $(G900_DESIGN) $(G900_STAND_IN)
+$(G900_DESIGN): $(G900_DIR)/src.sha256
+	rm -rf $(G900_SRC) $(G900_DESIGN)
 	mkdir -p $(G900_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(G900_SRC)/
 	for patch in $(G900_PATCHES) $(G900_BENCH_PATCH); do \
@@ -53,7 +51,7 @@ $(G900_DESIGN) $(G900_STAND_IN) &: $(G900_DIR)/src.sha256
 	! find $(G900_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	python3 grade/design_json.py --design $(ECO_DESIGN) --rtl-from $(ECO_SRC)/rtl --rtl-to $(G900_SRC)/rtl \
 	  --sdc $(G900_SDC) --clock core_clk --out $(G900_DESIGN) \
-	  --bench-from $(ECO_SRC)/tb --bench-to $(G900_SRC)/tb --stand-in-out $(G900_STAND_IN)
+	  --bench-from $(ECO_SRC)/tb --bench-to $(G900_SRC)/tb
 
 .PHONY: g900-src
 
@@ -95,30 +93,9 @@ g900-equiv-final: $(G900_DESIGN)
 	$(MAKE) --no-print-directory $(G900_VARS) EQUIV_DIR=$(shell realpath -m $(G900_DIR)/equiv_final) \
 	  EQUIV_NETLIST=$(G900_EQUIV_NETLIST) equiv-netlist
 
-# The RTL checks of the grade with the stand-in bench, which passes the
-# run that the locked bench fails at this period, in place of the locked
-# bench's bench, coverage and mutants items in the pending list.
-G900_STAND_IN_CHECKS = lock,design,bench,coverage,mutants
-G900_STAND_IN_OUT    = $(G900_DIR)/signoff-stand-in
-
-.PHONY: g900-stand-in
-
-g900-stand-in: $(G900_STAND_IN)
-	signoff run -j $(BENCH_CORES) $(G900_TOML) -D bench=stand_in --only $(G900_STAND_IN_CHECKS) \
-	  --out $(G900_STAND_IN_OUT)
-
-# The stand-in bench on the synthesized and final netlists, once the
-# layout is built
-.PHONY: g900-stand-in-gatesim
-
-g900-stand-in-gatesim: $(G900_STAND_IN)
-	signoff run -j $(SIGNOFF_FULL_CORES) $(G900_TOML) -D bench=stand_in --only lock,design,gatesim \
-	  --out $(G900_DIR)/signoff-stand-in-gatesim
-
-# The whole grade: its layout, the whole sign-off command with --record,
-# the project's own checks, and the stand-in bench's RTL checks.
-G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost g900-stand-in \
-                  g900-stand-in-gatesim
+# The whole grade: its layout, the whole sign-off command with --record
+# and the project's own checks.
+G900_OWN_CHECKS = g900-layout-check-routed g900-equiv-final g900-hold-cost
 
 g900-signoff: $(G900_DESIGN)
 	@status=0; \

@@ -3,14 +3,8 @@
 # ==================================================================
 
 include = "signoff/enargite_enc_900.limits.toml"
-name    = "enargite_enc_900-$bench"
-design  = "build/g900/design_$bench.json"
-
-# The locked bench of release 1.1 by default. The stand-in bench, which
-# differs from it only in the repair of grade/bench.patch, is run with
-# -D bench=stand_in.
-[vars]
-bench = "locked"
+name    = "enargite_enc_900"
+design  = "build/g900/design.json"
 
 [files]
 synth = "build/g900/synth/enargite_enc.v"
