@@ -110,7 +110,7 @@ The open items of release 1.1 are those of release 1.0: the two correlation targ
 3 Release 1.2
 =============
 
-Release 1.2 is commit 867fcde, the 900 MHz speed grade of release 1.1 (Design Specification, section 17): release 1.1's RTL, implemented again with core_clk at 1.111 ns in the outline and behind the pins of L8, as layout L10. Runs F16 to F18 were one ``make signoff`` in a clean clone of that commit with an empty build folder (114 minutes). It rebuilt L8 and K2 byte for byte, and the whole sign-off command gave SIGNOFF PASS on both with the figures of F12 and F13 and their rows of runs/signoff.csv unchanged (F16, F17), with the same own-check results. It then built the grade, whose final DEF came out byte for byte as L10 in the working tree, and ran the whole sign-off command on the grade's configuration with ``--record`` (F18)::
+Release 1.2 is the 900 MHz speed grade of release 1.1 (Design Specification, section 17): release 1.1's RTL, implemented again with core_clk at 1.111 ns in the outline and behind the pins of L8, as layout L10. It was first released as commit 867fcde, whose sign-off stayed open on the locked bench's race, and is signed off as commit 12cbc53, on the bench with the repair of its status-read test (below). Runs F16 to F18 were one ``make signoff`` in a clean clone of that commit with an empty build folder (114 minutes). It rebuilt L8 and K2 byte for byte, and the whole sign-off command gave SIGNOFF PASS on both with the figures of F12 and F13 and their rows of runs/signoff.csv unchanged (F16, F17), with the same own-check results. It then built the grade, whose final DEF came out byte for byte as L10 in the working tree, and ran the whole sign-off command on the grade's configuration with ``--record`` (F18)::
 
     SIGNOFF OPEN enargite_enc_900-locked (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
 
@@ -147,4 +147,10 @@ The main figures of the grade are given below beside release 1.1's.
 
 ``make g900-views`` built the hand-off views of L10 and read each back: a GDS of 300 cells with 140 port and 2 supply labels, an abstract of 142 pins, timing models at SS, TT and FF with 140 pins each, and a netlist of 748,884 instances that links with each corner's parasitics and both constraint modes (40 unloaded drivers without parasitics). Read back, the functional constraints gave +107.3 ps setup at SS and +11.5 ps hold at FF.
 
-The open items of release 1.2 are the locked bench's mixed run at this period (listed, with the stand-in passing), the three correlation targets on the grade's own global route (27.6 ps against 25, 60.3% of nets, 80 of 100 paths), and the estimates that rest on the macros' typical-only views.
+The repair of the status-read test, which the stand-in bench carried, was then locked as the grade's bench, and commit 12cbc53 drops the locked/stand-in choice and the four pending rows of the locked bench. Run F19 was the whole sign-off command on L10 with ``--record`` from that commit, on the same layout (final DEF md5 b88abe7f...)::
+
+    SIGNOFF PASS enargite_enc_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are those of F15 and F18: setup +107.9 ps and hold +10.9 ps over both modes at SS, TT and FF, 57.53 mW on the workload and 0.29% IR drop, both estimates. Its bench run (B12) passed every run and gave 98.6% of lines, 98.3% of branches, 30 of 30 mutants and 19 of 20 in control logic (survivor 91 as before), and the netlist runs passed 22 of 22 items. The project's own checks passed on the same build as in F18, except correlation. Its row in runs/signoff.csv, named enargite_enc_900, replaces the row of the locked bench.
+
+The open items of release 1.2 are the three correlation targets on the grade's own global route (27.6 ps against 25, 60.3% of nets, 80 of 100 paths), and the estimates that rest on the macros' typical-only views.

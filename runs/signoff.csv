@@ -18,25 +18,25 @@ enargite_enc,setup_slack_ns,0.106983
 enargite_enc,synth_cells,60328
 enargite_enc,timed_endpoints,47153
 enargite_enc,wire_length_um,567299
-enargite_enc_900-locked,bench_block_cycles,5370.2
-enargite_enc_900-locked,bench_block_cycles_random,9629
-enargite_enc_900-locked,bench_block_cycles_worst,9809
-enargite_enc_900-locked,bench_code_cycles,267
-enargite_enc_900-locked,bench_count_cycles,291
-enargite_enc_900-locked,bench_sort_cycles,2341
-enargite_enc_900-locked,cell_area_um2,8714.42
-enargite_enc_900-locked,core_area_um2,50623.6
-enargite_enc_900-locked,die_area_um2,52588.8
-enargite_enc_900-locked,excepted_endpoints,183
-enargite_enc_900-locked,exceptions,17
-enargite_enc_900-locked,hold_slack_ns,0.010948
-enargite_enc_900-locked,max_delays_ns,1.111
-enargite_enc_900-locked,period_ns,1.111
-enargite_enc_900-locked,power_mw,57.5312
-enargite_enc_900-locked,setup_slack_ns,0.107855
-enargite_enc_900-locked,synth_cells,60874
-enargite_enc_900-locked,timed_endpoints,47333
-enargite_enc_900-locked,wire_length_um,568671
+enargite_enc_900,bench_block_cycles,5370.2
+enargite_enc_900,bench_block_cycles_random,9629
+enargite_enc_900,bench_block_cycles_worst,9809
+enargite_enc_900,bench_code_cycles,267
+enargite_enc_900,bench_count_cycles,291
+enargite_enc_900,bench_sort_cycles,2341
+enargite_enc_900,cell_area_um2,8714.42
+enargite_enc_900,core_area_um2,50623.6
+enargite_enc_900,die_area_um2,52588.8
+enargite_enc_900,excepted_endpoints,183
+enargite_enc_900,exceptions,17
+enargite_enc_900,hold_slack_ns,0.010948
+enargite_enc_900,max_delays_ns,1.111
+enargite_enc_900,period_ns,1.111
+enargite_enc_900,power_mw,57.5312
+enargite_enc_900,setup_slack_ns,0.107855
+enargite_enc_900,synth_cells,60874
+enargite_enc_900,timed_endpoints,47333
+enargite_enc_900,wire_length_um,568671
 enargite_enc_eco1,bench_block_cycles,5370.2
 enargite_enc_eco1,bench_block_cycles_random,9629
 enargite_enc_eco1,bench_block_cycles_worst,9809

@@ -27,16 +27,14 @@ implemented again with core_clk at 1.111 ns in L8's outline and behind L8's pins
 |---|---|---|---|---|
 | 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12 and F16 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
 | 1.1 | f994334 | K2, the ECO of L8 | F13; F17 from a clean checkout | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
-| 1.2 | 867fcde | L10, the 900 MHz grade | F15; F18 from a clean checkout | SIGNOFF OPEN: the locked bench's mixed run fails at 1.111 ns (listed); correlation missed; not signed off |
+| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F15 and F18 (clean checkout of 867fcde) on the locked bench | SIGNOFF PASS; correlation missed, so not signed off |
 
 F16 to F18 are one `make signoff` from a clean checkout of commit 867fcde: it rebuilt L8 and K2 byte for byte
 with the same sign-off figures, then built the grade and ran the whole sign-off command on its configuration,
-which includes the grade's locked limits and a frozen table on L8's outline, ports, pins and pin order. The
-grade's only open sign-off items come from the locked testbench of release 1.1: its mixed run tests for input
-exhausted after each status access without testing again whether the block count was reached, and at 1.111 ns
-a status access outlasts the last block by more than the bench's 400 ns window. That run, and the coverage,
-mutant and netlist checks that need it, stand in `signoff/pending`. The stand-in bench (`grade/bench.patch`,
-`make g900-stand-in`) adds the missing test and passes every run, on the RTL with the release's coverage and mutant figures and on both netlists (`make g900-stand-in-gatesim`).
+which includes the grade's locked limits and a frozen table on L8's outline, ports, pins and pin order. That
+run stayed open on a race in the status-read test of release 1.1's bench at 1.111 ns. The repair of that test
+(`grade/bench.patch`) is now locked into the grade's bench, and the whole sign-off command on L10 gives SIGNOFF
+PASS with 29 checks (F19, commit 12cbc53).
 The project's own checks pass on all three layouts but one: the correlation of the global-route estimate with
 the extraction misses its targets (L8: two of three; the grade: all three, the slack by 2.6 ps), listed in
 `signoff/pending`. No release is therefore **signed off** against every target. `runs/` records every run
@@ -61,8 +59,8 @@ The table gives each target against its measured figure for release 1.2, with re
 | DRC, LVS, routing | clean | pass | pass | F15 |
 | Power on the workload | reported | 57.5 mW at 900 MHz (estimate) | 53.7 mW at 800 MHz | F15 |
 | Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | 3, all at macro address pins | hold6386 on 12 (L8) | L10 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches (stand-in bench) | same, locked bench | B9 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (stand-in bench; survivor 91 as before) | 30 of 30, 19 of 20; a second draw (seed 2) caught 24 of 30, and its ten survivors were neither proved equivalent nor caught by a test, so all stay listed as survivors (runs/b8_survivors.rst) | B9, B8 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | F19 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (survivor 91 as before) | 30 of 30, 19 of 20; a second draw (seed 2) caught 24 of 30, and its ten survivors were neither proved equivalent nor caught by a test, so all stay listed as survivors (runs/b8_survivors.rst) | F19, B8 |
 | Net capacitance against extraction | 90% of nets over 20 um within 10% | 60.3%, missed | 61.3% (L8) | F15 |
 | Path delay against extraction | the 100 worst paths within 5% | 80 of sign-off's 100 worst, missed | 100 (L8) | F15 |
 | Global-route slack against sign-off | within 25 ps | 27.6 ps apart (+80.3 against +107.9 ps), missed | 47.6 ps (L8) | F15 |
@@ -78,7 +76,7 @@ The table gives each target against its measured figure for release 1.2, with re
 | `constraints/` | func and shift constraints |
 | `flow/` | technology set-up, stage settings and the layout stages |
 | `eco/` | release 1.1: the RTL, model and test patches, and the ECO's scripts |
-| `grade/` | release 1.2: the 900 MHz grade's settings, make targets and the stand-in bench patch |
+| `grade/` | release 1.2: the 900 MHz grade's settings, make targets and the repair of the bench's status-read test |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
@@ -103,8 +101,7 @@ floorplan and scan targets, the equivalence of the placed netlist with the RTL, 
 early constraint checks on the placed layout.
 
 `make ci` also runs the same sign-off checks and the simulator's runs on the patched copy of release 1.1
-(`make eco-bench`, `make eco-sim`), and for the 900 MHz grade the sign-off checks with the locked bench
-(`make g900-bench`, open on its listed mixed run) and with the stand-in bench (`make g900-stand-in`), and the
+(`make eco-bench`, `make eco-sim`), and for the 900 MHz grade the sign-off checks (`make g900-bench`) and the
 grade's flow through placement with its layout check, equivalence and early checks.
 
 `make signoff` rebuilds the level to GDS, runs the whole sign-off command with `--record` and then the
@@ -113,7 +110,7 @@ release 1.1 (`make eco`), runs the command on `signoff/enargite_enc_eco1.toml` w
 checks on the ECO layout (`eco-own-checks`, `eco-layout-check`, `eco-scan-sim`, `eco-reset-xcheck`,
 `eco-equiv`). Last it builds the 900 MHz grade, runs the command on `signoff/enargite_enc_900.toml` with
 `--record`, the same own checks on the grade's layout, the routed layout check, the equivalence of its final
-netlist (`g900-equiv-final`), `g900-hold-cost`, `g900-stand-in` and `g900-stand-in-gatesim`. It takes about two hours and up to 36 GB. Commit `runs/signoff.csv` after it.
+netlist (`g900-equiv-final`) and `g900-hold-cost`. It takes about two hours and up to 36 GB. Commit `runs/signoff.csv` after it.
 `make eco-views` and `make g900-views` write and read back the hand-off views of K2 and L10, as `make views` does for L8, and every base target runs on the grade as `make g900-NAME`.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
