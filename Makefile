@@ -11,8 +11,12 @@ CONSTRAINTS   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SIGNOFF_TOML  = signoff/$(TOP).toml
 SIGNOFF_CORES = 3
 
-# A variant of the flow adds its own settings file after the release's.
+# A variant of the flow adds its own settings file after the release's,
+# and a layout variant its floorplan settings, which every layout
+# script reads over the release's.
 SETTINGS_FILES = flow/settings.mk
+LAYOUT_VARIANT_SETTINGS ?=
+export LAYOUT_VARIANT_SETTINGS
 
 include flow/settings.mk
 include tools/tools.mk

@@ -99,7 +99,7 @@ if {$core_width < $min_width - 1e-6 || $core_height < $min_height - 1e-6} {
   lappend outline_faults [format "core %.3f x %.3f um is smaller than the slots need, %.3f x %.3f um" \
                             $core_width $core_height $min_width $min_height]
 }
-set aspect [expr {$core_width / $core_height}]
+set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect < $core_aspect_min || $aspect > $core_aspect_max} {
   lappend outline_faults [format "core aspect %.3f outside %s to %s" $aspect $core_aspect_min $core_aspect_max]
 }

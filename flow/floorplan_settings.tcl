@@ -18,8 +18,10 @@ set core_step_x          0.432
 set core_step_y          2.16
 set core_site            asap7sc7p5t
 
-# Targets that the frozen outline was sized to
+# Targets that the frozen outline was sized to, the utilization taken
+# over the floorplan's cells and macros
 set core_utilization     0.52
+set core_utilization_of  floorplan
 set core_aspect_min      1.0
 set core_aspect_max      1.3
 
@@ -126,3 +128,12 @@ set scan_chain_count     8
 
 # Clock that times scan_out, on which every chain but one ends
 set scan_end_clock       core_clk
+
+# ------------------------------------------------------------------
+# Variant
+# ------------------------------------------------------------------
+
+# A layout variant reads its own outline, channels and pins over these.
+if {[info exists ::env(LAYOUT_VARIANT_SETTINGS)] && $::env(LAYOUT_VARIANT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_VARIANT_SETTINGS)
+}

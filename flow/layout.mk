@@ -14,13 +14,18 @@ LAYOUT_THREADS  = $(or $(PNR_THREADS),4)
 LAYOUT_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 LAYOUT_HOOKS   ?= tools/pnr_hooks.tcl
 LAYOUT_LIMITS   = signoff/$(TOP).limits.toml
+LAYOUT_UTILIZATION = 0.52
+
+# A variant's floorplan settings are read over the release's.
+FLOORPLAN_SETTINGS = flow/floorplan_settings.tcl $(LAYOUT_VARIANT_SETTINGS)
 
 LAYOUT_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) \
                   LAYOUT_TECH_DIR=$(TECH_DIR) \
                   LAYOUT_THREADS=$(LAYOUT_THREADS) \
                   LAYOUT_NETLIST=$(SYNTH_NETLIST) \
                   LAYOUT_SDC=$(FUNC_SDC) \
-                  LAYOUT_TRACKS=$(LAYOUT_TRACKS)
+                  LAYOUT_TRACKS=$(LAYOUT_TRACKS) \
+                  LAYOUT_VARIANT_SETTINGS=$(LAYOUT_VARIANT_SETTINGS)
 
 .PHONY: floorplan pdn place layout-check clean-layout
 
@@ -38,7 +43,7 @@ endef
 # ------------------------------------------------------------------
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) $(TECH_DIR)/tech.tcl FORCE
-	$(call content_stamp,flow/floorplan.tcl flow/floorplan_settings.tcl $(SYNTH_NETLIST) \
+	$(call content_stamp,flow/floorplan.tcl $(FLOORPLAN_SETTINGS) $(SYNTH_NETLIST) \
 	  $(TECH_DIR)/tech.tcl $(LAYOUT_TRACKS),$(PNR_VERSION) $(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
@@ -51,7 +56,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 # ------------------------------------------------------------------
 
 $(LAYOUT_DIR)/pdn.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
-	$(call content_stamp,flow/pdn.tcl flow/scan_swap.tcl flow/floorplan_settings.tcl \
+	$(call content_stamp,flow/pdn.tcl flow/scan_swap.tcl $(FLOORPLAN_SETTINGS) \
 	  $(LAYOUT_DIR)/floorplan.def,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha256
@@ -64,7 +69,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 # ------------------------------------------------------------------
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/pdn.odb FORCE
-	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl flow/floorplan_settings.tcl \
+	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl $(FLOORPLAN_SETTINGS) \
 	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_HOOKS) \
 	  $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt),$(PNR_VERSION))
 
@@ -94,6 +99,7 @@ layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
 	  --placed    $(LAYOUT_DIR)/place.def \
 	  --chains    $(LAYOUT_DIR)/scan_chains.rpt \
 	  --settings  flow/floorplan_settings.tcl \
+	  --utilization $(LAYOUT_UTILIZATION) \
 	  --tech      $(TECH_DIR) \
 	  --limits    $(LAYOUT_LIMITS)
 
@@ -110,7 +116,7 @@ clean-layout:
 # These stages time both modes at SS and FF. Options that only one
 # place-and-route tool takes come from its hook file. The ECO and fill
 # stages time on parasitics that the open timer extracts from their DEF.
-LATE_SCRIPTS   = flow/floorplan_settings.tcl flow/route_settings.tcl flow/scenes.tcl \
+LATE_SCRIPTS   = $(FLOORPLAN_SETTINGS) flow/route_settings.tcl flow/scenes.tcl \
                  flow/stage_reports.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS)
 LATE_TECH      = $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt)
 LATE_STAGES    = $(addprefix $(LAYOUT_DIR)/,cts.odb route.odb eco.odb final.odb)

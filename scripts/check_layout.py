@@ -315,7 +315,7 @@ class Checker:
             self.fail(f"die outline has {len(points)} points, not a rectangle")
         x1, y1, x2, y2 = core_box(design)
         width, height = x2 - x1, y2 - y1
-        aspect = width / height
+        aspect = max(width, height) / min(width, height)
         self.figures["core_um"] = f"{width:.3f} x {height:.3f}"
         self.figures["aspect"] = f"{aspect:.3f}"
         if not ASPECT_MIN - TOLERANCE <= aspect <= ASPECT_MAX + TOLERANCE:
@@ -334,22 +334,33 @@ class Checker:
                 cells += area
         utilization = (cells + macros) / (width * height)
         self.figures["floorplan_utilization_pct"] = f"{100 * utilization:.1f}"
-        if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
-            self.fail(f"floorplan utilization {100 * utilization:.1f}% outside "
-                      f"{100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f}%")
 
         placed = self.placed
         used = 0.0
         for entry in placed["components"].values():
-            width_cell, height_cell = self.lef[entry["master"]]["size"]
+            master = self.lef[entry["master"]]
+            if "SPACER" in master["class"]:
+                continue
+            width_cell, height_cell = master["size"]
             used += width_cell * height_cell
         px1, py1, px2, py2 = core_box(placed)
-        self.figures["placed_utilization_pct"] = f"{100 * used / ((px2 - px1) * (py2 - py1)):.1f}"
+        placed_utilization = used / ((px2 - px1) * (py2 - py1))
+        self.figures["placed_utilization_pct"] = f"{100 * placed_utilization:.1f}"
         dx1, dy1, dx2, dy2 = die_box(placed)
         self.figures["die_um"] = f"{dx2 - dx1:.3f} x {dy2 - dy1:.3f}"
 
-        if abs(float(self.setting("core_utilization")) - UTILIZATION) > TOLERANCE:
-            self.fail(f"settings core_utilization {self.setting('core_utilization')} is not {UTILIZATION}")
+        # The release's outline was sized on the floorplan's cells, a
+        # variant's may be sized on the placed cells and taps.
+        target = self.args.utilization
+        stage = self.setting("core_utilization_of")
+        measured = {"floorplan": utilization, "placed": placed_utilization}.get(stage)
+        if measured is None:
+            self.fail(f"settings core_utilization_of {stage} is neither floorplan nor placed")
+        elif abs(measured - target) > UTILIZATION_BAND:
+            self.fail(f"{stage} utilization {100 * measured:.1f}% outside "
+                      f"{100 * target:.0f} +- {100 * UTILIZATION_BAND:.0f}%")
+        if abs(float(self.setting("core_utilization")) - target) > TOLERANCE:
+            self.fail(f"settings core_utilization {self.setting('core_utilization')} is not {target}")
         if float(self.setting("core_aspect_min")) < ASPECT_MIN or float(self.setting("core_aspect_max")) > ASPECT_MAX:
             self.fail("settings allow an aspect outside the target range")
 
@@ -700,6 +711,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain report of the stitching step")
     parser.add_argument("--settings", default="flow/floorplan_settings.tcl")
     parser.add_argument("--tech", default="build/tech")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="target utilization of the core, 0.52 for the release's outline")
     parser.add_argument("--limits", default="signoff/enargite_enc.limits.toml")
     parser.add_argument("--routed", action="store_true", help="the design DEF is routed, with its clock tree")
     args = parser.parse_args()
