@@ -286,5 +286,6 @@ clean-synth:
 
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
 include tools/survivors.mk
 include verif/verif.mk
