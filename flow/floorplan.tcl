@@ -256,10 +256,15 @@ proc on_track {value grid dbu} {
   return [expr {($origin + round(($value * $dbu - $origin) / $step) * $step) / double($dbu)}]
 }
 
-# North edge
+# North edge, each group centred on its share of the width unless the
+# settings give its first pin
 set in_start  [expr {$x0 + $north_in_centre * $core_width - ([llength $north_in] - 1) * $pin_pitch / 2.0}]
-set in_end    [expr {$in_start + ([llength $north_in] - 1) * $pin_pitch}]
 set out_start [expr {$x0 + $north_out_centre * $core_width - ([llength $north_out] - 1) * $pin_pitch / 2.0}]
+if {[info exists north_in_start]} {
+  set in_start  $north_in_start
+  set out_start $north_out_start
+}
+set in_end    [expr {$in_start + ([llength $north_in] - 1) * $pin_pitch}]
 set out_end   [expr {$out_start + ([llength $north_out] - 1) * $pin_pitch}]
 if {$in_start < $x0 || $in_end + $pin_pitch > $out_start || $out_end > $x0 + $core_width} {
   error "floorplan: the north pins do not fit, intake [format %.1f-%.1f $in_start $in_end], output [format %.1f-%.1f $out_start $out_end] um"

@@ -526,6 +526,42 @@ class Checker:
         if settings_order != NORTH_ORDER:
             self.fail("settings give another north pin order than the stream switch's")
 
+    def check_pin_reference(self):
+        # Each edge's pins keep the reference layout's layer and spacing,
+        # moved along the edge as one by a whole number of steps.
+        reference = read_def(self.args.reference_def)
+        step = self.args.pin_shift_step
+        rx1, ry1, rx2, ry2 = die_box(reference)
+        x1, y1, x2, y2 = die_box(self.placed)
+        shifts = {}
+        for name, pin in reference["pins"].items():
+            if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+                continue
+            placed = self.placed["pins"].get(name)
+            if placed is None or placed["x"] is None:
+                self.fail(f"pin {name} of the reference is not placed")
+                continue
+            if placed["layers"] != pin["layers"]:
+                self.fail(f"pin {name} is on {placed['layers']}, the reference on {pin['layers']}")
+            if abs(pin["y"] - ry2) < 1.0:
+                edge, along, across = "north", placed["x"] - pin["x"], placed["y"] - y2
+            elif abs(pin["x"] - rx1) < 1.0:
+                edge, along, across = "west", placed["y"] - pin["y"], placed["x"] - x1
+            else:
+                self.fail(f"pin {name} of the reference lies on neither the north nor the west edge")
+                continue
+            if abs(across - (pin["y"] - ry2 if edge == "north" else pin["x"] - rx1)) > TOLERANCE:
+                self.fail(f"pin {name} is not at the reference's depth on the {edge} edge")
+            shifts.setdefault(edge, []).append((name, along))
+        for edge, moved in sorted(shifts.items()):
+            first = moved[0][1]
+            self.figures[f"{edge}_pin_shift_um"] = f"{first:.3f}"
+            for name, along in moved:
+                if abs(along - first) > TOLERANCE:
+                    self.fail(f"{edge} pin {name} moved {along:.3f} um, {moved[0][0]} {first:.3f} um")
+            if abs(first / step - round(first / step)) * step > TOLERANCE:
+                self.fail(f"{edge} pins moved {first:.3f} um, not a whole number of {step} um steps")
+
     # Layers -------------------------------------------------------
 
     def check_layers(self):
@@ -711,6 +747,9 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain report of the stitching step")
     parser.add_argument("--settings", default="flow/floorplan_settings.tcl")
     parser.add_argument("--tech", default="build/tech")
+    parser.add_argument("--reference-def", help="DEF whose pins this layout keeps, moved along each edge")
+    parser.add_argument("--pin-shift-step", type=float, default=2.16,
+                        help="step in um of the move of each edge's pins against the reference")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="target utilization of the core, 0.52 for the release's outline")
     parser.add_argument("--limits", default="signoff/enargite_enc.limits.toml")
@@ -723,6 +762,8 @@ def main():
         checker.check_outline()
         checker.check_macros()
         checker.check_pins()
+        if args.reference_def:
+            checker.check_pin_reference()
         checker.check_layers()
         checker.check_scan()
     except (CheckError, KeyError, ValueError, tkinter.TclError) as error:
