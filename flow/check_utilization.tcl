@@ -23,7 +23,7 @@ set die_outline [$block getDieAreaPolygon]
 set die         [$die_outline getEnclosingRect]
 set die_width   [expr {double([$die dx]) / $dbu}]
 set die_height  [expr {double([$die dy]) / $dbu}]
-set die_aspect  [expr {$die_width / $die_height}]
+set die_aspect  [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 if {![$die_outline isRect]} {
   lappend failures "final outline is not a rectangle: [$die_outline getPoints]"
 }
@@ -110,7 +110,7 @@ if {[llength $points] < 2} {
 set floorplan_rectangle [expr {[llength $xs] == 2 && [llength $ys] == 2 && [llength $points] in {2 4}}]
 set floorplan_width  [expr {double([lindex $xs end] - [lindex $xs 0]) / $def_dbu}]
 set floorplan_height [expr {double([lindex $ys end] - [lindex $ys 0]) / $def_dbu}]
-set floorplan_aspect [expr {$floorplan_width / $floorplan_height}]
+set floorplan_aspect [expr {max($floorplan_width, $floorplan_height) / min($floorplan_width, $floorplan_height)}]
 if {!$floorplan_rectangle} {
   lappend failures "floorplan outline is not a rectangle: $die_text"
 }
@@ -173,8 +173,22 @@ foreach {all name master_name} $entries {
   }
 }
 set floorplan_utilization [expr {($floorplan_cell_area + $floorplan_macro_area) / $floorplan_core_area}]
-if {abs($floorplan_utilization - $target_utilization) > $target_utilization_band} {
-  lappend failures [format "floorplan utilization %.1f%% outside %.0f +/- %.0f%%" [expr {100 * $floorplan_utilization}] \
+
+# The release's outline was sized on the floorplan's cells at the
+# starting utilization. A variant's may be sized on the placed cells,
+# taps and macros at a target that the make flow passes.
+if {[info exists ::env(LAYOUT_UTILIZATION)] && $::env(LAYOUT_UTILIZATION) ne ""} {
+  set target_utilization $::env(LAYOUT_UTILIZATION)
+}
+if {$core_utilization_of eq "placed"} {
+  set checked_name        final
+  set checked_utilization $core_utilization
+} else {
+  set checked_name        floorplan
+  set checked_utilization $floorplan_utilization
+}
+if {abs($checked_utilization - $target_utilization) > $target_utilization_band} {
+  lappend failures [format "%s utilization %.1f%% outside %.0f +/- %.0f%%" $checked_name [expr {100 * $checked_utilization}] \
     [expr {100 * $target_utilization}] [expr {100 * $target_utilization_band}]]
 }
 
@@ -203,7 +217,7 @@ foreach failure $failures {
   puts $report "miss  $failure"
 }
 if {[llength $failures] == 0} {
-  puts $report [format "result  pass  rectangular, aspect %.3f, starting utilization %.1f%%" $die_aspect [expr {100 * $floorplan_utilization}]]
+  puts $report [format "result  pass  rectangular, aspect %.3f, %s utilization %.1f%%" $die_aspect $checked_name [expr {100 * $checked_utilization}]]
 } else {
   puts $report "result  FAIL  outline or starting utilization"
 }

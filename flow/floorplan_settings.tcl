@@ -121,6 +121,15 @@ set tap_master           TAPCELL_ASAP7_75t_L
 set tap_distance         25
 
 # ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Target density of global placement, and the sites of room kept on
+# each side of every register while it is placed
+set place_density            0.60
+set place_register_padding   0
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

@@ -15,6 +15,8 @@ LAYOUT_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 LAYOUT_HOOKS   ?= tools/pnr_hooks.tcl
 LAYOUT_LIMITS   = signoff/$(TOP).limits.toml
 LAYOUT_UTILIZATION = 0.52
+# DEF whose pins a variant keeps, moved along each edge
+LAYOUT_PIN_REFERENCE =
 
 # A variant's floorplan settings are read over the release's.
 FLOORPLAN_SETTINGS = flow/floorplan_settings.tcl $(LAYOUT_VARIANT_SETTINGS)
@@ -93,13 +95,14 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 $(LAYOUT_DIR)/place_loops.rpt: $(LAYOUT_DIR)/place.odb flow/report_place.tcl
 	$(call layout_stage,report_place)
 
-layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt
+layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.rpt $(LAYOUT_PIN_REFERENCE)
 	python3 scripts/check_layout.py \
 	  --floorplan $(LAYOUT_DIR)/floorplan.def \
 	  --placed    $(LAYOUT_DIR)/place.def \
 	  --chains    $(LAYOUT_DIR)/scan_chains.rpt \
 	  --settings  flow/floorplan_settings.tcl \
 	  --utilization $(LAYOUT_UTILIZATION) \
+	  $(if $(LAYOUT_PIN_REFERENCE),--reference-def $(LAYOUT_PIN_REFERENCE)) \
 	  --tech      $(TECH_DIR) \
 	  --limits    $(LAYOUT_LIMITS)
 
@@ -185,7 +188,7 @@ CHECKS_DIR   ?= build/checks
 CHECK_MODES   = func shift
 CHECK_SCENES  = $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)_,$(CORNERS)))
 CHECK_ENV     = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-                LAYOUT_CHECKS_DIR=$(CHECKS_DIR)
+                LAYOUT_CHECKS_DIR=$(CHECKS_DIR) LAYOUT_UTILIZATION=$(LAYOUT_UTILIZATION)
 
 # $(1) names the report, $(2) is the script and $(3) adds to its environment.
 define own_check
@@ -202,6 +205,16 @@ own-checks: $(LAYOUT_DIR)/final.odb
 	$(call own_check,utilization,check_utilization) \
 	$(foreach scene,$(CHECK_SCENES),$(call own_check,clock_tree_$(scene),check_clock_tree,\
 	  LAYOUT_CHECK_MODE=$(word 1,$(subst _, ,$(scene))) LAYOUT_CHECK_CORNER=$(word 2,$(subst _, ,$(scene))))) \
+	exit $$status
+
+# Leakage at each corner of the kit, SS at 100 C the hottest
+.PHONY: leakage
+
+leakage: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/leakage_*
+	@status=0; \
+	$(foreach corner,$(CORNERS),$(call own_check,leakage_$(corner),leakage,LAYOUT_CHECK_CORNER=$(corner))) \
 	exit $$status
 
 # ------------------------------------------------------------------

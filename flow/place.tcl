@@ -72,8 +72,22 @@ foreach clock [get_clocks *] {
 # First global placement
 # ------------------------------------------------------------------
 
-set place_density 0.60
-
+# Room beside the registers, found by query among the linked masters,
+# where a variant asks for it
+if {$place_register_padding > 0} {
+  set registers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend registers [$master getName]
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "place: no register master found for padding"
+  }
+  set_placement_padding -masters $registers -left $place_register_padding -right $place_register_padding
+}
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------
