@@ -258,6 +258,10 @@ ci: bench sim
 	$(MAKE) g900-layout-check
 	$(MAKE) g900-equiv
 	$(MAKE) g900-early
+	$(MAKE) cmp-place
+	$(MAKE) cmp-layout-check
+	$(MAKE) cmp-equiv
+	$(MAKE) cmp-early
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL

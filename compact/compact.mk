@@ -19,11 +19,15 @@ CMP_PATCHES     = $(wildcard compact/rtl.patch)
 CMP_BENCH_PATCH = grade/bench.patch
 CMP_THREADS     = 8
 
+# The variant keeps the pins of release 1.0's floorplan, moved along
+# each edge as one.
+CMP_PIN_REFERENCE = build/layout/floorplan.def
+
 CMP_RTL_FILES = $(shell python3 -c 'import json, sys; \
                   print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/models/" not in f))' $(CMP_DESIGN))
 
 CMP_VARS = SETTINGS_FILES="flow/settings.mk $(CMP_SETTINGS)" LAYOUT_VARIANT_SETTINGS=$(CMP_FLOORPLAN) \
-           LAYOUT_UTILIZATION=0.65 TECH_DIR=$(CMP_DIR)/tech PNR_THREADS=$(CMP_THREADS) \
+           LAYOUT_UTILIZATION=0.65 LAYOUT_PIN_REFERENCE=$(CMP_PIN_REFERENCE) TECH_DIR=$(CMP_DIR)/tech PNR_THREADS=$(CMP_THREADS) \
            SYNTH_DIR=$(CMP_DIR)/synth RTL_FILES="$(CMP_RTL_FILES)" FUNC_SDC=$(CMP_SDC) \
            LAYOUT_DIR=$(CMP_DIR)/layout CHECKS_DIR=$(CMP_DIR)/checks NETLIST_SIM_DIR=$(CMP_DIR)/netlist-sim \
            SIGNOFF_TOML=$(CMP_TOML) LAYOUT_LIMITS=$(CMP_LIMITS) SIGNOFF_OUT=build/signoff/$(TOP)_compact \
@@ -84,6 +88,7 @@ cmp-layout-check-routed: $(CMP_DESIGN)
 	  --chains      $(CMP_LAYOUT_DIR)/scan_chains.rpt \
 	  --settings    flow/floorplan_settings.tcl \
 	  --utilization 0.65 \
+	  --reference-def $(CMP_PIN_REFERENCE) \
 	  --tech        $(CMP_DIR)/tech \
 	  --limits      $(CMP_LIMITS)
 

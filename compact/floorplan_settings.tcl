@@ -36,5 +36,27 @@ set channel_table_min    12.0
 # Pins
 # ------------------------------------------------------------------
 
-set north_in_centre      0.28
-set north_out_centre     0.70
+# The stream pins of layout L8 moved west as one, by twelve steps of
+# the 2.16 um strap pitch of M5, so that the stream switch meets the
+# same pin pattern and every pin keeps its place between the straps.
+# L8's groups start at 35.326 and 120.355 um before the track snap.
+set north_pin_shift      25.92
+set north_in_start       [expr {35.326 - $north_pin_shift}]
+set north_out_start      [expr {120.355 - $north_pin_shift}]
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# At 65% the rows next to the register clusters fill up, and the tree
+# builder then drives its leaves with small buffers of fewer loads,
+# about twice as many as on the release (run L12). One site of room on
+# each side of every register keeps space for leaf buffers of full
+# size. Room around every cell did the same but lengthened the wires
+# by a tenth (runs P7, L13 and P9).
+set place_register_padding   1
+
+# The release's target density of 0.60 spreads the logic over the
+# narrower channels. At 0.70, with the room beside the registers, the
+# placed wire is 7% shorter and the clock tree 5% (runs P10 and L16).
+set place_density            0.70
