@@ -398,3 +398,82 @@ The 900 MHz grade (Design Specification, section 17) was reviewed by a reader wh
 |        | an estimate on typical       |           | time at which it fails.      |            |                  |
 |        | views.                       |           |                              |            |                  |
 +--------+------------------------------+-----------+------------------------------+------------+------------------+
+
+6 Review of the compact variant
+===============================
+
+The compact variant (Design Specification, section 18) was reviewed by a reader who had no part in it and who got the requirements, the specification, the variant's limits and its floorplan, grid and pin scripts, and ran nothing. The cases that held no fault were the outline arithmetic (42,291 um2 of core, 197.424 um of width on the 0.432 um grid, a die of 44,013 um2, aspect 1.083), the north band (2,134 um2 of cells and taps on about 4,100 um2 of rows, with some 1,300 um2 more above the symbol buffers), the west pins, which keep their places, the port budgets (770 ps inside the block for an input path, 660 ps for an output path, and at least 177.9 ps of slack on L8's port paths), hold at FF and setup at SS in the unchanged centre channel and loops, the scan chains (1,374 or 1,375 flops by construction) and the power goal, which has no margin over release 1.1 and which only the cells' 8 mW or so can move. The faults found are below, each with its fix.
+
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| ID     | Failing case                 | Severity  | Fix                          | Status     | Covered by       |
++========+==============================+===========+==============================+============+==================+
+| DR-39  | Section 18.5 centred each    | High      | The pins keep L8's pattern,  | Fixed      | make             |
+|        | stream pin group on its      |           | moved west as one by 25.92   |            | cmp-layout-check |
+|        | share of the narrower width, |           | um, twelve steps of the 2.16 |            | (north pins      |
+|        | so the intake and output     |           | um strap pitch. The layout   |            | moved -25.920    |
+|        | groups started 68.5 um apart |           | check compares every pin     |            | um, west pins    |
+|        | against 85.0 um on L8. A     |           | with L8's floorplan and      |            | 0); seen to fail |
+|        | stream switch made for       |           | fails unless each edge's     |            | on one pin moved |
+|        | release 1.0 could meet one   |           | pins keep their layer and    |            | by 0.048 um      |
+|        | group but not both, 16.5 um  |           | moved as one by whole 2.16   |            |                  |
+|        | off on the other. The frozen |           | um steps.                    |            |                  |
+|        | check keeps only ports and   |           |                              |            |                  |
+|        | order, so nothing checked    |           |                              |            |                  |
+|        | the pattern.                 |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-40  | With the centred groups,     | Low       | Removed by the fix of DR-39, | Fixed      | make             |
+|        | in_valid and every third     |           | since a move of whole strap  |            | cmp-layout-check |
+|        | intake pin lay over an M5    |           | pitches keeps L8's phase.    |            |                  |
+|        | strap, so 16 pins would need |           |                              |            |                  |
+|        | a jog in the margin. On L8   |           |                              |            |                  |
+|        | no pin lies over a strap.    |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-41  | Section 18 kept every other  | Medium    | Section 18.1 replaces the    | Fixed      | make             |
+|        | limit of the 800 MHz block,  |           | 52% by 65% of the placed     |            | cmp-layout-check |
+|        | which includes the starting  |           | area, 61.9% at the           |            | (placed 65.2%)   |
+|        | utilization of 52%. The      |           | floorplan. The layout check  |            |                  |
+|        | variant starts at 61.9%, and |           | takes the target and the     |            |                  |
+|        | 52% would need a 50,227 um2  |           | stage it applies to from the |            |                  |
+|        | core, which does not fit the |           | variant.                     |            |                  |
+|        | 44,100 um2 die.              |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-42  | Section 18 did not say which | Medium    | Section 18.1 states that the | Fixed      | sign-off's       |
+|        | RTL the variant builds. Read |           | variant synthesizes release  |            | bench, rtl and   |
+|        | literally, the release flow  |           | 1.1's RTL, the ECO patch     |            | equiv checks on  |
+|        | synthesizes release 1.0's    |           | applied to a copy, as the    |            | the variant;     |
+|        | RTL, without blocks_folded.  |           | grade does.                  |            | make             |
+|        |                              |           |                              |            | cmp-equiv-final  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-43  | Section 18.6 scaled the IR   | Low       | Section 18.6 scales by the   | Fixed      | sign-off's ir    |
+|        | drop by the ratio of the     |           | cell density and gives about |            | check on the     |
+|        | cores (1.20). Most of the    |           | 0.4% as an estimate.         |            | variant          |
+|        | drop lies along the M1 and   |           |                              |            |                  |
+|        | M2 rails, which follow the   |           |                              |            |                  |
+|        | density of the cells on      |           |                              |            |                  |
+|        | their rows, 1.36 times       |           |                              |            |                  |
+|        | higher.                      |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-44  | Section 18.4 counted 64      | Low       | Section 18.4 uses 54 tracks  | Fixed      | Run U2, wires    |
+|        | vertical tracks a micron.    |           | a micron, 52% for the centre |            | across each      |
+|        | The straps take about 15% of |           | channel at the histogram     |            | channel on the   |
+|        | M5 and 23% of M7, and the    |           | level and 45% for the table  |            | variant's        |
+|        | via stack pads about 13% of  |           | channel.                     |            | detailed routes  |
+|        | M3, which leaves about 54.   |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-45  | Section 18.4 gave the symbol | Low       | Section 18.4 gives 1.9 um,   | Fixed      | make cmp-layout- |
+|        | buffer channels about 4 um   |           | about 670 um2 of room along  |            | check,           |
+|        | of full-density rows, but    |           | a buffer against some 55 um2 |            | sign-off's       |
+|        | the halos on both sides and  |           | of port registers and hold   |            | placement check  |
+|        | the hold strip leave about   |           | buffers.                     |            |                  |
+|        | 1.9 um of 10.5 um.           |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+
+| DR-46  | Section 9 gave u_leaf above  | Low       | Section 9 and section 18.3   | Fixed      | make             |
+|        | u_pkg0 and u_merge in        |           | give the placement that the  |            | cmp-layout-check |
+|        | orientation N, but the       |           | settings build. The layout   |            |                  |
+|        | settings place u_pkg0 above  |           | check holds each macro's     |            |                  |
+|        | u_leaf and u_merge in FN,    |           | orientation against the mean |            |                  |
+|        | with its pins east, away     |           | position of its logic.       |            |                  |
+|        | from the centre channel that |           |                              |            |                  |
+|        | section 18.3 said every      |           |                              |            |                  |
+|        | sorter memory faces.         |           |                              |            |                  |
++--------+------------------------------+-----------+------------------------------+------------+------------------+

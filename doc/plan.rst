@@ -626,9 +626,9 @@ The first placement, north up, is given below.
 | Upper middle, east     | u_table (N), pins toward the histogram   | Code pass and the table flop rows      |
 |                        | channel                                  |                                        |
 +------------------------+------------------------------------------+----------------------------------------+
-| Lower middle           | u_leaf above u_pkg0 (FN) on the left,    | Sorter merge unit                      |
-|                        | u_pkg1 above u_merge (N) on the right,   |                                        |
-|                        | facing a 40 um channel                   |                                        |
+| Lower middle           | u_pkg0 above u_leaf, both FN, on the     | Sorter merge unit                      |
+|                        | left, facing a 40 um channel; u_merge    |                                        |
+|                        | (FN) above u_pkg1 (N) on the right       |                                        |
 +------------------------+------------------------------------------+----------------------------------------+
 | South-west corner      | u_symbuf0 (FN) on the west edge          | Port registers of the symbol buffer in |
 |                        |                                          | the channel in front of it             |
@@ -938,3 +938,97 @@ L9 was built with the release's margins and L10 with 110, 50 and 40 ps. The larg
 
 Sign-off's power check takes the activity of the bench's workload run at 1.111 ns and the macros' Liberty power with 2.5 mW a macro, so its figures are estimates. Runs F14 and F15 gave 57.5 mW at 900 MHz against 53.7 mW for release 1.1 at 800 MHz (F13), of which 45.5 mW are the macros. Leakage at TT, sign-off's default corner, is 1.254 mW against 1.240 mW, 20.1 mW for the sixteen copies, with 10.9% of the routed cells SLVT against 8.9% (L10 and K2). Leakage at SS was not measured. The grade's final figures are given in its run record.
 
+
+18 Compact variant
+==================
+
+18.1 Scope
+----------
+
+The chip carries sixteen encoders, and the outline of release 1.0 was sized at the starting utilization of 52%. The compact variant is the function of release 1.1 at 800 MHz, with the release's constraints (core_clk 1.25 ns, port budgets 450 and 560 ps, ring ports 5 ns, scan shift at 10 ns), on a die of at most 44,100 um2 and with no more workload power than release 1.1 (53.70 mW in run F13). The ports of layout L8 keep their edges and their order along each edge, so the stream switch and the ring abut the variant as they abut release 1.0. Every other limit is that of the 800 MHz block.
+
+The variant synthesizes the RTL of release 1.1, that is release 1.0's RTL with the ECO's patch applied to a copy, as the 900 MHz grade does, and is built by the release flow in its own folder (``make cmp-NAME`` runs the target NAME for the variant). Its outline, channels and pins are read over the release's floorplan settings, and its flow settings over the release's. Releases 1.0 to 1.2 keep their settings and layouts. The starting utilization of 52% gives way to 65% of the placed area, which sets this outline, and which is 61.9% of the core at the floorplan.
+
+18.2 Outline
+------------
+
+The outline is sized on the placed area of release 1.0, 27,489 um2 of cells, taps and macros in layout L8 (54.3% of its core), at 65% of the core::
+
+    A_core = 27,489 / 0.65 = 42,291 um2
+
+The height is fixed by the macro columns beside the centre channel and the north band above them. On the west column u_leaf (46.8 um), u_pkg0 (46.8 um) and u_hist0 (84.0 um) stack with gaps of 4.32 and 8.64 um, and their origins snap to 2.16 um, so the top of u_hist0 lies 192.0 um above the core's south edge. The symbol buffers, 166.6 um tall, stay below that. The north band above the histograms holds the intake with the move-to-front list of 2,048 flops, the emitter, the bit packer and the ring. In layout L8 it is 21.84 um high and holds 2,134 um2 of cells and taps over 236.7 um, 41% of its area. The variant keeps the height of 213.84 um, so the band holds the same cells at about 50% over the narrower width, and only the width shrinks. A lower band would raise the band's density above the core's 65% where the move-to-front loop sits.
+
+The width is then 42,291 / 213.84 = 197.77 um, snapped down to the 0.432 um grid of the core, so that the die stays within 44,100 um2.
+
+The table below gives the outline beside that of releases 1.0 and 1.1.
+
++--------------------------------+-------------------------------+-------------------------------+
+| Item                           | Releases 1.0 and 1.1          | Compact variant               |
++================================+===============================+===============================+
+| Core                           | 236.736 x 213.840 um          | 197.424 x 213.840 um          |
+|                                | (50,624 um2)                  | (42,217 um2)                  |
++--------------------------------+-------------------------------+-------------------------------+
+| Die                            | 241.056 x 218.160 um          | 201.744 x 218.160 um          |
+|                                | (52,589 um2)                  | (44,013 um2)                  |
++--------------------------------+-------------------------------+-------------------------------+
+| Aspect ratio, long over short  | 1.107                         | 1.083, west edge the longer   |
++--------------------------------+-------------------------------+-------------------------------+
+| Placed area at 27,489 um2      | 54.3%                         | 65.1%                         |
++--------------------------------+-------------------------------+-------------------------------+
+
+18.3 Macro placement
+--------------------
+
+The macros keep the arrangement and orientations of section 9, which follows the data flow, and the variant narrows the channels that carry little traffic. The symbol buffers stand on the west and east edges with their pins toward the core, since the intake writes one while the emitter reads the other and both sit in the north band. The histogram rows face each other across the centre channel, where the counter and the selector's count pass read and write them. The table store faces the histogram column across its own channel, under the emitter, which reads its codes. The leaf and package memories face the centre channel below the histograms, where the sorter's merge unit sits, so that the merge loop of section 5.3 stays inside one channel. u_merge (FN) stands above u_pkg1 with its pins east, toward the sorter logic below the table store, which the layout check holds by the mean position of each macro's logic.
+
+18.4 Channels
+-------------
+
+Each macro signal pin lies on M4 on the macro's pin edge, so a bus enters its channel horizontally and its logic spreads vertically in the channel. The vertical tracks of M3, M5 and M7 across a channel of width w number w / 0.036, w / 0.048 and w / 0.064, 64 a micron together. The grid's straps take about 15% of M5 and 23% of M7, and the pads of the via stacks from M2 to M5 about 13% of M3, which leaves about 54 tracks a micron. Run U1 counted the vertical signal wires that cross each channel of layout L8 at the middle height of the histograms (y = 152 um) and of u_pkg0 (y = 75 um) on its routed DEF (``scripts/channel_usage.py``). The table gives the buses of each channel, L8's use and the variant's width.
+
++--------------------+-----------------------------------+-------------+----------------+----------+
+| Channel            | Buses crossing                    | L8 width    | L8 wires       | Compact  |
+|                    |                                   | (um)        | across, share  | width    |
+|                    |                                   |             | of tracks      | (um)     |
++====================+===================================+=============+================+==========+
+| Centre, histogram  | Two 256-bit rows read and two     | 40.0        | 1,118, 44%     | 40.0     |
+| level              | written, 8-bit addresses          |             |                |          |
++--------------------+-----------------------------------+-------------+----------------+----------+
+| Centre, sorter     | Three 256-bit weight words read   | 40.0        | 872, 34%       | 40.0     |
+| level              | and written, 64-bit decisions     |             |                |          |
++--------------------+-----------------------------------+-------------+----------------+----------+
+| Table              | 128-bit rows read and written,    | 24.3        | 305, 20%       | 12.5     |
+|                    | codes and lengths to the emitter  |             |                |          |
++--------------------+-----------------------------------+-------------+----------------+----------+
+| West, symbol       | 39-bit words, 11-bit addresses    | 24.3        | 9, 1%          | 10.5     |
+| buffer             |                                   |             |                |          |
++--------------------+-----------------------------------+-------------+----------------+----------+
+| East, symbol       | 39-bit words, 11-bit addresses    | 24.2        | 6, 0.4%        | 10.5     |
+| buffer             |                                   |             |                |          |
++--------------------+-----------------------------------+-------------+----------------+----------+
+
+The centre channel keeps its width, since its wires take about 52% of the usable tracks at the histogram level and it holds the counter's and the merge unit's logic. The table channel would carry 305 wires on about 675 usable tracks (45%) at 12.5 um. The symbol buffer buses leave on M4 and M6 along the buffer's edge, so their channels carry almost no vertical traffic, and their width is set by the room that the port registers and hold buffers need in front of the pins. Of 10.5 um, the halos of the macros on both sides take 4.32 um and the strip held at half density for hold buffers 4.32 um, which leaves about 1.9 um of rows at full density, some 670 um2 of room along the buffer against about 55 um2 of port registers, bank multiplexers and hold buffers. The minimum width is then 123.88 um of macros and 40 + 12 + 2 x 10 um of channels, 195.88 um, and the 1.54 um left over is shared equally by the two symbol buffer channels and the table channel, as section 9 shares its spare width.
+
+18.5 Pins
+---------
+
+The pins keep the order, layers and pitch of section 9, and the sign-off configuration's frozen check holds the ports and their order along each edge against layout L8. The north edge is now the shorter edge, 201.7 um. The 114 stream pins keep L8's pattern, moved west as one by 25.92 um, twelve steps of the 2.16 um strap pitch of M5, so that the stream switch meets the same pin pattern as on release 1.0 and every pin keeps its place between the straps. The 47 intake pins then lie from 9.42 to 75.66 um and the 67 output pins from 94.43 to 189.47 um from the die's west edge, over the intake and over the emitter and packer. The 26 west pins keep their places on M4 above u_symbuf0, since the height is unchanged. The layout check compares every pin with L8's floorplan and fails unless each edge's pins keep their layer and moved as one by a whole number of 2.16 um steps.
+
+18.6 Power grid
+---------------
+
+The grid keeps the straps, widths and pitches of section 10, so every cell row and macro keeps the same connection. Most of the static drop lies along the M1 and M2 rails and their via stacks, so it follows the density of the cells rather than the total current. The same cells stand on about 23,400 um2 of rows outside the macro halos instead of 31,800 um2, 1.36 times as dense. Release 1.0 measured 0.28% (F10), which gives an estimate of about 0.4% for the variant against 2%, with 2.5 mW for each macro as before.
+
+18.7 Clock tree, timing and margins
+-----------------------------------
+
+The clock tree follows section 11, on a core 39 um narrower, and is built to the slew limit of 100 ps at SS as before. The variant takes over the grade's closure practice of section 17.3: every stage from placement times gate inputs one by one, the hold repair keeps off the nets of setup paths under 150 ps of slack in its first pass, ``make hold-cost`` is a check, and the scan chains are stitched anew into eight balanced chains. The variant starts from the grade's stage margins (150, 110, 50 and 50 ps), which were derived with the same timer, and derives its own from its runs.
+
+Placement keeps one site of room on each side of every cell. Without it, the rows beside the register clusters filled at 65%, and the tree builder drove its leaves with BUFx4 cells of fewer loads where BUFx8 and BUFx12f did not fit: 560 clock buffers against 236 on L8, and a tree that would cost clock power that the goal of section 18.8 cannot spare (runs L12 and P7). With the room, the tree has 261 buffers.
+
+Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin, and global route must show no overflow before detailed routing.
+
+18.8 Power
+----------
+
+The variant's switching power differs from release 1.1's by its wires, clock tree and hold cells, since its logic, activity and macros are the same. Shorter wires across a narrower core lower the first two. A denser placement can need more hold cells, which the guarded hold repair places on branches and load pins rather than on shared segments. The goal is the workload power of release 1.1, 53.70 mW at TT, an estimate on the macros' typical views, as for the releases.
