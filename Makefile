@@ -175,13 +175,15 @@ signoff-level: layout
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# Release 1.0, the ECO of release 1.1 on it, and the 900 MHz grade, one
-# after the other, since each whole run needs most of the memory.
+# Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade and the
+# compact variant, one after the other, since each whole run needs most
+# of the memory.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g900-signoff || status=1; \
+	$(MAKE) --no-print-directory cmp-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -241,9 +243,10 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The RTL checks of both releases and of the 900 MHz grade, and for the release and the grade the flow through placement with its
-# own checks, the equivalence of the placed netlist and the early
-# constraint checks.
+# The RTL checks of both releases and of the 900 MHz grade, and for the
+# release, the grade and the compact variant, which shares the grade's
+# RTL and bench, the flow through placement with its own checks, the
+# equivalence of the placed netlist and the early constraint checks.
 ci: bench sim
 	$(MAKE) eco-bench
 	$(MAKE) eco-sim

@@ -103,7 +103,7 @@ cmp-equiv-final: $(CMP_DESIGN)
 
 # The whole variant: its layout, the whole sign-off command with
 # --record and the project's own checks.
-CMP_OWN_CHECKS = cmp-layout-check-routed cmp-equiv-final cmp-hold-cost
+CMP_OWN_CHECKS = cmp-layout-check-routed cmp-equiv-final cmp-hold-cost cmp-leakage
 
 cmp-signoff: $(CMP_DESIGN)
 	@status=0; \
