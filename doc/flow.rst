@@ -366,3 +366,10 @@ Most of the flow finds its objects by query and serves any block on this kit. Th
 +-----------------------------------+------------------------------------------------------------------+
 
 The other files serve any block on ASAP7 with this kit's SRAM macros. They are the set-up script and its settings apart from the two above, the cell list, the power grid, placement, scan swap and stitch, clock tree, hold repair, routing, post-route ECO, extraction, fill, stream out, views and pictures, and the checks of the final layout. Scan stitching expects the ports scan_en, scan_in[i] and scan_out[i]. The targets of the checks in ``flow/check_settings.tcl`` and the outline and tap values in ``flow/floorplan_settings.tcl`` are this specification's, and the next block sets them from its own. The layer RC table is fitted to this block and is the next block's starting table (section 4).
+
+7 Layout variants
+=================
+
+A variant of a block, such as another outline or clock, is built by the same flow in a folder of its own, with its differences in two files: flow settings read after ``flow/settings.mk`` (``SETTINGS_FILES``) and floorplan settings read after ``flow/floorplan_settings.tcl`` (``LAYOUT_VARIANT_SETTINGS``, which every layout script and the layout check read). A file of make variables maps each base target onto the variant's folder, as ``compact/compact.mk`` and ``grade/grade.mk`` do. Values that a variant may change are settings, not code: the outline, channels, pin positions, the placement density (0.60 by default) and the sites of room kept beside every register during placement (none by default). A variant sized on its placed area gives its target utilization to the layout checks (``LAYOUT_UTILIZATION``) and sets ``core_utilization_of placed``, and a variant that keeps another layout's pins names that layout's floorplan as ``LAYOUT_PIN_REFERENCE``. The release's layouts do not change with these settings, as the rebuilds of L8, K2 and L10 from a clean checkout show (runs/release.rst).
+
+Denser outlines need room beside the registers. At 65% utilization the rows beside the register clusters filled, and the tree builder drove its leaves with small buffers of fewer loads, twice as many as on the release. One site of room beside each register restored full-size leaves, and a density of 0.70 then kept the placed wire short (runs record of the compact variant, sections 3 and 4). ``make leakage`` gives the leakage at each corner of the kit, in a session of its own for each.

@@ -523,3 +523,75 @@ The figures below are those of sign-off run F15 on the sustained workload at 900
 ---------------
 
 The whole sign-off command on L10 gives SIGNOFF PASS on the bench with the repair of its status-read test (run F19), but the grade is not signed off against every target. The correlation targets are missed on the grade's own global route, with 27.6 ps between its slack and sign-off's, 60.3% of nets within 10% of their extracted capacitance and 80 of sign-off's 100 worst paths within 5% of their extracted delay (F15), and these too are targets of the flow, not of the views. The SRAM items of section 11 hold for the grade as for the releases.
+
+14 Compact variant
+==================
+
+The compact variant of release 1.1 is layout L16 (Design Specification, section 18), for the sixteen sites of the chip. Its function, ports, port budgets and clocks are release 1.1's at 800 MHz, and its outline, pin positions, clock tree and power are its own. ``make cmp-views`` writes and reads back its hand-off views in ``build/compact/views``, and ``make cmp-integration-figures`` measures the figures below in ``build/compact/integration``.
+
+14.1 Outline and pins
+---------------------
+
+The die is 201.744 x 218.160 um (44,012 um2), with the core 2.16 um inside each edge, against 241.056 x 218.160 um for releases 1.0 and 1.1. The ports keep their edges, layers and order, as the frozen check of run F21 shows against L8. The 114 stream pins keep L8's pattern on M5, 0.024 x 0.240 um at a 1.44 um pitch, moved west as one by 25.92 um: in_valid lies 9.420 um from the die's north-west corner, in_origin[11] at 75.660 um, out_valid at 94.428 um and out_last at 189.468 um, so a stream switch made for release 1.0 abuts the variant with its own pin pattern moved by the same distance. The 26 west pins keep the places of section 3, from ring_in 4.308 um below the north-west corner to scan_out[7]. The supply pins are straps on M9 at the pitch of section 7, 36 for VDD and 37 for VSS on the narrower die.
+
+14.2 Clock and port timing
+--------------------------
+
+core_clk runs at 1.25 ns, and the port budgets of section 4 are unchanged. The insertion delays below were measured on L16 with the extraction of run F21, as section 5.1 describes (rising edge, no derates, 0 ps transition at the pin). Scan shift mode gives the same figures.
+
++------------------------------------------------------------+----------+----------+----------+
+| Figure (ps), compact variant                               | SS       | TT       | FF       |
++============================================================+==========+==========+==========+
+| core_clk to its 10,832 flops, least early                  | 241.8    | 178.6    | 143.7    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, mean                                | 254.5    | 190.5    | 154.9    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, greatest late                       | 273.9    | 209.7    | 173.8    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 259.6    | 194.8    | 158.4    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 273.7    | 209.1    | 172.7    |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its 164 flops, least early                     | 57.4     | 43.7     | 36.0     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, mean                                | 60.3     | 45.9     | 37.8     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, greatest late                       | 63.3     | 48.0     | 39.5     |
++------------------------------------------------------------+----------+----------+----------+
+
+The core_clk figures lie about 30 ps above release 1.0's at SS, since the variant's tree has more upper levels (runs record of the variant, section 4), and the ring_clk figures about 16 ps below. The worst transition in the core_clk tree is 72.7 ps at SS and in the ring_clk tree 23.5 ps, within the 100 ps limit (own clock tree check of L16). The register skew of core_clk is 21.0 ps at SS, within the 30 ps allowance.
+
+14.3 Scan
+---------
+
+The chains were stitched anew on the variant's placement. Each holds 1,374 or 1,375 flops. Chain 0 passes from 1,210 core_clk flops through one lockup latch to the 164 ring_clk flops and ends on one of them, and the other seven chains hold core_clk flops only.
+
+14.4 Power
+----------
+
+The figures below are those of sign-off run F21 on the sustained workload at 800 MHz, with 2.5 mW assumed for each SRAM macro, and the leakage at SS of run Q1. All are estimates.
+
++------------------------------------+----------------------+----------------------+
+| Figure                             | Release 1.1 (F13)    | Compact variant      |
++====================================+======================+======================+
+| Power on the workload, one copy    | 53.70 mW             | 53.81 mW (F21)       |
++------------------------------------+----------------------+----------------------+
+| Of which in the SRAM macros        | 43.09 mW             | 43.09 mW             |
++------------------------------------+----------------------+----------------------+
+| Of which in the clock tree         | 2.53 mW              | 2.65 mW              |
++------------------------------------+----------------------+----------------------+
+| Leakage at TT, one copy            | 1.24 mW              | 1.23 mW              |
++------------------------------------+----------------------+----------------------+
+| Leakage at SS and 100 C, one copy  | 1.63 mW              | 1.59 mW (Q1)         |
++------------------------------------+----------------------+----------------------+
+| Sixteen copies, workload power     | 859 mW               | 861 mW               |
++------------------------------------+----------------------+----------------------+
+| Sixteen copies, leakage at SS      | 26.1 mW              | 25.5 mW              |
++------------------------------------+----------------------+----------------------+
+| Static IR drop, worst rail         | 1.95 mV (0.28%)      | 1.93 mV (0.275%)     |
++------------------------------------+----------------------+----------------------+
+
+14.5 Open items
+---------------
+
+The variant is not signed off. The whole sign-off command on L16 passes every check but the power goal, 53.81 mW against release 1.1's 53.70 mW, which stands in the pending list with its cause in the clock tree. Two correlation targets are missed on its own global route (57.5% of nets within 10% of their extracted capacitance, 97 of the 100 worst paths within 5%), and these are targets of the flow, not of the views. The SRAM items of section 11 hold for the variant as for the releases.

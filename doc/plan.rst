@@ -1022,13 +1022,13 @@ The grid keeps the straps, widths and pitches of section 10, so every cell row a
 18.7 Clock tree, timing and margins
 -----------------------------------
 
-The clock tree follows section 11, on a core 39 um narrower, and is built to the slew limit of 100 ps at SS as before. The variant takes over the grade's closure practice of section 17.3: every stage from placement times gate inputs one by one, the hold repair keeps off the nets of setup paths under 150 ps of slack in its first pass, ``make hold-cost`` is a check, and the scan chains are stitched anew into eight balanced chains. The variant starts from the grade's stage margins (150, 110, 50 and 50 ps), which were derived with the same timer, and derives its own from its runs.
+The clock tree follows section 11, on a core 39 um narrower, and is built to the slew limit of 100 ps at SS as before. The variant takes over the grade's closure practice of section 17.3: every stage from placement times gate inputs one by one, the hold repair keeps off the nets of setup paths under 150 ps of slack in its first pass, ``make hold-cost`` is a check, and the scan chains are stitched anew into eight balanced chains. The variant starts from the grade's stage margins (150, 110, 50 and 50 ps), which were derived with the same timer. Run M7 compared layout L16 with its sign-off run F21 endpoint by endpoint, as section 7 describes: the largest losses are 90.2 ps at placement, 49.5 ps after the tree and 33.9 ps at global route, which give margins of 100, 50 and 40 ps. L16 was built with the grade's margins, and the variant's next build takes M7's.
 
-Placement keeps one site of room on each side of every cell. Without it, the rows beside the register clusters filled at 65%, and the tree builder drove its leaves with BUFx4 cells of fewer loads where BUFx8 and BUFx12f did not fit: 560 clock buffers against 236 on L8, and a tree that would cost clock power that the goal of section 18.8 cannot spare (runs L12 and P7). With the room, the tree has 261 buffers.
+Placement keeps one site of room on each side of every register and aims at a density of 0.70 rather than the release's 0.60. Without the room, the rows beside the register clusters filled at 65%, and the tree builder drove its leaves with BUFx4 cells of fewer loads where BUFx8 and BUFx12f did not fit: 560 clock buffers against 236 on L8 (run L12). Room beside every cell cured that but lengthened the wires by a tenth. Room beside the registers alone keeps the leaves at full size, and the higher density then shortens the placed wire by 7% and the tree to 269 buffers (runs P9 and P10).
 
 Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin, and global route must show no overflow before detailed routing.
 
 18.8 Power
 ----------
 
-The variant's switching power differs from release 1.1's by its wires, clock tree and hold cells, since its logic, activity and macros are the same. Shorter wires across a narrower core lower the first two. A denser placement can need more hold cells, which the guarded hold repair places on branches and load pins rather than on shared segments. The goal is the workload power of release 1.1, 53.70 mW at TT, an estimate on the macros' typical views, as for the releases.
+The variant's switching power differs from release 1.1's by its wires, clock tree and hold cells, since its logic, activity and macros are the same. Shorter wires across a narrower core lower the first two. A denser placement can need more hold cells, which the guarded hold repair places on branches and load pins rather than on shared segments. The goal is the workload power of release 1.1, 53.70 mW at TT, an estimate on the macros' typical views, as for the releases. The variant's layout L16 draws 53.81 mW, 0.11 mW over the goal, all of it in the clock tree, whose upper levels carry a third more wire than L8's on the narrower outline (runs L13 to L16). The miss stands in the pending list.

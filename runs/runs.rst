@@ -97,6 +97,43 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 | F19 | sign-off of L10 on the repaired    | 8             | +107.9    | 0       | +10.9 | 0        | 0   | 8,714     |
 |     | bench, SIGNOFF PASS                |               |           |         |       |          |     |           |
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| S10 | synthesis, compact variant         | 8             | \-        | \-      | \-    | \-       | \-  | 7,394     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P5  | placement, compact, centred pins   | 8             | +147.0    | 0       | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L11 | compact, routed, ECO, fill, GDS    | 8             | +119.0    | 0       | +10.7 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P6  | placement, L8's pin pattern        | 8             | -58.8     | -149.1  | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L12 | compact, routed, small tree leaves | 8             | +124.1    | 0       | +10.2 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P7  | placement and tree, room beside    | 8             | +110.0    | 0       | \-    | \-       | \-  | \-        |
+|     | cells                              |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P8  | placement and tree, density 0.50   | 8             | +114.3    | 0       | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L13 | compact, room beside every cell    | 8             | +126.6    | 0       | +10.3 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F20 | sign-off of L13, power goal fails  | 8             | +126.5    | 0       | +10.3 | 0        | 0   | 8,728     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P9  | placement and tree, room beside    | 8             | +72.9     | 0       | \-    | \-       | \-  | \-        |
+|     | registers                          |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L14 | compact, room beside registers     | 8             | +138.5    | 0       | +10.8 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L15 | L14 with power recovery            | 8             | +132.1    | 0       | +10.4 | 0        | 0   | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P10 | placement and tree, density 0.70   | 8             | +96.5     | 0       | \-    | \-       | \-  | \-        |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| P11 | placement and tree, two sites of   | 8             | +166.6    | 0       | \-    | \-       | \-  | \-        |
+|     | room                               |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| L16 | compact, density 0.70, the         | 8             | +120.8    | 0       | +10.1 | 0        | 0   | \-        |
+|     | variant's layout                   |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F21 | sign-off of L16, SIGNOFF OPEN      | 8             | +120.9    | 0       | +10.2 | 0        | 0   | 8,730     |
+|     | (power)                            |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
@@ -136,6 +173,9 @@ The bench runs are listed apart, since they time the RTL in cycles.
 | B12 | grade, bench with the locked repair in F19's run:     | 8           | 5,370.2      | 9,809.0      |
 |     | lock, design, bench, coverage, mutants, gatesim       |             |              |              |
 +-----+-------------------------------------------------------+-------------+--------------+--------------+
+| B13 | compact variant, the same bench in F21's run: lock,   | 8           | 5,370.2      | 9,809.0      |
+|     | design, bench, coverage, mutants, gatesim             |             |              |              |
++-----+-------------------------------------------------------+-------------+--------------+--------------+
 
 S5, P3 and B2 are the continuous-integration run of commit 3ccbd31, which also proved the placed netlist equal to the RTL (1,731 of 1,731 points, run E1) and passed the early constraint checks on the placed layout (constrained, exceptions, sdc and taps, run X1). B2's mutation check caught 26 of 30 mutants over all modules and 17 of 20 in control logic; runs/bench.rst lists the survivors.
 
@@ -143,4 +183,4 @@ S6 is the synthesis of the frozen RTL with the layer table fitted to L2's extrac
 
 L5 and L6 were built from S6's netlist, as L4 was, to try the post-route ECO with sign-off's extractor (runs/post_route_eco.rst) and the hold repair of missed ends with the chain-end rule (runs/hold_and_chain_ends.rst). S7 is the synthesis of the RTL with the table fold, and L7, F9, L8 and the sign-off runs on L8 are recorded in runs/closure.rst. B3 to B6 are recorded in runs/bench.rst, R7 in runs/correlation.rst, and the layer residuals R8 and the stage-margin comparisons M1 to M4 in the flow documentation and plan section 7.
 
-F19 is the whole sign-off command on L10 after the repair of the status-read test was locked into the grade's bench, with B12 the bench's run in it. Its row in runs/signoff.csv, under the name enargite_enc_900, replaces the row of F15 and F18, which was recorded under the name enargite_enc_900-locked of the locked bench. F16 to F18 are the three parts of one ``make signoff`` from a clean checkout of commit 867fcde (runs/release.rst), with B10 the stand-in bench's run in it, and B11 the stand-in bench on L10's netlists. S9 to F15 are the 900 MHz grade, timed at 1.111 ns, with B9 its stand-in bench run, T9 to T12 its timing probes, M5 and M6 its stage-margin comparisons and C1 a rebuild of L8 and K2 with the grade's flow changes; runs/grade_900.rst records them. T1 to T8 traced the timer difference on L8 and the hold buffer on its worst path (runs/timer_and_hold_buffer.rst). S8 is the synthesis of the RTL of release 1.1, from which the ECO of L8 was derived, and K1, K2, F11 to F13, B7 and B8 are recorded in runs/eco1.rst. F12 and F13 are the two parts of one ``make signoff`` from a clean checkout.
+S10 to F21 are the compact variant at 800 MHz, with B13 the bench's run in F21, P7 to P11 scratch runs of the placement and tree stages, U1 and U2 its channel counts, T13 and T14 its timing and tree probes, M7 its stage-margin comparison and Q1 its leakage at each corner; runs/compact.rst records them. F19 is the whole sign-off command on L10 after the repair of the status-read test was locked into the grade's bench, with B12 the bench's run in it. Its row in runs/signoff.csv, under the name enargite_enc_900, replaces the row of F15 and F18, which was recorded under the name enargite_enc_900-locked of the locked bench. F16 to F18 are the three parts of one ``make signoff`` from a clean checkout of commit 867fcde (runs/release.rst), with B10 the stand-in bench's run in it, and B11 the stand-in bench on L10's netlists. S9 to F15 are the 900 MHz grade, timed at 1.111 ns, with B9 its stand-in bench run, T9 to T12 its timing probes, M5 and M6 its stage-margin comparisons and C1 a rebuild of L8 and K2 with the grade's flow changes; runs/grade_900.rst records them. T1 to T8 traced the timer difference on L8 and the hold buffer on its worst path (runs/timer_and_hold_buffer.rst). S8 is the synthesis of the RTL of release 1.1, from which the ECO of L8 was derived, and K1, K2, F11 to F13, B7 and B8 are recorded in runs/eco1.rst. F12 and F13 are the two parts of one ``make signoff`` from a clean checkout.

@@ -37,6 +37,25 @@ enargite_enc_900,setup_slack_ns,0.107855
 enargite_enc_900,synth_cells,60874
 enargite_enc_900,timed_endpoints,47333
 enargite_enc_900,wire_length_um,568671
+enargite_enc_compact,bench_block_cycles,5370.2
+enargite_enc_compact,bench_block_cycles_random,9629
+enargite_enc_compact,bench_block_cycles_worst,9809
+enargite_enc_compact,bench_code_cycles,267
+enargite_enc_compact,bench_count_cycles,291
+enargite_enc_compact,bench_sort_cycles,2341
+enargite_enc_compact,cell_area_um2,8730.29
+enargite_enc_compact,core_area_um2,42217.1
+enargite_enc_compact,die_area_um2,44012.5
+enargite_enc_compact,excepted_endpoints,172
+enargite_enc_compact,exceptions,12
+enargite_enc_compact,hold_slack_ns,0.010187
+enargite_enc_compact,max_delays_ns,1.25
+enargite_enc_compact,period_ns,1.25
+enargite_enc_compact,power_mw,53.8081
+enargite_enc_compact,setup_slack_ns,0.120919
+enargite_enc_compact,synth_cells,60630
+enargite_enc_compact,timed_endpoints,47329
+enargite_enc_compact,wire_length_um,526770
 enargite_enc_eco1,bench_block_cycles,5370.2
 enargite_enc_eco1,bench_block_cycles_random,9629
 enargite_enc_eco1,bench_block_cycles_worst,9809

@@ -6,64 +6,71 @@ valid/ready stream: move-to-front and zero-run coding, up to six code tables cho
 package-merge code lengths limited to 15 bits, and canonical codes. The block is one flat level on ASAP7 at
 800 MHz with nine SRAM macros. The chip carries sixteen copies.
 
-<img src="doc/images/routed_900.png" alt="Routed layout of the 900 MHz grade, run L10" width="420">
+<img src="doc/images/routed_compact.png" alt="Routed layout of the compact variant, run L16" width="300"> <img src="doc/images/routed.png" alt="Routed layout of release 1.0, run L8" width="356">
 
-Routed layout of the 900 MHz grade, run L10, drawn by `flow/picture_routed.tcl`: the symbol buffers on the
-west and east edges, the histogram memories and the table store below the north band of stream logic, and the
-sorter's four memories around the centre channel. `doc/images/routed.png` and `doc/images/placed.png` show
-release 1.0's layout L8, and `doc/images/eco_changes.png` marks on K2 the 319 cells that release 1.1's ECO
-added and the 499 nets whose wiring it changed (`make eco-picture`).
+Routed layouts of the compact variant (run L16, left, 201.7 x 218.2 um) and of release 1.0 (run L8, right,
+241.1 x 218.2 um) at the same scale, drawn by `flow/picture_routed.tcl`: the symbol buffers on the west and
+east edges, the histogram memories and the table store below the north band of stream logic, and the
+sorter's four memories around the centre channel. `doc/images/routed_900.png` shows the 900 MHz grade's
+layout L10, `doc/images/placed.png` release 1.0's placement, and `doc/images/eco_changes.png` marks on K2 the
+319 cells that release 1.1's ECO added and the 499 nets whose wiring it changed (`make eco-picture`).
 
 ## Status
 
-Three releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
+Four releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
 functional ECO on release 1.0's routed database: the RTL, model and testbench changes are patches in `eco/`,
 and `make eco` applies them to a copy and changes layout L8 by script, keeping every cell of L8 in place.
-Release 1.2 is the 900 MHz speed grade of release 1.1 for the DDR5-7200 controller bin: the same RTL,
-implemented again with core_clk at 1.111 ns in L8's outline and behind L8's pins (`make g900-NAME`, with
-`grade/` holding its settings and patches and `constraints/enargite_enc_900_func.sdc` its period).
+Release 1.2 is the 900 MHz speed grade of release 1.1 for the DDR5-7200 controller bin, implemented again in
+L8's outline and behind L8's pins (`make g900-NAME`, `grade/`). Release 1.3 is the compact variant of release
+1.1 at 800 MHz that the chip integrates sixteen times: the same RTL on a die of 44,012 um2 instead of 52,589,
+with L8's ports on the same edges in the same order (`make cmp-NAME`, `compact/`). The grade and the variant
+use release 1.1's bench with the locked repair of its status-read test (`grade/bench.patch`).
 
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12 and F16 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
 | 1.1 | f994334 | K2, the ECO of L8 | F13; F17 from a clean checkout | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
-| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F15 and F18 (clean checkout of 867fcde) on the locked bench | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19 | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.3 | c3c03c9 | L16, the compact variant | F21 | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
 
-F16 to F18 are one `make signoff` from a clean checkout of commit 867fcde: it rebuilt L8 and K2 byte for byte
-with the same sign-off figures, then built the grade and ran the whole sign-off command on its configuration,
-which includes the grade's locked limits and a frozen table on L8's outline, ports, pins and pin order. That
-run stayed open on a race in the status-read test of release 1.1's bench at 1.111 ns. The repair of that test
-(`grade/bench.patch`) is now locked into the grade's bench, and the whole sign-off command on L10 gives SIGNOFF
-PASS with 29 checks (F19, commit 12cbc53).
-The project's own checks pass on all three layouts but one: the correlation of the global-route estimate with
-the extraction misses its targets (L8: two of three; the grade: all three, the slack by 2.6 ps), listed in
-`signoff/pending`. No release is therefore **signed off** against every target. `runs/` records every run
-named below; `runs/release.rst` gives each release's run.
+The compact variant passes every check of the sign-off command but one goal: its workload power is 0.11 mW
+(0.2%) above release 1.1's, all of it in the clock tree, whose upper levels carry a third more wire on the
+narrower outline (runs/compact.rst, section 4). That item, and the correlation targets that the global-route
+estimate misses on each layout, stand in `signoff/pending`. The project's own checks pass otherwise. No
+release is therefore **signed off** against every target. `runs/` records every run named below, and
+`runs/release.rst` gives each release's run.
 
-The table gives each target against its measured figure for release 1.2, with release 1.1's where it differs.
+The table gives each target against its measured figure for release 1.3, with release 1.1's beside it.
 
-| Target | Specification | Release 1.2 (900 MHz grade) | Release 1.1 | Run |
+| Target | Specification | Release 1.3 (compact variant) | Release 1.1 | Run |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns (900 MHz); 1.25 ns for 1.0 and 1.1 | setup +107.9 ps, hold +10.9 ps, both modes, SS, TT and FF, extracted; zero setup slack at 1.003 ns | +107.2 ps, +10.6 ps at 1.25 ns | F15, T10, F13 |
-| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | same | F15 |
-| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | same | F15 |
-| Cells | about 60,000 | 60,874 synthesized (+0.4%); 64,711 logic, 1,205 hold and 263 clock tree cells routed | 60,630 synthesized | S9, L10 |
-| SLVT share | at most 35% of cells | 10.9% of the routed cells | 8.9% | L10 |
-| Leakage | reported (sixteen copies) | 1.25 mW at TT a copy, 20.1 mW for sixteen (estimate) | 1.24 mW | F15 |
-| Outline | L8's: die 241.056 x 218.160 um (at most 52,590 um2), ports, pins, pin order | frozen check on L8 passes | L8's | F15 |
-| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | same | L10 |
-| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 3 lockup latches, stitched anew, shifted in simulation | same counts | L10 |
-| Clock skew, core_clk registers | within the 30 ps allowance | 15.4 ps at SS | 22.7 ps | L10 |
-| Clock transition | 100 ps on clock paths, set by the constraints | 75.2 ps worst, at SS | 81.8 ps | L10 |
-| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.29% (estimate) | 0.28% | F15 |
-| DRC, LVS, routing | clean | pass | pass | F15 |
-| Power on the workload | reported | 57.5 mW at 900 MHz (estimate) | 53.7 mW at 800 MHz | F15 |
-| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | 3, all at macro address pins | hold6386 on 12 (L8) | L10 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | F19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (survivor 91 as before) | 30 of 30, 19 of 20; a second draw (seed 2) caught 24 of 30, and its ten survivors were neither proved equivalent nor caught by a test, so all stay listed as survivors (runs/b8_survivors.rst) | F19, B8 |
-| Net capacitance against extraction | 90% of nets over 20 um within 10% | 60.3%, missed | 61.3% (L8) | F15 |
-| Path delay against extraction | the 100 worst paths within 5% | 80 of sign-off's 100 worst, missed | 100 (L8) | F15 |
-| Global-route slack against sign-off | within 25 ps | 27.6 ps apart (+80.3 against +107.9 ps), missed | 47.6 ps (L8) | F15 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz); 1.111 ns for the grade | setup +120.9 ps, hold +10.2 ps, both modes, SS, TT and FF, extracted | +107.2 ps, +10.6 ps | F21, F13 |
+| Die area | at most 44,100 um2 (52,590 for 1.0 and 1.1) | 44,012 um2: die 201.744 x 218.160 um, core 197.424 x 213.840 um | 52,589 um2 | F21 |
+| Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 65.6% of the core (cells, taps and macros), 62.0% at the floorplan; 1.081 | 54.7%; 1.105 | F21 |
+| Ports and pin order | L8's on the same edges in the same order | frozen check on L8 passes; L8's north pin pattern moved 25.92 um west, west pins in place | L8's | F21, L16 |
+| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | same | L16 |
+| Power on the workload | at most 53.7 mW (release 1.1's) at TT | 53.81 mW, missed by 0.11 mW (estimate) | 53.70 mW | F21, F13 |
+| Leakage | at TT and at the hottest corner | 1.23 mW at TT, 1.59 mW at SS and 100 C; 19.7 and 25.5 mW for sixteen (estimates) | 1.24 and 1.63 mW | F21, Q1 |
+| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | same | F21 |
+| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | same | F21 |
+| Cells | about 60,000 | 60,630 synthesized; 66,943 placed, 8,730 um2; 1,852 hold and 291 clock tree cells | 60,630; 66,530, 8,705 um2; 1,417 and 253 | S10, F21, L16 |
+| SLVT share | at most 35% of cells | 8.1% of the routed cells | 8.9% | L16 |
+| Wire length, overflow | no global-route overflow | 526,770 um; no overflow | 571,881 um | F21, L16 |
+| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 1 lockup latch, stitched anew, shifted in simulation | 3 lockup latches | L16 |
+| Clock skew, core_clk registers | within the 30 ps allowance | 21.0 ps at SS | 22.7 ps | L16 |
+| Clock transition | 100 ps on clock paths, set by the constraints | 72.7 ps worst, at SS | 81.8 ps | L16 |
+| Clock insertion, core_clk mean at SS | reported | 254.5 ps | 224.8 ps (L8) | L16 |
+| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.275% (estimate) | 0.28% | F21 |
+| DRC, LVS, routing | clean | pass | pass | F21 |
+| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | none on the 100 worst | hold6386 on 12 (L8) | L16 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | F21 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (survivor 91 as before) | 30 of 30, 19 of 20; a second draw (seed 2) caught 24 of 30, and its ten survivors were neither proved equivalent nor caught by a test, so all stay listed as survivors (runs/b8_survivors.rst) | F21, B8 |
+| Net capacitance against extraction | 90% of nets over 20 um within 10% | 57.5%, missed | 61.3% (L8) | F21 |
+| Path delay against extraction | the 100 worst paths within 5% | 97 of sign-off's 100 worst, missed | 100 (L8) | F21 |
+| Global-route slack against sign-off | within 25 ps | 13.8 ps apart (+107.1 against +120.9 ps) | 47.6 ps (L8) | F21 |
+
+The 900 MHz grade (release 1.2, F19) meets 1.111 ns with +107.9 ps of setup and +10.9 ps of hold slack and
+draws 57.5 mW at 900 MHz; runs/release.rst gives its figures.
 
 ## Layout of the repository
 
@@ -77,6 +84,7 @@ The table gives each target against its measured figure for release 1.2, with re
 | `flow/` | technology set-up, stage settings and the layout stages |
 | `eco/` | release 1.1: the RTL, model and test patches, and the ECO's scripts |
 | `grade/` | release 1.2: the 900 MHz grade's settings, make targets and the repair of the bench's status-read test |
+| `compact/` | release 1.3: the compact variant's outline, channel, pin and placement settings and make targets |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
@@ -101,17 +109,24 @@ floorplan and scan targets, the equivalence of the placed netlist with the RTL, 
 early constraint checks on the placed layout.
 
 `make ci` also runs the same sign-off checks and the simulator's runs on the patched copy of release 1.1
-(`make eco-bench`, `make eco-sim`), and for the 900 MHz grade the sign-off checks (`make g900-bench`) and the
-grade's flow through placement with its layout check, equivalence and early checks.
+(`make eco-bench`, `make eco-sim`), and for the 900 MHz grade the sign-off checks (`make g900-bench`). It
+places three layouts: release 1.0, the 900 MHz grade and the compact variant, each through placement with its
+layout check, equivalence and early checks (`make place`, `make g900-place`, `make cmp-place` and the checks
+of each). The compact variant's RTL and bench are the grade's, and CI runs them at the grade's period only;
+the variant's own bench run at 1.25 ns is part of `make signoff` (B13 in run F21).
 
 `make signoff` rebuilds the level to GDS, runs the whole sign-off command with `--record` and then the
 project's own checks (`own-checks`, `scan-sim`, `reset-xcheck`, `correlation`). It then builds the ECO of
 release 1.1 (`make eco`), runs the command on `signoff/enargite_enc_eco1.toml` with `--record` and the own
 checks on the ECO layout (`eco-own-checks`, `eco-layout-check`, `eco-scan-sim`, `eco-reset-xcheck`,
-`eco-equiv`). Last it builds the 900 MHz grade, runs the command on `signoff/enargite_enc_900.toml` with
+`eco-equiv`). Then it builds the 900 MHz grade, runs the command on `signoff/enargite_enc_900.toml` with
 `--record`, the same own checks on the grade's layout, the routed layout check, the equivalence of its final
-netlist (`g900-equiv-final`) and `g900-hold-cost`. It takes about two hours and up to 36 GB. Commit `runs/signoff.csv` after it.
-`make eco-views` and `make g900-views` write and read back the hand-off views of K2 and L10, as `make views` does for L8, and every base target runs on the grade as `make g900-NAME`.
+netlist (`g900-equiv-final`) and `g900-hold-cost`. Last it does the same for the compact variant on
+`signoff/enargite_enc_compact.toml` (`cmp-signoff`, with `cmp-leakage` among its own checks). It takes about two
+and a half hours and up to 36 GB. Commit `runs/signoff.csv` after it.
+`make eco-views`, `make g900-views` and `make cmp-views` write and read back the hand-off views of K2, L10 and
+L16, as `make views` does for L8, and every base target runs on the grade as `make g900-NAME` and on the
+compact variant as `make cmp-NAME`.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
 the integration notes, `make stage-margins` compares each stage's endpoint slack with sign-off's, and `make layer-rc-fit FIT_RUN=NAME` fits the signal layers' RC
