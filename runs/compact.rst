@@ -93,6 +93,10 @@ The runs are listed below in the order they were made.
 | Q1     | make cmp-leakage on L16, and the same script on  | SS at 100 C: 1.592 against 1.628 mW; TT: 1.220   |
 |        | K2                                               | against 1.226 mW                                 |
 +--------+--------------------------------------------------+--------------------------------------------------+
+| T15    | L16 on F21's SS extraction, flow's timer         | Worst slack 0 at 1,129.2 ps, on                  |
+|        | aligned, the grade's constraints with core_clk   | u_selector.tf_wd[63]                             |
+|        | at 1,125 to 1,133 ps                             |                                                  |
++--------+--------------------------------------------------+--------------------------------------------------+
 
 2 Outline and channels (U1, P5, L11, U2)
 ========================================
@@ -229,6 +233,9 @@ Every other check passed in func and shift at SS, TT and FF, among them the die 
 | Worst clock slew at SS (own check)       | 81.8 ps                     | 72.7 ps                     |
 +------------------------------------------+-----------------------------+-----------------------------+
 | core_clk mean insertion at SS            | 224.8 ps (L8)               | 254.5 ps                    |
++------------------------------------------+-----------------------------+-----------------------------+
+| SS period at zero setup slack (run T15)  | About 1,143 ps, period less | 1,129.2 ps, about 886 MHz   |
+|                                          | slack                       |                             |
 +------------------------------------------+-----------------------------+-----------------------------+
 | Static IR drop, worst rail               | 0.28%                       | 0.275% (1.93 mV)            |
 +------------------------------------------+-----------------------------+-----------------------------+

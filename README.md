@@ -44,7 +44,7 @@ The table gives each target against its measured figure for release 1.3, with re
 
 | Target | Specification | Release 1.3 (compact variant) | Release 1.1 | Run |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz); 1.111 ns for the grade | setup +120.9 ps, hold +10.2 ps, both modes, SS, TT and FF, extracted | +107.2 ps, +10.6 ps | F21, F13 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz); 1.111 ns for the grade | setup +120.9 ps, hold +10.2 ps, both modes, SS, TT and FF, extracted; zero setup slack at 1.129 ns | +107.2 ps, +10.6 ps | F21, T15, F13 |
 | Die area | at most 44,100 um2 (52,590 for 1.0 and 1.1) | 44,012 um2: die 201.744 x 218.160 um, core 197.424 x 213.840 um | 52,589 um2 | F21 |
 | Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 65.6% of the core (cells, taps and macros), 62.0% at the floorplan; 1.081 | 54.7%; 1.105 | F21 |
 | Ports and pin order | L8's on the same edges in the same order | frozen check on L8 passes; L8's north pin pattern moved 25.92 um west, west pins in place | L8's | F21, L16 |
