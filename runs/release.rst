@@ -154,3 +154,17 @@ The repair of the status-read test, which the stand-in bench carried, was then l
 Its figures are those of F15 and F18: setup +107.9 ps and hold +10.9 ps over both modes at SS, TT and FF, 57.53 mW on the workload and 0.29% IR drop, both estimates. Its bench run (B12) passed every run and gave 98.6% of lines, 98.3% of branches, 30 of 30 mutants and 19 of 20 in control logic (survivor 91 as before), and the netlist runs passed 22 of 22 items. The project's own checks passed on the same build as in F18, except correlation. Its row in runs/signoff.csv, named enargite_enc_900, replaces the row of the locked bench.
 
 The open items of release 1.2 are the three correlation targets on the grade's own global route (27.6 ps against 25, 60.3% of nets, 80 of 100 paths), and the estimates that rest on the macros' typical-only views.
+
+4 Release 1.3
+=============
+
+Release 1.3 is commit c3c03c9, the compact variant of release 1.1 at 800 MHz for the sixteen copies on the chip (Design Specification, section 18): release 1.1's RTL on a die of 201.744 x 218.160 um (44,012 um2), with the ports of L8 on the same edges in the same order, as layout L16. Runs F22 to F25 were one ``make signoff`` in a clean clone of that commit with an empty build folder (137 minutes). The lock check was not applicable in F22 and F23, which found no lock folder beside the clone, and it ran and passed in F24 and F25 after a link to the lock folder was placed there during F22's own checks. ``signoff lock`` passes in the working checkout. The run gave these verdicts, as the make target lists them::
+
+    F22  SIGNOFF PASS enargite_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    F23  SIGNOFF PASS enargite_enc_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    F24  SIGNOFF PASS enargite_enc_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F25  SIGNOFF OPEN enargite_enc_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Releases 1.0, 1.1 and 1.2 came out as before: L8, K2 and L10 byte for byte (final DEF md5 e8b5e4c3..., 9e709127... and b88abe7f...), with the sign-off figures of F10, F13 and F19. L16 came out byte for byte as in the working tree (md5 e94c078b...), with F21's figures, and runs/signoff.csv after the run equals the committed file, rows of F21 included. The whole sign-off command passed every check of the variant but the power goal, 53.81 mW against release 1.1's 53.70 mW, which stands in the pending list with its cause in the clock tree. The project's own checks of the variant passed, except two of the three correlation targets: VT share, outline and utilization, the clock tree in both modes at each corner, scan-sim, reset-xcheck, the routed layout check with the pin comparison against L8, the equivalence of the final netlist, hold-cost and leakage at each corner. The variant's run record gives the runs that led to it and its figures beside release 1.1's.
+
+``make cmp-views`` built the hand-off views of L16 and read each back (run record, section 7). The open items of release 1.3 are the power goal (0.11 mW over), two correlation targets on the variant's own global route (57.5% of nets, 97 of 100 paths), the stage margins of M7, derived but not yet used for a build, and the estimates that rest on the macros' typical-only views.

@@ -28,12 +28,13 @@ use release 1.1's bench with the locked repair of its status-read test (`grade/b
 
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
-| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12 and F16 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.1 | f994334 | K2, the ECO of L8 | F13; F17 from a clean checkout | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
-| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19 | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.3 | c3c03c9 | L16, the compact variant | F21 | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
+| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12, F16 and F22 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.1 | f994334 | K2, the ECO of L8 | F13; F17 and F23 from clean checkouts | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
+| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F24 from a clean checkout | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.3 | c3c03c9 | L16, the compact variant | F21; F25 from a clean checkout | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
 
-The compact variant passes every check of the sign-off command but one goal: its workload power is 0.11 mW
+One `make signoff` from a clean checkout of c3c03c9 (F22 to F25, 137 minutes) rebuilt L8, K2, L10 and L16 byte
+for byte with the verdicts of the table. The compact variant passes every check of the sign-off command but one goal: its workload power is 0.11 mW
 (0.2%) above release 1.1's, all of it in the clock tree, whose upper levels carry a third more wire on the
 narrower outline (runs/compact.rst, section 4). That item, and the correlation targets that the global-route
 estimate misses on each layout, stand in `signoff/pending`. The project's own checks pass otherwise. No
