@@ -9,7 +9,7 @@ FUNC_SDC      = constraints/$(TOP)_func.sdc
 SHIFT_SDC     = constraints/$(TOP)_shift.sdc
 CONSTRAINTS   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SIGNOFF_TOML  = signoff/$(TOP).toml
-SIGNOFF_CORES = 3
+SIGNOFF_CORES = 8
 
 # A variant of the flow adds its own settings file after the release's,
 # and a layout variant its floorplan settings, which every layout
