@@ -24,8 +24,10 @@ set block [ord::get_db_block]
 # The tree builder would give the macros a tree of their own, balanced
 # apart from the registers. Their clock pins are taken off before the
 # tree and hung on the register tree after it, so that the histogram and
-# merge loops see the same clock at both ends.
+# merge loops see the same clock at both ends. Where a clock gate drives
+# a macro's pin alone, the gate's clock input is taken off instead.
 set macro_clocks {}
+set gate_clocks  {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -35,15 +37,22 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne "" && [get_property $pin is_register_clock]} {
+    if {$pin eq "" || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set gate [macro_clock_gate $iterm]
+    if {$gate eq ""} {
       lappend macro_clocks [list $iterm [$iterm getNet]]
+    } else {
+      set gate_clock [clock_gate_clock_iterm $gate]
+      lappend gate_clocks [list $gate_clock [$gate_clock getNet] $inst]
     }
   }
 }
-if {[llength $macro_clocks] == 0} {
+if {[llength $macro_clocks] + [llength $gate_clocks] == 0} {
   error "cts: no macro clock pin found"
 }
-foreach entry $macro_clocks {
+foreach entry [concat $macro_clocks $gate_clocks] {
   [lindex $entry 0] disconnect
 }
 
@@ -234,6 +243,64 @@ foreach entry $macro_clocks {
   $iterm connect $clock_net
   puts [format "cts: %-24s on a copy of %-28s %6.1f um away" [$macro getName] [$leaf getName] $best_distance]
 }
+# ------------------------------------------------------------------
+# Macro clock gates on the register tree
+# ------------------------------------------------------------------
+
+# Each gate takes a copy of a buffer of the tree, found from the leaf
+# that stands nearest the gate, macro_gate_tree_level levels up. The copy
+# sits beside that buffer on the same input net. One level up, the
+# gate's own delay stands in for the leaf's, so that the macro's clock
+# arrives with the registers of the leaf.
+proc tree_buffer_above {driver levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+        set input $iterm
+      }
+    }
+    set above [net_driver [$input getNet]]
+    if {$above eq "" || ![is_buffer_master [[$above getInst] getMaster]]} {
+      break
+    }
+    set driver $above
+  }
+  return $driver
+}
+
+foreach entry $gate_clocks {
+  lassign $entry iterm root macro
+  set gate [$iterm getInst]
+  lassign [nearest_leaf $root $iterm] best best_distance
+  set source [tree_buffer_above $best $macro_gate_tree_level]
+
+  set buffer [$source getInst]
+  set master [$buffer getMaster]
+  set name   [string map {. _} [$macro getName]]
+  set copy   [odb::dbInst_create $block $master clock_gate_buffer_$name]
+  lassign [$buffer getLocation] x y
+  $copy setLocation $x $y
+  $copy setOrient [$buffer getOrient]
+  $copy setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block clock_gate_net_$name]
+  $clock_net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    set copy_pin [$copy findITerm [[$buffer_pin getMTerm] getName]]
+    if {[$buffer_pin getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$buffer_pin getIoType] eq "INPUT"} {
+      $copy_pin connect [$buffer_pin getNet]
+    } else {
+      $copy_pin connect $clock_net
+    }
+  }
+  $iterm connect $clock_net
+  puts [format "cts: %-24s gate %-32s on a copy of %-28s %6.1f um from leaf %s" \
+    [$macro getName] [$gate getName] [$buffer getName] $best_distance [[$best getInst] getName]]
+}
+
 set clock_cells [mark_new_instances $before clock_tree]
 puts "cts: $clock_cells clock tree cells"
 

@@ -130,6 +130,20 @@ set place_density            0.60
 set place_register_padding   0
 
 # ------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------
+
+# Where a clock gate drives a macro's clock pin alone: whether the gate
+# is placed at that pin, and how many levels above the register leaf
+# nearest it the gate hangs on the tree (0: on the leaf)
+set macro_gate_at_pin        0
+set macro_gate_tree_level    0
+
+# Cell that each such gate is sized to when it is placed (empty: as
+# synthesized)
+set macro_gate_master        ""
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

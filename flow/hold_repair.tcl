@@ -53,6 +53,39 @@ proc macro_clock_pins {} {
   return $pins
 }
 
+# Clock gate that drives a macro clock pin alone, or "" where the pin
+# hangs on the tree
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */[[[$other getInst] getMaster] getName]] 0]
+    if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Clock input of a clock gate
+proc clock_gate_clock_iterm {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set lib_pin [lindex [get_lib_pins -quiet */[[$gate getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
+      return $iterm
+    }
+  }
+  error "no clock input on clock gate [$gate getName]"
+}
+
 # The repair on global routes buffers only the ends that miss its
 # margins, and these are wider by the allowance below, because the
 # global-route estimate of hold slack spreads against the routed

@@ -6,6 +6,7 @@ set flow_dir   [file dirname [file normalize [info script]]]
 set layout_dir $::env(LAYOUT_DIR)
 set tech_dir   $::env(LAYOUT_TECH_DIR)
 source $flow_dir/floorplan_settings.tcl
+source $flow_dir/hold_repair.tcl
 source $tech_dir/tech.tcl
 source $tech_dir/settings.tcl
 set_thread_count $::env(LAYOUT_THREADS)
@@ -100,13 +101,41 @@ global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 # ------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------
+
+# A gate that drives a macro's clock pin alone is sized and moved onto
+# that pin, where the settings ask for it, and the legalizer then puts
+# it on the nearest free site. Its gated net is then a stub of a few
+# microns.
+set block [ord::get_db_block]
+if {$macro_gate_at_pin} {
+  set moved 0
+  foreach pin [macro_clock_pins] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set gate  [macro_clock_gate $iterm]
+    if {$gate eq ""} {
+      continue
+    }
+    if {$macro_gate_master ne ""} {
+      replace_cell [$gate getName] $macro_gate_master
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x - [[$gate getMaster] getWidth] / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  puts "place: $moved macro clock gates moved to their macro's clock pin"
+}
+
+# ------------------------------------------------------------------
 # Electrical repair and legalizing
 # ------------------------------------------------------------------
 
 # The hold room strips have kept global placement sparse in front of the
 # macro pins. They go now, because the taps inside them fail the
 # legality check, and the repairs after the clock tree need the room.
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
