@@ -175,15 +175,16 @@ signoff-level: layout
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade and the
-# compact variant, one after the other, since each whole run needs most
-# of the memory.
+# Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade, the
+# compact variant and the low-power variant, one after the other, since
+# each whole run needs most of the memory.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g900-signoff || status=1; \
 	$(MAKE) --no-print-directory cmp-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -243,28 +244,30 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The RTL checks of both releases and of the 900 MHz grade, and for the
-# release, the grade and the compact variant, which shares the grade's
-# RTL and bench, the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early constraint checks.
+# The RTL checks of every release and of the low-power variant, with
+# the variant's macro clock check, and for release 1.0 and the variant
+# the flow through placement with its own checks, the equivalence of the
+# placed netlist and the early constraint checks. The compact variant
+# shares the grade's RTL and bench, and the placements of the grade and
+# of the compact variant run in make signoff only.
 ci: bench sim
 	$(MAKE) eco-bench
 	$(MAKE) eco-sim
 	$(MAKE) g900-bench
+	$(MAKE) lp-bench
+	$(MAKE) lp-sim
+	$(MAKE) lp-clock-duty
+	$(MAKE) lp-clock-duty-mutant
 	$(MAKE) cell-list
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) g900-place
-	$(MAKE) g900-layout-check
-	$(MAKE) g900-equiv
-	$(MAKE) g900-early
-	$(MAKE) cmp-place
-	$(MAKE) cmp-layout-check
-	$(MAKE) cmp-equiv
-	$(MAKE) cmp-early
+	$(MAKE) lp-place
+	$(MAKE) lp-layout-check
+	$(MAKE) lp-equiv
+	$(MAKE) lp-early
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
@@ -294,5 +297,6 @@ clean-synth:
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include lp/lp.mk
 include tools/survivors.mk
 include verif/verif.mk
