@@ -57,6 +57,10 @@ SIM_RUN        = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(SIM_SEED) -
 SIM_RANDOM_RUN = $(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(3) --two-state=random:$(3) \
                  --two-state-module $(TOP) --threads $(SIM_THREADS) -DENC_TB_STORE_PROBE $(2) +period_ns=$(BENCH_PERIOD_NS)
 
+# Options that dump every signal of a run, arrays included, to the
+# value change file $(1)
+SIM_DUMP       = -vcd $(1) +vcd_arrays
+
 # A gate-level bench on the routed netlist, four-state from X, with the
 # options of tools/netlist_sim.f. $(1) is the file list, $(2) the
 # bench's top and $(3) its plusargs.
