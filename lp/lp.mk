@@ -112,3 +112,33 @@ lp-signoff: $(LP_DESIGN)
 	exit $$status
 
 include lp/clock_duty.mk
+
+# ------------------------------------------------------------------
+# Power table of release 1.3
+# ------------------------------------------------------------------
+
+# Power by group, macro clock duty and register banks of the compact
+# layout from its last whole sign-off run, with the share of cycles in
+# which each register takes a new value from a dump of release 1.1's
+# workload run.
+POWER_TABLE_DIR    = build/power-table
+POWER_TABLE_SOURCE = build/signoff/$(TOP)_compact
+
+.PHONY: lp-power-table
+
+lp-power-table: SIM_DESIGN = $(ECO_DESIGN)
+lp-power-table: $(ECO_DESIGN)
+	@mkdir -p $(POWER_TABLE_DIR)
+	python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); \
+	  print("\n".join(d["files"] + ["rtl/models/" + m + ".sv" for m in d["macros"]] + d["bench"]["files"]))' \
+	  > $(POWER_TABLE_DIR)/files.f
+	$(call SIM_RUN,$(POWER_TABLE_DIR)/files.f,+test=workload +cases=$(ECO_SRC)/tests/cases) \
+	  $(call SIM_DUMP,$(POWER_TABLE_DIR)/workload.vcd) > $(POWER_TABLE_DIR)/workload_sim.log 2>&1
+	grep -q 'BENCH PASS' $(POWER_TABLE_DIR)/workload_sim.log
+	python3 scripts/register_shares.py --vcd $(POWER_TABLE_DIR)/workload.vcd \
+	  --instances $(POWER_TABLE_SOURCE)/power/instances.tsv --out $(POWER_TABLE_DIR)/register_shares.tsv
+	rm -f $(POWER_TABLE_DIR)/workload.vcd
+	python3 scripts/power_table.py --instances $(POWER_TABLE_SOURCE)/power/instances.tsv \
+	  --report $(POWER_TABLE_SOURCE)/report.json --activity $(POWER_TABLE_SOURCE)/activity/activity.tcl \
+	  --limits $(CMP_LIMITS) --macro-lib $(POWER_TABLE_SOURCE)/power/macro*.lib \
+	  --shares $(POWER_TABLE_DIR)/register_shares.tsv --out $(POWER_TABLE_DIR)
