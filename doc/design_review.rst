@@ -477,3 +477,88 @@ The compact variant (Design Specification, section 18) was reviewed by a reader 
 |        | section 18.3 said every      |           |                              |            |                  |
 |        | sorter memory faces.         |           |                              |            |                  |
 +--------+------------------------------+-----------+------------------------------+------------+------------------+
+
+
+7 Review of the low-power variant
+=================================
+
+The low-power variant (Design Specification, section 19) was reviewed by a reader who had no part in it and who got the requirements, the specification with its power plan, the interface specification, the variant's RTL patch, flow settings and duty check, and the reports of layout L19 and its sign-off run F26, and ran no layout or sign-off. The cases that held no fault were the enable's setup at SS (238 to 873 ps of slack on L19, the histogram loop with 229 ps on one gated clock), the symbol buffers' bank change, whose enables and read bank register are unchanged, a read used after ce falls, the first access after each reset, scan shift and capture with the gates open, insertion and hold at the macro pins (memory clock pins at 249.6 to 281.5 ps against registers at 255.6 to 273.6 ps at SS, 25.9 ps of hold at FF), the power check's activity on the gated nets, which toggle exactly at each memory's duty, and the arithmetic of sections 19.2 and 19.3. The faults found are below, each with its fix.
+
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| ID     | Failing case                   | Severity  | Fix                          | Status   | Covered by       |
++========+================================+===========+==============================+==========+==================+
+| DR-47  | Nothing bounded how often each | Medium    | make lp-clock-duty holds     | Fixed    | make lp-clock-   |
+|        | memory's ce is high. A mutant  |           | each macro's clock duty on   |          | duty, make lp-   |
+|        | that ties symbol_position[0]   |           | the workload run to its      |          | clock-duty-      |
+|        | high in the counter's read     |           | measured share plus one      |          | mutant           |
+|        | enable of u_hist1 passes the   |           | percentage point, and the    |          |                  |
+|        | locked bench, make lp-clock-   |           | mutant target runs this      |          |                  |
+|        | duty and the power goal. It    |           | read-enable mutant and       |          |                  |
+|        | raises u_hist1's clock duty    |           | expects u_hist1 flagged. A   |          |                  |
+|        | from 49.18% to 52.96% on the   |           | mutant that adds less than   |          |                  |
+|        | workload, about 0.08 mW, since |           | one point of duty still      |          |                  |
+|        | u_hist1 is written in most of  |           | passes.                      |          |                  |
+|        | the cycles in which the mutant |           |                              |          |                  |
+|        | adds a read.                   |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-48  | The own mutant target tied the | Low       | One enable-held-high mutant  | Fixed    | make lp-clock-   |
+|        | enable high in one of the five |           | per wrapper module, each     |          | duty-mutant      |
+|        | wrapper modules, so a monitor  |           | expected to be flagged at    |          |                  |
+|        | bound to the wrong port of     |           | exactly its instances.       |          |                  |
+|        | another module would go        |           |                              |          |                  |
+|        | unseen.                        |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-49  | Section 19.3 put measure 2 at  | Low       | Sections 19.3 and 19.5 give  | Fixed    | Run Q2           |
+|        | about 2.3 mW on banks holding  |           | 2.0 and 1.8 mW. The ranking  |          |                  |
+|        | 2.5 mW. The banks of the table |           | and the decision stand.      |          |                  |
+|        | that take a new value in under |           |                              |          |                  |
+|        | 5% of the cycles hold 2.03 mW, |           |                              |          |                  |
+|        | which gives about 1.8 mW at a  |           |                              |          |                  |
+|        | clock duty of 10%.             |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-50  | Section 19.6 gave the upper    | Low       | Section 19.6 states both     | Fixed    | Runs T16, Q2     |
+|        | tree as 0.38 mW where the      |           | bases: 0.38 mW for the cells |          |                  |
+|        | table of section 19.2 gives    |           | that drive upper nets with   |          |                  |
+|        | 0.318 mW for the same run.     |           | the five gates in (run T16), |          |                  |
+|        |                                |           | 0.32 mW for the root and     |          |                  |
+|        |                                |           | upper buffers alone.         |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-51  | Section 19.7 quoted the cells' | Low       | Each figure names its        | Fixed    | Runs F26, Q3     |
+|        | leakage by the flow's figure   |           | source. The flow's leakage   |          |                  |
+|        | and section 19.3 by sign-      |           | is scaled to sign-off's      |          |                  |
+|        | off's, and the flow's reads    |           | basis for the estimate of    |          |                  |
+|        | about 17% low (0.095 against   |           | L20, and the gate slew is    |          |                  |
+|        | 0.114 mW on L19). Hold cell    |           | the final layout's, 83.9 ps  |          |                  |
+|        | counts and the gate's output   |           | at SS.                       |          |                  |
+|        | slew were quoted from the      |           |                              |          |                  |
+|        | flow's count and the tree      |           |                              |          |                  |
+|        | stage.                         |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-52  | L17 to L20, F26 and T16 had no | Low       | runs/lp.rst records them,    | Fixed    | runs/lp.rst      |
+|        | run record, and L20's figures  |           | and the layout is rebuilt    |          |                  |
+|        | came from a scratch build.     |           | from the committed settings  |          |                  |
+|        |                                |           | by make signoff.             |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-53  | The whole saving of measure 1  | Low       | Sections 19.1 and 19.3 state | Stated   | Run Q2           |
+|        | rests on the macros' typical   |           | that the saving is an        |          |                  |
+|        | Liberty, which charges 1.345   |           | estimate on this model.      |          |                  |
+|        | pJ on every clock edge         |           |                              |          |                  |
+|        | whatever ce_in is. A compiled  |           |                              |          |                  |
+|        | SRAM draws little clock energy |           |                              |          |                  |
+|        | while its enable is low.       |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-54  | A stuck-at-0 fault on a macro  | Low       | None in release 1.4, which   | Listed   | Section 19.4     |
+|        | gate's enable cannot be seen   |           | keeps release 1.0's practice |          |                  |
+|        | by scan, since scan_mode opens |           | of scan_mode as the test     |          |                  |
+|        | every gate in shift and        |           | enable. Section 19.4 states  |          |                  |
+|        | capture, while the macro then  |           | the loss of coverage.        |          |                  |
+|        | gets no clock in functional    |           |                              |          |                  |
+|        | operation.                     |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+
+| DR-55  | Section 19.2 said the intake   | Low       | Wording fixed.               | Fixed    | Run Q2           |
+|        | writes a symbol buffer at one  |           |                              |          |                  |
+|        | symbol a cycle. It writes one  |           |                              |          |                  |
+|        | word of four symbols, which    |           |                              |          |                  |
+|        | the duties of 12.2% and 10.4%  |           |                              |          |                  |
+|        | fit.                           |           |                              |          |                  |
++--------+--------------------------------+-----------+------------------------------+----------+------------------+

@@ -1032,3 +1032,213 @@ Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, w
 ----------
 
 The variant's switching power differs from release 1.1's by its wires, clock tree and hold cells, since its logic, activity and macros are the same. Shorter wires across a narrower core lower the first two. A denser placement can need more hold cells, which the guarded hold repair places on branches and load pins rather than on shared segments. The goal is the workload power of release 1.1, 53.70 mW at TT, an estimate on the macros' typical views, as for the releases. The variant's layout L16 draws 53.81 mW, 0.11 mW over the goal, all of it in the clock tree, whose upper levels carry a third more wire than L8's on the narrower outline (runs L13 to L16). The miss stands in the pending list.
+
+
+19 Low-power variant
+====================
+
+19.1 Scope
+----------
+
+The chip carries sixteen copies of release 1.3, so a milliwatt saved in the encoder saves 16 mW on the chip. The low-power variant is the function of release 1.1 at 800 MHz on the outline and pins of release 1.3, with a tenth less workload power than release 1.1 (at most 48.3 mW against 53.70 mW in run F13) and no more leakage (at most 1.24 mW at TT). Every block gives the same output in the same cycles as release 1.1, so the cycle figures of section 3.4 hold unchanged (5,370.2 cycles a block on the workload, 9,809 on the worst case). The interface, the resets and the modes are those of release 1.1. Scan shift and capture run with every clock gate open, since each gate's test enable is scan_mode.
+
+The variant's RTL is release 1.1's with a power patch applied to a copy, as for the ECO, and it is built by the compact variant's flow in its own folder (``make lp-NAME`` runs the target NAME for the variant). Its floorplan settings read the compact variant's first, so the outline, channels, macro places and pins are those of release 1.3, and the sign-off configuration's frozen check holds the ports, pin shapes, pin order and outline against layout L16. Releases 1.0 to 1.3 keep their RTL, settings and layouts.
+
+19.2 Power of release 1.3
+-------------------------
+
+Sign-off's power check takes the activity of the bench's workload run on the final netlist, the cells' Liberty power at TT and the macros' typical Liberty with 2.5 mW of static power added for each macro, so every figure in this section is an estimate. The table gives the power of layout L16 by group, from the instance table of run F21 (``scripts/power_table.py``).
+
++------------------------------------------------+---------+----------+---------+
+| Group                                          | Cells   | mW       | Share   |
++================================================+=========+==========+=========+
+| Macros, static power assumed by the            | 9       | 22.500   | 41.8%   |
+| specification                                  |         |          |         |
++------------------------------------------------+---------+----------+---------+
+| Macros, clock pin energy                       |         | 19.368   | 36.0%   |
++------------------------------------------------+---------+----------+---------+
+| Macros, other dynamic power and leakage        |         | 1.220    | 2.3%    |
++------------------------------------------------+---------+----------+---------+
+| Registers, u_sorter                            | 5,614   | 3.333    | 6.2%    |
++------------------------------------------------+---------+----------+---------+
+| Registers, u_intake                            | 2,368   | 1.563    | 2.9%    |
++------------------------------------------------+---------+----------+---------+
+| Registers, u_emitter                           | 1,013   | 0.985    | 1.8%    |
++------------------------------------------------+---------+----------+---------+
+| Registers, u_selector                          | 889     | 0.728    | 1.4%    |
++------------------------------------------------+---------+----------+---------+
+| Registers, u_table, u_counter, u_ring and      | 1,113   | 0.553    | 1.0%    |
+| others                                         |         |          |         |
++------------------------------------------------+---------+----------+---------+
+| Clock tree, leaf buffers                       | 247     | 2.336    | 4.3%    |
++------------------------------------------------+---------+----------+---------+
+| Clock tree, root and upper levels              | 35      | 0.318    | 0.6%    |
++------------------------------------------------+---------+----------+---------+
+| Clock tree, macro clock buffers                | 9       | 0.125    | 0.2%    |
++------------------------------------------------+---------+----------+---------+
+| Clock gates                                    | 5       | 0.023    | 0.0%    |
++------------------------------------------------+---------+----------+---------+
+| Logic                                          | 49,390  | 0.416    | 0.8%    |
++------------------------------------------------+---------+----------+---------+
+| Port, repair and scan enable buffers           | 4,393   | 0.329    | 0.6%    |
++------------------------------------------------+---------+----------+---------+
+| Hold buffers                                   | 1,867   | 0.011    | 0.0%    |
++------------------------------------------------+---------+----------+---------+
+| Total (leakage 1.234 mW of it)                 |         | 53.808   | 100%    |
++------------------------------------------------+---------+----------+---------+
+
+The macros draw 43.09 of the 53.81 mW. Of that, 22.5 mW is the assumed static power, and 19.4 mW is the energy that each macro's Liberty charges at its clock pin on every edge, 1.345 pJ on the rise and on the fall whether ce_in is high or not. Every macro clock runs in every cycle in releases 1.0 to 1.3. The next table gives, from the same workload run, the share of cycles in which each macro's ce is high, and the clock power that each macro would draw with its clock running only in those cycles.
+
++----------------+----------+------------+--------------+-----------+
+| Macro          | ce high  | Clock now  | Clock in ce  | Saving    |
+|                |          | (mW)       | cycles (mW)  | (mW)      |
++================+==========+============+==============+===========+
+| u_symbuf0      | 12.2%    | 2.152      | 0.262        | 1.890     |
++----------------+----------+------------+--------------+-----------+
+| u_symbuf1      | 10.4%    | 2.152      | 0.225        | 1.927     |
++----------------+----------+------------+--------------+-----------+
+| u_hist0        | 49.2%    | 2.152      | 1.059        | 1.093     |
++----------------+----------+------------+--------------+-----------+
+| u_hist1        | 49.2%    | 2.152      | 1.058        | 1.094     |
++----------------+----------+------------+--------------+-----------+
+| u_table.u_ram  | 66.1%    | 2.152      | 1.422        | 0.730     |
++----------------+----------+------------+--------------+-----------+
+| u_leaf         | 4.2%     | 2.152      | 0.089        | 2.063     |
++----------------+----------+------------+--------------+-----------+
+| u_pkg0         | 2.0%     | 2.152      | 0.043        | 2.109     |
++----------------+----------+------------+--------------+-----------+
+| u_pkg1         | 1.9%     | 2.152      | 0.041        | 2.111     |
++----------------+----------+------------+--------------+-----------+
+| u_merge        | 1.5%     | 2.152      | 0.033        | 2.119     |
++----------------+----------+------------+--------------+-----------+
+| Total          |          | 19.368     | 4.233        | 15.135    |
++----------------+----------+------------+--------------+-----------+
+
+The intake writes a symbol buffer one word of four symbols at a time, in its zero-run coded form, and the emitter reads it a word at a time, so each buffer is accessed in about a tenth of the cycles. The sorter's memories are accessed only in the sort phase, 2,341 cycles of a block on the workload and fewer with the ping-pong overlap, and each in under 5% of the cycles. The histograms and the table store are busy through the count and emit phases.
+
+The registers draw 7.16 mW, nearly all of it in their clock pins, which toggle in every cycle unless a clock gate stops them. The five clock gates of release 1.0 already stop the recency list, the counter's flags, the selector's sums and the sorter's engine outside their phases. The next table gives the largest register banks, their power and the share of cycles in which each takes a new value (a lower bound of the share in which its enable is high).
+
++----------------------------------+---------+---------+-----------+------------+
+| Register bank                    | Flops   | mW      | Clock     | Takes a    |
+|                                  |         |         | runs      | new value  |
++==================================+=========+=========+===========+============+
+| u_intake.recency                 | 2,048   | 1.226   | 63.4%     | 31.3%      |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.leaf_wd                 | 256     | 0.243   | 100%      | 0.7%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.pkg_data_q              | 256     | 0.239   | 100%      | 2.0%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.u_code.rows             | 240     | 0.233   | 100%      | 1.8%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.u_scan.assembly         | 240     | 0.231   | 100%      | 2.1%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.u_scan.u_insert.entry   | 208     | 0.199   | 100%      | 1.8%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.u_limit.limit_count     | 195     | 0.183   | 100%      | 0.3%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_emitter.u_packer.slot_data     | 192     | 0.182   | 100%      | 3.1%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_emitter.u_packer.entry_data    | 192     | 0.182   | 100%      | 41.0%      |
++----------------------------------+---------+---------+-----------+------------+
+| u_selector.blk_select            | 96      | 0.168   | 100%      | 0.1%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_sorter.u_depth.chosen          | 144     | 0.138   | 100%      | 0.4%       |
++----------------------------------+---------+---------+-----------+------------+
+| u_table.row_256 and row_257      | 228     | 0.218   | 100%      | 0.0%       |
++----------------------------------+---------+---------+-----------+------------+
+| The other 440 banks              | 6,701   | 3.720   |           |            |
++----------------------------------+---------+---------+-----------+------------+
+| All registers                    | 10,996  | 7.162   |           |            |
++----------------------------------+---------+---------+-----------+------------+
+
+19.3 Power plan
+---------------
+
+The measures are ranked by their estimated saving on the workload at TT. The variant needs 5.5 mW against release 1.3's 53.81 mW.
+
++------+--------------------------+----------------+--------------------------+----------------------+
+| Rank | Measure                  | Estimated      | Timing cost              | Test and equivalence |
+|      |                          | saving (mW)    |                          |                      |
++======+==========================+================+==========================+======================+
+| 1    | A clock gate in each     | 15.1 less the  | The enable path ends at  | Locked bench with    |
+|      | SRAM wrapper, enabled by | gates and      | the gate's latch, about  | unchanged cycle      |
+|      | the access               | their tree     | 55 ps ahead of the       | figures, make lp-    |
+|      |                          | copies, about  | macro's clock pin. The   | clock-duty and its   |
+|      |                          | 0.1            | gate's delay replaces a  | mutant, equivalence  |
+|      |                          |                | leaf buffer's, so the    | with the gates as    |
+|      |                          |                | macro clock stays within | enables              |
+|      |                          |                | the register tree's      |                      |
+|      |                          |                | spread                   |                      |
++------+--------------------------+----------------+--------------------------+----------------------+
+| 2    | Clock gates on the       | About 1.8 at a | An enable path to each   | Locked bench, a duty |
+|      | sorter's, emitter's,     | clock duty of  | new gate, a gated leaf   | monitor per bank as  |
+|      | selector's and table     | 10%            | per bank with its own    | for measure 1,       |
+|      | store's register banks   |                | insertion delay, and     | equivalence with the |
+|      | that take a new value in |                | hold cells on scan       | gates as enables     |
+|      | under 5% of the cycles   |                | connections between      |                      |
+|      | (u_sorter.leaf_wd,       |                | gated and ungated flops  |                      |
+|      | pkg_data_q, u_code.rows, |                |                          |                      |
+|      | u_scan, u_limit,         |                |                          |                      |
+|      | u_depth, u_emitter.u_pac |                |                          |                      |
+|      | ker.slot_data,           |                |                          |                      |
+|      | u_selector.blk_select,   |                |                          |                      |
+|      | u_table.row_256 and      |                |                          |                      |
+|      | row_257, among others)   |                |                          |                      |
++------+--------------------------+----------------+--------------------------+----------------------+
+| 3    | Hold cells, cell sizing  | Hold cells     | None for the hold cells, | Sign-off's timing    |
+|      | and threshold voltage    | draw 0.011.    | a slower path for each   | and power checks,    |
+|      |                          | Leakage of the | cell moved to a higher   | make hold-cost and   |
+|      |                          | cells is 0.074 | threshold                | make lp-leakage      |
+|      |                          | of 1.234 at    |                          |                      |
+|      |                          | TT, and its    |                          |                      |
+|      |                          | SLVT part      |                          |                      |
+|      |                          | grows with     |                          |                      |
+|      |                          | every LVT cell |                          |                      |
+|      |                          | swapped for    |                          |                      |
+|      |                          | speed          |                          |                      |
++------+--------------------------+----------------+--------------------------+----------------------+
+| 4    | Upper levels of the      | 0.05 to 0.08   | A tree built in parts    | Sign-off's timing    |
+|      | clock tree designed from |                | needs its own skew trial | and the clock tree   |
+|      | the sink distribution    |                |                          | check                |
++------+--------------------------+----------------+--------------------------+----------------------+
+
+The saving of measure 1 rests on the macros' typical Liberty, which charges the clock energy on every edge whatever ce_in is. A compiled SRAM draws little clock energy while its enable is low, so on silicon models the saving would be smaller. The macro clock gates alone bring the estimate to about 39 mW, 9 mW under the goal, so release 1.4 takes measure 1 and the sizing of its gates, and leaves measures 2 to 4 for a later derivative. A register bank gate adds an enable path, a gated leaf with its own insertion delay and hold cells on the scan connections between gated and ungated flops, for a saving of a few tenths of a milliwatt each.
+
+19.4 Macro clock gates
+----------------------
+
+Each SRAM wrapper holds an enc_clock_gate instance in front of its macro's clock pin. The gate's enable is the wrapper's ce, the same signal as the macro's ce_in, and its test enable is scan_mode. The macro's clock then has an edge exactly in the cycles in which ce is high, and the macro, which does nothing on an edge with ce_in low and holds rd_out until its next access, behaves as in release 1.1 in every cycle.
+
+- The histogram read-modify-write loop reads a row in one cycle and writes it in the next, and ce is high in both. The enable path ends at the gate's latch, which closes at the clock's rising edge at the gate, 50 to 60 ps ahead of the macro's clock pin. The ce of each memory is decoded from registered state (phase, valid and bank registers), so its path is a few gates long. On layout L19 the gates' enables had 238 to 873 ps of setup slack at SS on the routed parasitics.
+- The symbol buffers' ping-pong switch changes the bank register, and the write and read enables of both buffers are decoded from the bank registers. A buffer that is neither written nor read has no clock edge. The read bank register, which selects the read data, is outside the wrappers and keeps its ungated clock.
+- A read whose data is used in the cycles after ce falls sees the same data, since the macro has no further edge until its next access.
+- The gate's latch is transparent while the clock is low, so the first access after either reset ends is taken on the first edge at which ce is high, as in release 1.1. Before the first low phase of the clock the latch is unknown, and so is the macro clock. The macro's contents before the first access are undefined in release 1.1 too, and no control output depends on them, which the four-state reset simulation checks on the final netlist.
+- In shift and capture scan_mode is 1, so every macro clock runs in every cycle as in release 1.1. The gates' enables are therefore not tested by scan. A stuck-at-0 fault on one would stop its macro in functional operation and cannot be seen in shift or capture. Release 1.4 keeps release 1.0's practice of scan_mode as every gate's test enable and accepts this loss of coverage on nine nets.
+
+The placement stage sizes each macro gate to ICGx4 and moves it onto its macro's clock pin, from where the legalizer puts it on the nearest free site. The synthesized ICGx1 drives the 25 fF clock pin with a 234 ps slew and 152 ps of delay at SS, over the 100 ps slew limit of section 11 and 90 ps later than the registers' clock (run L17). ICGx4 gives 59 ps of delay and, on the final layout L19, 83.9 ps of slew at SS at the worst gate. The tree builder would balance a gated macro apart from the registers, so the gate's clock input is taken off before the tree is built, as the macro pins are in section 11, and hung afterwards on a copy of the buffer one level above the register leaf nearest the gate. The gate's delay then takes the place of the leaf buffer's, and the macro clock arrives with the registers of that leaf (run L19: macro clock pins 257 to 290 ps at SS against a register mean of 268 ps after the tree).
+
+The locked bench cannot see a gate whose enable is stuck high, since the macros ignore an edge with ce_in low. ``make lp-clock-duty`` binds a monitor into every wrapper during the bench's workload run and fails on any gated edge in a cycle with ce low, on any cycle with ce high and no gated edge, on a missing wrapper, and on a clock duty above the macro's share in the table of section 19.2 plus one percentage point, so that a logic change that raises an access enable without changing the function is seen too. ``make lp-clock-duty-mutant`` applies one patch for each wrapper module that ties its gate's enable high, and one that raises u_hist1's read enable on every symbol cycle (52.96% of the cycles against 49.18%), and fails unless the check flags exactly the expected macros in each while the bench still passes. A change that adds less than one point of duty on the workload is not seen. Equivalence treats the gates as the enables of the macros' clocks, in synthesis as in sign-off.
+
+19.5 Register bank gates
+------------------------
+
+The registers draw 7.16 mW on L16, 7.01 mW of it in their clock pins, and most banks are clocked in every cycle. The banks in the table of section 19.2 that take a new value in under 5% of the cycles, outside the five gates of release 1.0, hold 2.03 mW: the sorter's word and row registers, the packer's slot registers, the selector's block selection and the table store's flop rows 256 and 257. A gate on each, enabled by the bank's own load condition, would save about 1.8 mW at a clock duty of 10%, at the cost of an enable path, a gated leaf with its own insertion delay and hold cells on scan connections between gated and ungated flops. Release 1.4 does not take measure 2, since measure 1 reaches the goal with about 9 mW to spare and each bank saves a few tenths of a milliwatt. The load conditions stand in each unit's RTL, so a later derivative can take the banks one at a time, each checked by a duty monitor as in section 19.4.
+
+19.6 Clock tree
+---------------
+
+Run T16 traced the core_clk tree of layouts L8 and L16 with ``scripts/clock_tree_levels.tcl``, from the clock port through buffers and clock gates to every sink. Both trees start from the same port on the west edge, and the trunk to the first branch is 182 um long on both, with the first branch within 7 um of the registers' centroid. The port and the root are therefore not the cause of the difference. The registers stand in two dense regions, the north band above the macros and the sorter below them, joined by the centre channel, in the same way on both outlines. On L16 the tree builder branches by two at two levels below the centroid branch where L8 branches seven or eight ways, and nine upper stages drive one or two loads against three on L8. The upper nets carry 3,415 um of routed wire against 2,902 um, and the cells that drive them, the five unit gates included, draw 0.38 mW against 0.29 mW, 14% of the tree's 2.79 mW. The root and upper buffers alone draw 0.32 mW (section 19.2). The rest is leaf buffers and the sinks' clock pins. Why the builder chose the narrower shape was not traced inside the builder.
+
+A tree whose upper levels are designed from this distribution would place the root's first branch at the head of the centre channel, feed the north band from there and run one spine down the channel to a hub for the sorter region, with the leaf parents at a fanout of 8 to 12 as on L8. The trace's model of the leaf positions puts the upper wire at about 1,750 to 1,800 um and the power of the cells that drive upper nets at 0.30 to 0.33 mW, a saving of 0.05 to 0.08 mW on the trace's basis. Release 1.4 does not build it, because the saving is under a hundredth of the goal's margin after measure 1 and a tree built in parts needs its own skew trial. It is measure 4 of section 19.3.
+
+The macro clock gates change the tree only at the macros. Each gate hangs on a copy of the buffer one level above its nearest register leaf (section 19.4), so the nine copies add nine upper cells near the macros.
+
+19.7 Hold cells, sizing and VT
+------------------------------
+
+Hold cells draw 0.011 mW on L16 (1,867 instances by sign-off's count), so their number matters for area and leakage rather than power. Leakage matters more for the sixteen copies. On layout L19 the variant's synthesis mapped to LVT and SLVT only, as for the releases, and the timing-driven placement left most cells at LVT, where on L16 it had moved about 51,000 cells to RVT. The cells then leaked 0.114 mW and the block 1.274 mW at TT by sign-off's power check (run F26), over the limit of 1.24 mW, although the workload power fell to 39.05 mW. The variant's synthesis therefore maps to RVT as well, where its estimate leaves slack, and the placement and later repairs move cells back to LVT or SLVT where timing needs them. Layout L20, first built in a scratch folder from the same settings, placed 53,606 RVT cells, and its cells leak 0.049 mW at TT by the flow's leakage check against 0.060 mW on L16. The flow's figure reads about 17% below sign-off's (0.095 against 0.114 mW on L19), which puts L20 at about 1.22 mW by sign-off's basis, 0.02 mW under the limit. It also needs fewer hold cells by the flow's count (1,202 against 1,852 on L16 and 2,703 on L19), since its data paths are slower. The SLVT share is held to 35% by the VT share check.
+
+19.8 Flow and margins
+---------------------
+
+The variant's flow is the compact variant's with its own settings over it. The floorplan settings place and size the macro gates and hang them one level above the leaves (section 19.4). The flow settings map synthesis to RVT as well (section 19.7) and take the stage margins of run M7 (150, 100, 50 and 40 ps for synthesis, placement, the tree and global route). The aligned timer, the guarded hold repair, ``make hold-cost`` and the fresh stitching into eight balanced chains are carried over. Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin and with scan flops, clock gates, OCV and uncertainty in, and global route must show no overflow before detailed routing.
