@@ -75,3 +75,22 @@ enargite_enc_eco1,setup_slack_ns,0.107171
 enargite_enc_eco1,synth_cells,60630
 enargite_enc_eco1,timed_endpoints,47335
 enargite_enc_eco1,wire_length_um,571881
+enargite_enc_lp,bench_block_cycles,5370.2
+enargite_enc_lp,bench_block_cycles_random,9629
+enargite_enc_lp,bench_block_cycles_worst,9809
+enargite_enc_lp,bench_code_cycles,267
+enargite_enc_lp,bench_count_cycles,291
+enargite_enc_lp,bench_sort_cycles,2341
+enargite_enc_lp,cell_area_um2,8678.61
+enargite_enc_lp,core_area_um2,42217.1
+enargite_enc_lp,die_area_um2,44012.5
+enargite_enc_lp,excepted_endpoints,172
+enargite_enc_lp,exceptions,12
+enargite_enc_lp,hold_slack_ns,0.010287
+enargite_enc_lp,max_delays_ns,1.25
+enargite_enc_lp,period_ns,1.25
+enargite_enc_lp,power_mw,38.5004
+enargite_enc_lp,setup_slack_ns,0.113966
+enargite_enc_lp,synth_cells,60453
+enargite_enc_lp,timed_endpoints,47349
+enargite_enc_lp,wire_length_um,515433
