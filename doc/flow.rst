@@ -373,3 +373,7 @@ The other files serve any block on ASAP7 with this kit's SRAM macros. They are t
 A variant of a block, such as another outline or clock, is built by the same flow in a folder of its own, with its differences in two files: flow settings read after ``flow/settings.mk`` (``SETTINGS_FILES``) and floorplan settings read after ``flow/floorplan_settings.tcl`` (``LAYOUT_VARIANT_SETTINGS``, which every layout script and the layout check read). A file of make variables maps each base target onto the variant's folder, as ``compact/compact.mk`` and ``grade/grade.mk`` do. Values that a variant may change are settings, not code: the outline, channels, pin positions, the placement density (0.60 by default) and the sites of room kept beside every register during placement (none by default). A variant sized on its placed area gives its target utilization to the layout checks (``LAYOUT_UTILIZATION``) and sets ``core_utilization_of placed``, and a variant that keeps another layout's pins names that layout's floorplan as ``LAYOUT_PIN_REFERENCE``. The release's layouts do not change with these settings, as the rebuilds of L8, K2 and L10 from a clean checkout show (runs/release.rst).
 
 Denser outlines need room beside the registers. At 65% utilization the rows beside the register clusters filled, and the tree builder drove its leaves with small buffers of fewer loads, twice as many as on the release. One site of room beside each register restored full-size leaves, and a density of 0.70 then kept the placed wire short (runs record of the compact variant, sections 3 and 4). ``make leakage`` gives the leakage at each corner of the kit, in a session of its own for each.
+
+A variant of a variant reads the other's floorplan settings first, from its own file, and lists both files in ``FLOORPLAN_SETTINGS`` so that a change in either rebuilds the layout, as ``lp/lp.mk`` does over the compact variant. The low-power variant's first build read only its own file and was placed on the release outline, which the layout check caught (runs record of the low-power variant, section 2).
+
+A clock gate in front of a macro's clock pin is handled by three settings, all off by default: ``macro_gate_at_pin`` moves each such gate onto its macro's clock pin after global placement, ``macro_gate_master`` sizes it, and ``macro_gate_tree_level`` hangs its clock input, taken off before the tree is built, on a copy of the tree buffer that many levels above its nearest register leaf. One level up, the gate's delay takes the place of the leaf buffer's. The synthesized ICGx1 cannot drive a macro clock pin within the slew limit, and ICGx4 can. A variant whose synthesis maps to RVT as well (``SYNTH_VTS``) leaks less, since the placement and later repairs then only move cells to LVT or SLVT where timing needs them.
