@@ -595,3 +595,78 @@ The figures below are those of sign-off run F21 on the sustained workload at 800
 ---------------
 
 The variant is not signed off. The whole sign-off command on L16 passes every check but the power goal, 53.81 mW against release 1.1's 53.70 mW, which stands in the pending list with its cause in the clock tree. Two correlation targets are missed on its own global route (57.5% of nets within 10% of their extracted capacitance, 97 of the 100 worst paths within 5%), and these are targets of the flow, not of the views. The SRAM items of section 11 hold for the variant as for the releases.
+
+
+15 Low-power variant
+====================
+
+The low-power variant is layout L20 (Design Specification, section 19), which the chip integrates in place of release 1.3. Its function, ports, port budgets, clocks, outline and pins are those of release 1.3, and its power, clock insertion and timing models are its own. ``make lp-views`` writes and reads back its hand-off views in ``build/lp/views``, and ``make lp-integration-figures`` measures the figures below in ``build/lp/integration``.
+
+15.1 What does not change
+-------------------------
+
+The die is 201.744 x 218.160 um, and every pin keeps the layer, shape and place of release 1.3 (section 14.1). The sign-off configuration's frozen check holds the ports, pin shapes, pin order and outline of L20 against L16's final DEF, so a copy of the variant stands where a copy of release 1.3 stands and abuts the same stream switch and ring. The supply pins are the same straps on M9. The interface, the resets and the scan chains' ports are those of release 1.3.
+
+15.2 Clock and port timing
+--------------------------
+
+core_clk runs at 1.25 ns, and the port budgets of section 4 are unchanged. The insertion delays below were measured on L20 with sign-off's extraction of each corner, as section 5.1 describes (rising edge, no derates, 0 ps transition at the pin). Scan shift mode gives the same figures.
+
++------------------------------------------------------------+----------+----------+----------+
+| Figure (ps), low-power variant                             | SS       | TT       | FF       |
++============================================================+==========+==========+==========+
+| core_clk to its 10,832 flops, least early                  | 245.8    | 181.3    | 145.6    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, mean                                | 260.5    | 195.0    | 158.6    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, greatest late                       | 280.7    | 209.5    | 170.3    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 234.2    | 175.0    | 141.6    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 253.2    | 189.7    | 154.0    |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its 164 flops, least early                     | 45.9     | 34.4     | 28.1     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, mean                                | 48.7     | 36.5     | 29.7     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, greatest late                       | 51.9     | 38.9     | 31.6     |
++------------------------------------------------------------+----------+----------+----------+
+
+The core_clk flops' mean at SS lies 6 ps above release 1.3's (260.5 against 254.5 ps) and the ring_clk flops' 11.6 ps below it. The nine SRAM clock pins, now behind a clock gate each, arrive about 26 ps before the flops' mean at SS, against 5 ps after it on release 1.3. The timing models of release 1.3 therefore do not serve the variant, and the variant's own Liberty views must be used. The worst transition in the core_clk tree is 85.6 ps at SS and in the ring_clk tree 25.6 ps, within the 100 ps limit.
+
+15.3 Scan
+---------
+
+The chains were stitched anew on the variant's placement, 1,374 or 1,375 flops each. Chain 0 passes from 1,230 core_clk flops through a lockup latch to 144 ring_clk flops and ends on one of them, and chain 1 starts on 20 ring_clk flops and passes through a lockup latch to 1,354 core_clk flops. The other six chains hold core_clk flops only. In shift and capture every clock gate is open, the SRAM gates included, since their test enable is scan_mode.
+
+15.4 Power
+----------
+
+The figures below are those of sign-off run F32 on the sustained workload at 800 MHz, with 2.5 mW assumed for each SRAM macro, and the leakage at SS and 100 C of F32's own check. All are estimates.
+
++--------------------------------------+------------------------+--------------------------+
+| Figure                               | Release 1.3 (F21)      | Low-power variant (F32)  |
++======================================+========================+==========================+
+| Power on the workload, one copy      | 53.81 mW               | 38.50 mW                 |
++--------------------------------------+------------------------+--------------------------+
+| Of which in the SRAM macros          | 43.09 mW               | 27.95 mW                 |
++--------------------------------------+------------------------+--------------------------+
+| Of which in the clock group          | 2.80 mW                | 2.69 mW                  |
++--------------------------------------+------------------------+--------------------------+
+| Leakage at TT, one copy              | 1.23 mW                | 1.22 mW                  |
++--------------------------------------+------------------------+--------------------------+
+| Leakage at SS and 100 C, one copy    | 1.59 mW (Q1)           | 1.53 mW                  |
++--------------------------------------+------------------------+--------------------------+
+| Sixteen copies, workload power       | 861 mW                 | 616 mW                   |
++--------------------------------------+------------------------+--------------------------+
+| Sixteen copies, leakage at SS        | 25.5 mW                | 24.4 mW                  |
++--------------------------------------+------------------------+--------------------------+
+| Static IR drop, worst rail           | 1.93 mV (0.275%)       | 1.39 mV (0.198%)         |
++--------------------------------------+------------------------+--------------------------+
+
+Each macro's clock now runs only in the cycles that access it, from 1.5% of the cycles for u_merge to 66.1% for u_table.u_ram on the workload. A stream with more accesses a block, such as the worst-case stream, draws more.
+
+15.5 Open items
+---------------
+
+The variant passes the whole sign-off command with every goal of its limits (F32). Two correlation targets of the flow are missed on its own global route (57.7% of nets within 10% of their extracted capacitance, and the global-route slack 34.8 ps from sign-off's), and these are targets of the flow, not of the views. The gates' enables are not tested by scan, since scan_mode opens every gate. The SRAM items of section 11 hold for the variant as for the releases, and the saving of the macro clock gates rests on the macros' typical Liberty, which charges clock energy on every edge.

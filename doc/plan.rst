@@ -1236,9 +1236,9 @@ The macro clock gates change the tree only at the macros. Each gate hangs on a c
 19.7 Hold cells, sizing and VT
 ------------------------------
 
-Hold cells draw 0.011 mW on L16 (1,867 instances by sign-off's count), so their number matters for area and leakage rather than power. Leakage matters more for the sixteen copies. On layout L19 the variant's synthesis mapped to LVT and SLVT only, as for the releases, and the timing-driven placement left most cells at LVT, where on L16 it had moved about 51,000 cells to RVT. The cells then leaked 0.114 mW and the block 1.274 mW at TT by sign-off's power check (run F26), over the limit of 1.24 mW, although the workload power fell to 39.05 mW. The variant's synthesis therefore maps to RVT as well, where its estimate leaves slack, and the placement and later repairs move cells back to LVT or SLVT where timing needs them. Layout L20, first built in a scratch folder from the same settings, placed 53,606 RVT cells, and its cells leak 0.049 mW at TT by the flow's leakage check against 0.060 mW on L16. The flow's figure reads about 17% below sign-off's (0.095 against 0.114 mW on L19), which puts L20 at about 1.22 mW by sign-off's basis, 0.02 mW under the limit. It also needs fewer hold cells by the flow's count (1,202 against 1,852 on L16 and 2,703 on L19), since its data paths are slower. The SLVT share is held to 35% by the VT share check.
+Hold cells draw 0.011 mW on L16 (1,867 instances by sign-off's count), so their number matters for area and leakage rather than power. Leakage matters more for the sixteen copies. On layout L19 the variant's synthesis mapped to LVT and SLVT only, as for the releases, and the timing-driven placement left most cells at LVT, where on L16 it had moved about 51,000 cells to RVT. The cells then leaked 0.114 mW and the block 1.274 mW at TT by sign-off's power check (run F26), over the limit of 1.24 mW, although the workload power fell to 39.05 mW. The variant's synthesis therefore maps to RVT as well, where its estimate leaves slack, and the placement and later repairs move cells back to LVT or SLVT where timing needs them. Layout L20, first built in a scratch folder from the same settings, placed 53,606 RVT cells, and its cells leak 0.049 mW at TT by the flow's leakage check against 0.060 mW on L16. The flow's figure reads about 17% below sign-off's (0.095 against 0.114 mW on L19), which put L20 at about 1.22 mW by sign-off's basis. Sign-off's power check on L20 gave 1.2206 mW, 0.019 mW under the limit, and 38.50 mW on the workload (run F32). It also needs fewer hold cells by the flow's count (1,202 against 1,852 on L16 and 2,703 on L19), since its data paths are slower. The SLVT share is held to 35% by the VT share check.
 
 19.8 Flow and margins
 ---------------------
 
-The variant's flow is the compact variant's with its own settings over it. The floorplan settings place and size the macro gates and hang them one level above the leaves (section 19.4). The flow settings map synthesis to RVT as well (section 19.7) and take the stage margins of run M7 (150, 100, 50 and 40 ps for synthesis, placement, the tree and global route). The aligned timer, the guarded hold repair, ``make hold-cost`` and the fresh stitching into eight balanced chains are carried over. Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin and with scan flops, clock gates, OCV and uncertainty in, and global route must show no overflow before detailed routing.
+The variant's flow is the compact variant's with its own settings over it. The floorplan settings place and size the macro gates and hang them one level above the leaves (section 19.4). The flow settings map synthesis to RVT as well (section 19.7) and take the stage margins of run M7 (150, 100, 50 and 40 ps for synthesis, placement, the tree and global route). The aligned timer, the guarded hold repair, ``make hold-cost`` and the fresh stitching into eight balanced chains are carried over. Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin and with scan flops, clock gates, OCV and uncertainty in, and global route must show no overflow before detailed routing. Run M8 compared L20's stages with its sign-off run F32 endpoint by endpoint and derived margins of 110, 30 and 40 ps for placement, the tree and global route. L20 keeps M7's margins, with which it signed off, and M8's are for the variant's next build.

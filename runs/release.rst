@@ -168,3 +168,19 @@ Release 1.3 is commit c3c03c9, the compact variant of release 1.1 at 800 MHz for
 Releases 1.0, 1.1 and 1.2 came out as before: L8, K2 and L10 byte for byte (final DEF md5 e8b5e4c3..., 9e709127... and b88abe7f...), with the sign-off figures of F10, F13 and F19. L16 came out byte for byte as in the working tree (md5 e94c078b...), with F21's figures, and runs/signoff.csv after the run equals the committed file, rows of F21 included. The whole sign-off command passed every check of the variant but the power goal, 53.81 mW against release 1.1's 53.70 mW, which stands in the pending list with its cause in the clock tree. The project's own checks of the variant passed, except two of the three correlation targets: VT share, outline and utilization, the clock tree in both modes at each corner, scan-sim, reset-xcheck, the routed layout check with the pin comparison against L8, the equivalence of the final netlist, hold-cost and leakage at each corner. The variant's run record gives the runs that led to it and its figures beside release 1.1's.
 
 ``make cmp-views`` built the hand-off views of L16 and read each back (run record, section 7). The open items of release 1.3 are the power goal (0.11 mW over), two correlation targets on the variant's own global route (57.5% of nets, 97 of 100 paths), the stage margins of M7, derived but not yet used for a build, and the estimates that rest on the macros' typical-only views.
+
+
+5 Release 1.4
+=============
+
+Release 1.4 is the low-power variant of release 1.3 for the sixteen copies on the chip (Design Specification, section 19): release 1.1's function at 800 MHz on release 1.3's outline and pins, with a clock gate in each SRAM wrapper, as layout L20. Its design and flow are those of commit 5939021, and later commits add the bounded macro clock duty check, documents and records. Runs F28 to F32 were one ``make signoff`` in a clean clone of commit 5939021 with an empty build folder (185 minutes). The lock check was not applicable in F28, which found no lock folder beside the clone, and it ran and passed from F29 on after a link to the lock folder was placed there. ``signoff lock`` passes in the working checkout. The run gave these verdicts, as the make target lists them::
+
+    F28  SIGNOFF PASS enargite_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    F29  SIGNOFF PASS enargite_enc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F30  SIGNOFF PASS enargite_enc_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F31  SIGNOFF OPEN enargite_enc_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    F32  SIGNOFF PASS enargite_enc_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Releases 1.0 to 1.3 came out as before: L8, K2, L10 and L16 byte for byte (final DEF md5 e8b5e4c3..., 9e709127..., b88abe7f... and e94c078b...), with the sign-off figures of F10, F13, F19 and F21. L20 came out byte for byte as in its scratch build (md5 de44d515...). runs/signoff.csv after the run equals the committed file but for the variant's new row, which is committed from F32. The variant met every check and goal of the sign-off command: setup +114.0 ps and hold +10.3 ps over both modes and three corners, workload power 38.50 mW against 48.3 mW, leakage 1.2206 mW against 1.24 mW at TT, and the frozen check on L16's ports, pin shapes, pin order and outline. The project's own checks passed but two correlation targets (57.7% of nets within 10% of their extracted capacitance, and the global-route slack 34.8 ps from sign-off's), which stand in the pending list. The variant's run record gives its figures beside releases 1.1 and 1.3.
+
+``make lp-views`` built the hand-off views of L20 and read each back, and ``make lp-integration-figures`` measured the figures of the integration notes, section 15, both on the scratch build whose final DEF equals F32's. Release 1.3's power goal stays open for release 1.3, whose layout is unchanged. The open items of release 1.4 are the two correlation targets, the estimates that rest on the macros' typical-only views, the scan coverage of the macro gates' enables, and the power plan's measures 2 and 4, which were not taken.
