@@ -49,12 +49,21 @@ proc read_extracted {def spef} {
   read_spef $spef
   read_mode_constraints
 
-  # A net without wires has no parasitics, and every other driver must
-  # find its net in the file.
+  # A net without wires has no parasitics, nor has an output on no net,
+  # such as a spare cell's, and every other driver must find its net in
+  # the file.
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"} {
       incr unrouted
+    }
+  }
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      }
     }
   }
   with_output_to_variable annotation report_parasitic_annotation
@@ -62,8 +71,8 @@ proc read_extracted {def spef} {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "eco: cannot read the parasitic annotation of $spef: $annotation"
   }
-  if {$unannotated > $unrouted || $partial > 0} {
-    error "eco: $unannotated drivers without and $partial with partial parasitics from $spef, $unrouted nets unrouted"
+  if {$unannotated > $unrouted + $open_outputs || $partial > 0} {
+    error "eco: $unannotated drivers without and $partial with partial parasitics from $spef, $unrouted nets unrouted, $open_outputs outputs open"
   }
 }
 

@@ -125,12 +125,21 @@ if {![file isfile $spef] || [file size $spef] == 0} {
 read_spef $spef
 read_mode_constraints
 
-# A net without wires has no parasitics, and every other driver must
-# find its net in the file.
+# A net without wires has no parasitics, nor has an output on no net,
+# such as a spare cell's, and every other driver must find its net in
+# the file.
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"} {
     incr unrouted
+  }
+}
+set open_outputs 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
   }
 }
 with_output_to_variable annotation report_parasitic_annotation
@@ -138,8 +147,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "finish: cannot read the parasitic annotation of $spef: $annotation"
 }
-if {$unannotated > $unrouted || $partial > 0} {
-  error "finish: $unannotated drivers without and $partial with partial parasitics from $spef, $unrouted nets unrouted"
+if {$unannotated > $unrouted + $open_outputs || $partial > 0} {
+  error "finish: $unannotated drivers without and $partial with partial parasitics from $spef, $unrouted nets unrouted, $open_outputs outputs open"
 }
 
 write_stage_summary $layout_dir/final_timing.rpt finish 0

@@ -144,6 +144,30 @@ set macro_gate_tree_level    0
 set macro_gate_master        ""
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Clusters of spare cells on a grid of this pitch in um (0: none), each
+# of spare_cluster_rows rows, or of spare_narrow_rows where only a
+# column of the widest cell's width is free. A cluster keeps this far
+# from every macro and out of every placement blockage, and a grid
+# square with fewer than spare_min_logic_cells cells of logic gets
+# none. Each entry of the cluster list gives a kind, its master and its
+# count. Every input is tied low through tie cells of at most
+# spare_tie_fanout loads.
+set spare_cluster_pitch      0
+set spare_cluster_rows       3
+set spare_narrow_rows        14
+set spare_macro_keepout      2.16
+set spare_min_logic_cells    0
+set spare_cluster_cells      {}
+set spare_tie_master         TIELOx1_ASAP7_75t_R
+set spare_tie_fanout         16
+
+# Clock port whose tree clocks the spare registers
+set spare_clock_port         core_clk
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

@@ -71,7 +71,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 # ------------------------------------------------------------------
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/pdn.odb FORCE
-	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl $(FLOORPLAN_SETTINGS) \
+	$(call content_stamp,flow/place.tcl flow/check_macros.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(FLOORPLAN_SETTINGS) \
 	  $(LAYOUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_HOOKS) \
 	  $(addprefix $(TECH_DIR)/,tech.tcl settings.tcl layer_rc.tcl dont_use_layout.txt),$(PNR_VERSION))
 

@@ -101,6 +101,14 @@ global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+if {$spare_cluster_pitch > 0} {
+  source $flow_dir/spare_cells.tcl
+}
+
+# ------------------------------------------------------------------
 # Macro clock gates
 # ------------------------------------------------------------------
 

@@ -52,6 +52,8 @@ MACROS = {
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP    = re.compile(r"^SDFH")
+TIE_CELL     = re.compile(r"^TIELO")
+SPARE_NAME   = re.compile(r"^spare_c[0-9]+_")
 LOCKUP       = re.compile(r"^DLL")
 TOLERANCE    = 1e-3
 
@@ -693,7 +695,16 @@ class Checker:
             if max(lengths.values()) - min(lengths.values()) > 1:
                 self.fail(f"chains differ by {max(lengths.values()) - min(lengths.values())} flops")
 
+        # A spare register is named as one and has its scan enable and
+        # scan input on tie cells. It joins no chain and is left out of
+        # the chain checks. Any other register with tied scan pins is a
+        # register missing from its chain.
         scan_flops = {n for n, e in components.items() if SCAN_FLOP.match(e["master"])}
+        spares = {n for n in scan_flops if SPARE_NAME.match(n) and all(self.tied(n, pin) for pin in ("SE", "SI"))}
+        for name in sorted(spares & set(seen)):
+            self.fail(f"spare register {name} is in a chain")
+        self.figures["spare_registers"] = str(len(spares))
+        scan_flops -= spares
         missing = sorted(scan_flops - set(seen))
         if missing:
             self.fail(f"{len(missing)} scan flops in no chain, first {missing[0]}")
@@ -724,6 +735,10 @@ class Checker:
         self.figures["scan_enable_fanout_max"] = str(max(widest, len(loads)))
         if widest > ENABLE_NET_FANOUT_MAX:
             self.fail(f"a scan enable net drives {widest} pins, more than {ENABLE_NET_FANOUT_MAX}")
+
+    def tied(self, inst, pin):
+        driver = self.driver.get(self.pin_net.get((inst, pin)))
+        return driver is not None and driver[0] != "PIN" and TIE_CELL.match(self.placed["components"][driver[0]]["master"])
 
     def source_of_net(self, net):
         for _ in range(64):
