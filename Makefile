@@ -37,8 +37,8 @@ all: synth layout
 # again only when they change, so make rebuilds on content, not on dates.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new.$$$$$$$$ \
+	  && if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; fi
 endef
 
 # ------------------------------------------------------------------
@@ -176,15 +176,70 @@ signoff-level: layout
 	exit $$status
 
 # Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade, the
-# compact variant and the low-power variant, one after the other, since
-# each whole run needs most of the memory.
+# compact variant, the low-power variant and the spare variant. The
+# layouts are built one after another, and each whole sign-off run
+# starts once its layout and the run before it are done, so that a
+# layout is built beside the sign-off run of the level before. Two whole
+# runs never overlap, since each needs most of the memory, and each step
+# runs its own targets one at a time. Every step runs to its end and
+# leaves its log and exit code in SIGNOFF_STATUS, and the target fails
+# when any step failed.
+SIGNOFF_LEVELS  = base eco g900 cmp lp spare
+SIGNOFF_STATUS  = build/signoff-status
+SIGNOFF_LAYOUT_base  = layout
+SIGNOFF_LAYOUT_eco   = eco-layout-all
+SIGNOFF_LAYOUT_g900  = g900-layout
+SIGNOFF_LAYOUT_cmp   = cmp-layout
+SIGNOFF_LAYOUT_lp    = lp-layout
+SIGNOFF_LAYOUT_spare = spare-layout
+SIGNOFF_RUN_base     = signoff-level
+SIGNOFF_RUN_eco      = eco-signoff
+SIGNOFF_RUN_g900     = g900-signoff
+SIGNOFF_RUN_cmp      = cmp-signoff
+SIGNOFF_RUN_lp       = lp-signoff
+SIGNOFF_RUN_spare    = spare-signoff
+
+# Each level's layout waits for the layout of the level before, and
+# each level's run for its layout and for the run before.
+signoff-layout-eco:   signoff-layout-base
+signoff-layout-g900:  signoff-layout-eco
+signoff-layout-cmp:   signoff-layout-g900
+signoff-layout-lp:    signoff-layout-cmp
+signoff-layout-spare: signoff-layout-lp
+signoff-run-eco:      signoff-run-base
+signoff-run-g900:     signoff-run-eco
+signoff-run-cmp:      signoff-run-g900
+signoff-run-lp:       signoff-run-cmp
+signoff-run-spare:    signoff-run-lp
+
+.PHONY: signoff $(addprefix signoff-layout-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+# $(1) is the step, layout or run, and $(2) the level.
+define signoff_step
+signoff-$(1)-$(2):
+	@mkdir -p $$(SIGNOFF_STATUS)
+	@echo "signoff: $(1) $(2) started $$$$(date -u +%H:%M:%S)"
+	@$$(MAKE) -j 1 --no-print-directory $$(SIGNOFF_$(call uppercase,$(1))_$(2)) > $$(SIGNOFF_STATUS)/$(1)-$(2).log 2>&1; \
+	  echo $$$$? > $$(SIGNOFF_STATUS)/$(1)-$(2).exit
+	@echo "signoff: $(1) $(2) ended $$$$(date -u +%H:%M:%S), exit $$$$(cat $$(SIGNOFF_STATUS)/$(1)-$(2).exit)"
+endef
+uppercase = $(subst layout,LAYOUT,$(subst run,RUN,$(1)))
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_step,layout,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_step,run,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): signoff-layout-$(level)))
+
 signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory g900-signoff || status=1; \
-	$(MAKE) --no-print-directory cmp-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  for step in layout run; do \
+	    code=$$(cat $(SIGNOFF_STATUS)/$$step-$$level.exit 2>/dev/null || echo missing); \
+	    echo "signoff: $$step $$level exit $$code, log $(SIGNOFF_STATUS)/$$step-$$level.log"; \
+	    [ "$$code" = 0 ] || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -245,11 +300,12 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # ------------------------------------------------------------------
 
 # The RTL checks of every release and of the low-power variant, with
-# the variant's macro clock check, and for release 1.0 and the variant
-# the flow through placement with its own checks, the equivalence of the
-# placed netlist and the early constraint checks. The compact variant
-# shares the grade's RTL and bench, and the placements of the grade and
-# of the compact variant run in make signoff only.
+# the variant's macro clock check, and for release 1.0 and the spare
+# variant the flow through placement with its own checks, the
+# equivalence of the placed netlist and the early constraint checks.
+# The spare variant has the low-power variant's RTL. The compact
+# variant shares the grade's RTL and bench, and the placements of the
+# grade, the compact and the low-power variant run in make signoff only.
 ci: bench sim
 	$(MAKE) eco-bench
 	$(MAKE) eco-sim
@@ -264,10 +320,10 @@ ci: bench sim
 	$(MAKE) layout-check
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) lp-place
-	$(MAKE) lp-layout-check
-	$(MAKE) lp-equiv
-	$(MAKE) lp-early
+	$(MAKE) spare-place
+	$(MAKE) spare-layout-check
+	$(MAKE) spare-equiv
+	$(MAKE) spare-early
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
@@ -298,5 +354,6 @@ include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
+include spare/spare.mk
 include tools/survivors.mk
 include verif/verif.mk
