@@ -562,3 +562,154 @@ The low-power variant (Design Specification, section 19) was reviewed by a reade
 |        | the duties of 12.2% and 10.4%  |           |                              |          |                  |
 |        | fit.                           |           |                              |          |                  |
 +--------+--------------------------------+-----------+------------------------------+----------+------------------+
+
+
+8 Review of the spare cell plan
+===============================
+
+The spare cells and the metal-only change procedure (Design Specification, section 20) were reviewed by a reader who had no part in them, from the requirements, the specification, the variant's scripts, settings, constraints and sign-off configurations, the results of layouts L22 and L20, the rehearsal change on L22 and sign-off run F34 of L22, which was still running. No layout or sign-off was run. The cases that held no fault were the spare registers in shift and capture (D, SE and SI on tie cells, the clock pin on the core_clk tree, at 157 to 170 ps at FF in run F34 against 154 to 175 ps for the other registers), the eight chains of 1,374 or 1,375 flops with no spare in any, the tie nets (195 with 16 loads and 65 with one), equivalence of the final netlist with the RTL, the four-state reset run, the base layers of the rehearsal change, whose final DEF holds every component of L22 in place, and the arithmetic of the tables of sections 20.2 and 20.3 apart from leakage. The loops of section 7 held as well. Eight clusters stand in the region of the merge streams and 16 in that of the recency list, and the worst setup slack of each loop at SS changed by -3.5 to +19.7 ps from run F32 to run F34. The faults found are below, each with its fix and the status of the fix.
+
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| ID     | Failing case                   | Severity  | Fix                          | Status         | Covered by         |
++========+================================+===========+==============================+================+====================+
+| DR-56  | A configuration bit of section | Medium    | Two HB4xp67 at RVT (40 to 49 | Fixed in L23   | The spare report   |
+|        | 20.2 runs from a new shadow    |           | ps at FF, 0.10 um2 each) in  |                | counts two HB4xp67 |
+|        | register on ring_clk to a new  |           | every cluster, and the hold  |                | in each cluster.   |
+|        | core_config register on        |           | cells in the row of section  |                | No change with a   |
+|        | core_clk. Shift mode times the |           | 20.2 for a configuration     |                | crossing has been  |
+|        | two clocks as one, and at FF   |           | bit.                         |                | run.               |
+|        | their sinks see about 38 ps    |           |                              |                |                    |
+|        | and 154 to 175 ps of insertion |           |                              |                |                    |
+|        | (run F34). Each of the 13      |           |                              |                |                    |
+|        | core_config bits of L22        |           |                              |                |                    |
+|        | carries three or four HB3xp67  |           |                              |                |                    |
+|        | or HB4xp67 cells and keeps 31  |           |                              |                |                    |
+|        | to 53 ps of hold slack, so a   |           |                              |                |                    |
+|        | new bit misses by about 90 to  |           |                              |                |                    |
+|        | 100 ps. An HB1xp67 at RVT      |           |                              |                |                    |
+|        | gives 15 to 18 ps at FF, so    |           |                              |                |                    |
+|        | the bit needs six or seven,    |           |                              |                |                    |
+|        | the hold buffers of the three  |           |                              |                |                    |
+|        | or four clusters nearest the   |           |                              |                |                    |
+|        | ring domain.                   |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-57  | A taken spare keeps its name,  | Medium    | The change folder holds      | Fixed in the   | None. The          |
+|        | since the change stage and     |           | constraints and crossing     | procedure, not | rehearsal change   |
+|        | sign-off's base-layer check    |           | entries that name the taken  | run            | has no crossing    |
+|        | match cells by name. The       |           | spares, the change's sign-   |                | register.          |
+|        | functional constraints bound   |           | off configuration reads      |                |                    |
+|        | the ring_clk to core_clk paths |           | both, and section 20.4 lists |                |                    |
+|        | and waive their hold only from |           | the step.                    |                |                    |
+|        | u_ring.shadow_config* and      |           |                              |                |                    |
+|        | u_ring.status_snapshot*, and   |           |                              |                |                    |
+|        | the sign-off configuration     |           |                              |                |                    |
+|        | lists the crossings by the     |           |                              |                |                    |
+|        | same names. A configuration or |           |                              |                |                    |
+|        | status bit built of            |           |                              |                |                    |
+|        | spare_cNN_reg_K registers      |           |                              |                |                    |
+|        | therefore gets no bound, a     |           |                              |                |                    |
+|        | hold check in functional mode  |           |                              |                |                    |
+|        | and a crossing that no entry   |           |                              |                |                    |
+|        | names. Section 20.4 has no     |           |                              |                |                    |
+|        | step for constraints.          |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-58  | The spare report measures      | Low       | The report measures as the   | Bound added;   | make spare-report, |
+|        | reach in a straight line from  |           | stage takes, to the nearest  | the channel    | which fails above  |
+|        | a cell's centre to a cluster's |           | spare of each kind. A square | beside u_table | 40 um (32.3 um on  |
+|        | box, 12.8 um for registers.    |           | whose rows are free in front | stays without  | L23)               |
+|        | The change stage takes spares  |           | of a macro's pin edge takes  | a cluster,     |                    |
+|        | by Manhattan distance between  |           | a column whatever its logic, | listed         |                    |
+|        | centres, and the farthest      |           | which adds the four squares  |                |                    |
+|        | register of each unit of L22   |           | of the symbol buffer         |                |                    |
+|        | lies 8.9 to 19.8 um            |           | channels beside u_table and  |                |                    |
+|        | (u_selector.blk_select[89])    |           | u_hist0. make spare-report   |                |                    |
+|        | from a spare SDFHx1. A square  |           | passes a reach bound.        |                |                    |
+|        | without logic after the first  |           |                              |                |                    |
+|        | global placement gets no       |           |                              |                |                    |
+|        | cluster, but later stages fill |           |                              |                |                    |
+|        | some. The east symbol buffer   |           |                              |                |                    |
+|        | channel beside u_table had no  |           |                              |                |                    |
+|        | cell after placement and now   |           |                              |                |                    |
+|        | holds ten hold buffers at the  |           |                              |                |                    |
+|        | pins of u_symbuf1 and its      |           |                              |                |                    |
+|        | clock gate, 18 to 32 um from a |           |                              |                |                    |
+|        | cluster and 23 to 40 um from a |           |                              |                |                    |
+|        | spare hold buffer, although    |           |                              |                |                    |
+|        | its free strip of 1.84 um      |           |                              |                |                    |
+|        | takes the 1.67 um column. Four |           |                              |                |                    |
+|        | cells beside u_hist0 lie 24 to |           |                              |                |                    |
+|        | 29 um from a cluster. make     |           |                              |                |                    |
+|        | spare-report sets no bound, so |           |                              |                |                    |
+|        | it passes.                     |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-59  | Section 20.2 counts 20         | Low       | Section 20.2 gives the count | Fixed in       | make spare-report  |
+|        | clusters and 80 registers in   |           | within the band and the      | section 20.2   | (cluster places)   |
+|        | the north band, which it       |           | distance that a change of    |                |                    |
+|        | bounds at y = 194.16 um. On    |           | this size reaches.           |                |                    |
+|        | L22 only 14 clusters (56       |           |                              |                |                    |
+|        | registers) lie above it, and   |           |                              |                |                    |
+|        | the other six stand at y = 192 |           |                              |                |                    |
+|        | um. Taken nearest first from   |           |                              |                |                    |
+|        | the registers of u_ring, the   |           |                              |                |                    |
+|        | 45 registers of release 1.1's  |           |                              |                |                    |
+|        | change would come from 12      |           |                              |                |                    |
+|        | clusters, two of them at y =   |           |                              |                |                    |
+|        | 172 um, up to 84.5 um away.    |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-60  | Section 20.3 takes each cell's | Low       | Section 20.3 takes the VDD   | Fixed in       | Sign-off power     |
+|        | leakage as the mean of all its |           | groups and quotes F34. The   | section 20.3   | check of L23       |
+|        | Liberty leakage groups, and    |           | decision stands, since L22   |                | (spare cells and   |
+|        | every state has a group of     |           | leaks 1.2211 mW against 1.24 |                | ties by instance)  |
+|        | zero at VSS, so each figure is |           | mW.                          |                |                    |
+|        | half the VDD mean. A cluster   |           |                              |                |                    |
+|        | leaks 4.8 nW (4.6 nW in its    |           |                              |                |                    |
+|        | tied state), not 2.42 nW, and  |           |                              |                |                    |
+|        | 26 nW built of LVT, not 13.1   |           |                              |                |                    |
+|        | nW. Sign-off's power check of  |           |                              |                |                    |
+|        | L22 gives the 1,690 spare and  |           |                              |                |                    |
+|        | tie cells 0.295 uW (run F34),  |           |                              |                |                    |
+|        | 1.5% of the 19.4 uW left,      |           |                              |                |                    |
+|        | where section 20.3 says under  |           |                              |                |                    |
+|        | 1%.                            |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-61  | Section 20.3 puts the clock    | Low       | Section 20.3 adds the tree's | Fixed in       | Sign-off power     |
+|        | cost of the spares at their    |           | share and quotes F34.        | section 20.3   | check of L23       |
+|        | clock pins alone, 0.25 mW. In  |           |                              | and the run    | against F32        |
+|        | run F34 the spare registers    |           |                              | record         |                    |
+|        | draw 0.251 mW, and the clock   |           |                              |                |                    |
+|        | tree, which drives 260 more    |           |                              |                |                    |
+|        | sinks, draws 2.768 mW against  |           |                              |                |                    |
+|        | 2.651 mW in run F32. The       |           |                              |                |                    |
+|        | workload power is 38.88 mW     |           |                              |                |                    |
+|        | against 38.50 mW, 0.62 mW      |           |                              |                |                    |
+|        | under the limit of 39.5 mW.    |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-62  | Section 20.4 says that a new   | Low       | Section 20.4 gives both      | Fixed in the   | Sign-off           |
+|        | core_clk register needs no     |           | ways, with a timing check of | procedure, not | equivalence of a   |
+|        | clock wiring. In L22, 5,303 of |           | a moved clock pin as for     | run            | change. None yet.  |
+|        | the 10,996 registers are       |           | ring_clk.                    |                |                    |
+|        | clocked through the five unit  |           |                              |                |                    |
+|        | gates (2,487 of u_sorter, the  |           |                              |                |                    |
+|        | 2,048 recency flops, 512       |           |                              |                |                    |
+|        | counter flags and 256 selector |           |                              |                |                    |
+|        | sums), while every spare       |           |                              |                |                    |
+|        | register hangs on the ungated  |           |                              |                |                    |
+|        | tree. A register added to one  |           |                              |                |                    |
+|        | of these banks takes a new     |           |                              |                |                    |
+|        | value while its gate is off,   |           |                              |                |                    |
+|        | unless its load enable takes   |           |                              |                |                    |
+|        | the gate's enable or its clock |           |                              |                |                    |
+|        | pin moves to the gated leaf,   |           |                              |                |                    |
+|        | whose insertion differs.       |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+| DR-63  | The layout check takes every   | Low       | The check takes a register   | Fixed          | The routed layout  |
+|        | scan flop whose SE and SI are  |           | for a spare only by its      |                | check, seen to     |
+|        | on tie cells for a spare and   |           | cluster name and its tied SE |                | fail on a copy of  |
+|        | leaves it out of the chain     |           | and SI, and fails any other  |                | L22's DEF with one |
+|        | checks. A register of the      |           | register with tied scan pins |                | spare register     |
+|        | design left out of its chain   |           | as missing from its chain.   |                | renamed (run       |
+|        | with SE and SI tied passes,    |           | The spare report holds each  |                | record of the      |
+|        | counted among the spare        |           | cluster's count of each kind |                | spare variant,     |
+|        | registers, whose count (260 on |           | to the settings.             |                | section 5)         |
+|        | L22) is held to nothing.       |           |                              |                |                    |
++--------+--------------------------------+-----------+------------------------------+----------------+--------------------+

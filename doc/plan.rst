@@ -1242,3 +1242,226 @@ Hold cells draw 0.011 mW on L16 (1,867 instances by sign-off's count), so their 
 ---------------------
 
 The variant's flow is the compact variant's with its own settings over it. The floorplan settings place and size the macro gates and hang them one level above the leaves (section 19.4). The flow settings map synthesis to RVT as well (section 19.7) and take the stage margins of run M7 (150, 100, 50 and 40 ps for synthesis, placement, the tree and global route). The aligned timer, the guarded hold repair, ``make hold-cost`` and the fresh stitching into eight balanced chains are carried over. Placement must reach a setup slack at SS of at least -62 ps, 5% of the period, without its margin and with scan flops, clock gates, OCV and uncertainty in, and global route must show no overflow before detailed routing. Run M8 compared L20's stages with its sign-off run F32 endpoint by endpoint and derived margins of 110, 30 and 40 ps for placement, the tree and global route. L20 keeps M7's margins, with which it signed off, and M8's are for the variant's next build.
+
+
+20 Spare cells and metal-only changes
+=====================================
+
+20.1 Scope
+----------
+
+Release 1.5 is the low-power variant of section 19 with clusters of spare cells in its base layers, so that a later functional change can be made in the metal layers alone. Its RTL, constraints, outline, pins and flow settings are those of release 1.4, and its layout is L23. The spares are placed by the flow and are not in the RTL. The variant is built in its own folder (``make spare-NAME`` runs the target NAME for it), and releases 1.0 to 1.4 keep their settings and layouts. No earlier release has spare cells, so the functional ECO of release 1.1 (section 16) changed every layer.
+
+20.2 What a metal-only change looks like
+----------------------------------------
+
+Each register of the design is a mux-scan flop (SDFHx1 to SDFHx4) with QN as its only output. The resets are synchronous and lie in the logic in front of D, and no flop has an asynchronous reset pin. A new register is therefore an SDFHx1 with its reset and load enable in gates, and a changed reset value is a change of gates alone. The changes planned for are given below, with an example of each in this design and the cells that it takes.
+
++------------------+----------------------------------------------+----------------------------------------+
+| Change           | Example in this design                       | Cells needed                           |
++==================+==============================================+========================================+
+| Decode fix       | The framing check u_intake.frame_fault (from | One to four of NAND2xp5, NOR2xp67,     |
+|                  | discard, port_last and count_at_end), or the | AOI21xp5, OAI21xp5 and XNOR2xp5, and   |
+|                  | end of block issue u_emitter.issue_end (from | an INVxp67 for polarity                |
+|                  | state, credit and symbols_in_flight)         |                                        |
++------------------+----------------------------------------------+----------------------------------------+
+| Status or        | A configuration bit taken from segment[13]   | Three SDFHx1, an OAI22xp5 or AOI22xp5  |
+| configuration    | into u_ring.holding_config and shadow_config | for the load enable of each, two or    |
+| bit with its     | on ring_clk and core_config on core_clk. A   | three INVxp67, a NAND2xp5 or AND2x2    |
+| register         | status flag takes its own register and one   | for the reset value, and two or three  |
+|                  | bit each of status_snapshot and status_held, | HB4xp67 for hold where the bit passes  |
+|                  | as blocks_folded did in release 1.1          | from ring_clk to core_clk              |
++------------------+----------------------------------------------+----------------------------------------+
+| Counter enable   | u_ring.framing_errors held at all ones       | One or two gates on the enable         |
+| or saturation    | instead of wrapping, or u_ring.blocks_folded | (AND2x2, NAND2xp5, INVxp67).           |
+|                  | counted only while cfg_enable is set         | Saturation adds one NAND2xp5 where the |
+|                  |                                              | netlist holds the carry into the top   |
+|                  |                                              | bit, and otherwise about 15 two-input  |
+|                  |                                              | gates for 16 bits                      |
++------------------+----------------------------------------------+----------------------------------------+
+| Reset value      | A bit of DEFAULT_CONFIG in                   | An OR2x2 or AND2x2, or a NAND2xp5 with |
+|                  | u_ring.holding_config and core_config, for   | an INVxp67, for each register bit      |
+|                  | example in cfg_table_limit                   |                                        |
++------------------+----------------------------------------------+----------------------------------------+
+| Hold or slew on  | The four hold buffers on u_intake scan       | HB1xp67, chained where one is too      |
+| a changed net    | connections and the four slew buffers on the | short, BUFx2 for slew, and BUFx4 at    |
+|                  | new registers' scan connections that the     | LVT on a long net                      |
+|                  | post-route stage added in release 1.1        |                                        |
++------------------+----------------------------------------------+----------------------------------------+
+
+A change made of spares uses the kinds that a cluster holds (section 20.3), and a cell of another kind in the patched synthesis is rebuilt from two or three of them. Logic that the layout holds already is connected rather than copied. Release 1.1's cones were cut at registers, ports and macros, so its change copied logic that L8 holds. Of the 19 inverters that it put on existing register outputs, 17 duplicate an inverter that L8 drives from the same net, and five cells copy the reset bypass behind u_core_reset.
+
+The cells of release 1.1's ECO give the size and place of a real change. They are the cells of layout K2 (run F13) whose names are not in layout L8 (run F12), taken from the two final DEFs without fillers and taps. There are 319, the 311 of the derived change (section 16.2) and eight buffers of the post-route stage. The table gives them by type, and the types that a cluster holds.
+
++----------------------------------------------+--------+------------------------+
+| Type                                         | Cells  | In a cluster           |
++==============================================+========+========================+
+| SDFHx1                                       | 45     | Yes                    |
++----------------------------------------------+--------+------------------------+
+| INVxp67                                      | 92     | Yes                    |
++----------------------------------------------+--------+------------------------+
+| INVx1, INVx2, INVx4                          | 14     | INVx2 (3 cells)        |
++----------------------------------------------+--------+------------------------+
+| OAI22xp5                                     | 56     | Yes                    |
++----------------------------------------------+--------+------------------------+
+| NAND2xp5                                     | 25     | Yes                    |
++----------------------------------------------+--------+------------------------+
+| AO32x1                                       | 15     | No                     |
++----------------------------------------------+--------+------------------------+
+| OAI211xp5                                    | 11     | No                     |
++----------------------------------------------+--------+------------------------+
+| OAI21xp5                                     | 10     | Yes                    |
++----------------------------------------------+--------+------------------------+
+| XNOR2xp5                                     | 8      | Yes                    |
++----------------------------------------------+--------+------------------------+
+| AND2x2                                       | 7      | Yes                    |
++----------------------------------------------+--------+------------------------+
+| NOR2xp67, AOI21xp5, AOI22xp5, OR2x2          | 6      | Yes                    |
++----------------------------------------------+--------+------------------------+
+| 15 other types, among them AOI221xp5 (3),    | 22     | No                     |
+| FAx1 (2) and BUFx24 (1)                      |        |                        |
++----------------------------------------------+--------+------------------------+
+| HB1xp67 of the post-route stage (4 for hold, | 5      | Yes                    |
+| 1 for slew)                                  |        |                        |
++----------------------------------------------+--------+------------------------+
+| BUFx2 of the post-route stage (slew)         | 3      | Yes                    |
++----------------------------------------------+--------+------------------------+
+| Total                                        | 319    | 260 of a cluster type  |
++----------------------------------------------+--------+------------------------+
+
+The derived change was synthesized with release 1.0's settings, which map to LVT and SLVT alone (301 and 10 of its cells). The spares are RVT.
+
+Register names carry their unit. The derived change's logic cells carry no hierarchy in their names, so each takes the unit of the new or changed registers that its output reaches, and each post-route buffer that of the register on its scan connection. The region is that of the cell's place in K2 among L8's macros. The north band lies above the histograms and the table store (y above 194.16 um), the centre channel between u_hist0 and u_hist1 (x from 80.0 to 120.0 um), the table channel between u_hist1 and u_table, and the east cluster below u_table and east of u_pkg1 and u_merge, where the sorter stands. The table gives the cells by unit and region.
+
++------------------------------+-----------+-------+---------+--------------------------------------+
+| Unit                         | Registers | Logic | Buffers | Cells by region                      |
++==============================+===========+=======+=========+======================================+
+| u_ring                       | 42        | 180   | 3       | North band 223, centre channel 1,    |
+|                              |           |       |         | east cluster 1                       |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| u_emitter                    | 2         | 60    | 0       | North band 52, centre channel 7,     |
+|                              |           |       |         | table channel 3                      |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| u_selector                   | 1         | 13    | 1       | Table channel 9, centre channel 5,   |
+|                              |           |       |         | east cluster 1                       |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| u_emitter and u_selector     | 0         | 8     | 0       | East cluster 5, table channel 2,     |
+| (decode of u_selector.phase  |           |       |         | centre channel 1                     |
+| and u_sorter.phase)          |           |       |         |                                      |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| u_core_reset (copy of the    | 0         | 5     | 0       | North band 5                         |
+| reset bypass)                |           |       |         |                                      |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| u_intake (hold buffers)      | 0         | 0     | 4       | North band 4                         |
++------------------------------+-----------+-------+---------+--------------------------------------+
+| Total                        | 45        | 266   | 8       | North band 284, centre channel 14,   |
+|                              |           |       |         | table channel 14, east cluster 7     |
++------------------------------+-----------+-------+---------+--------------------------------------+
+
+The change lies where the pins of its registers lie, 284 of its 319 cells in the north band, and u_ring alone takes 42 registers. At four registers a cluster, a change of this size takes the registers of twelve clusters. Layout L23 holds 14 clusters, 56 spare registers, above y = 194.16 um, and a change of this size near u_ring would take registers up to about 85 um away.
+
+20.3 Spare population
+---------------------
+
+Each cluster holds 24 spare cells and four tie cells. The logic kinds are those that the netlist uses most and that the changes of section 20.2 need, with inverters and buffers for polarity, hold and slew. The table gives the content of one cluster, the count of each kind in layout L20's final netlist, and the area and leakage of the cluster's cells. The leakage is at TT from the kit's Liberty, the mean of the cell's VDD leakage over its states.
+
++-------------+-------+-----------------------------+--------+------------+--------------+
+| Cell        | Count | Use                         | In L20 | Area (um2) | Leakage (pW) |
++=============+=======+=============================+========+============+==============+
+| NAND2xp5    | 2     | Decode, enables             | 4,592  | 0.1166     | 99.2         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| NOR2xp67    | 1     | Decode                      | 666    | 0.0875     | 54.7         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| AND2x2      | 1     | Enables, reset value 0      | 964    | 0.0875     | 149.8        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| OR2x2       | 1     | Reset value 1, set terms    | 508    | 0.0875     | 150.2        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| AOI21xp5    | 1     | Set and clear terms         | 1,905  | 0.0729     | 63.5         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| OAI21xp5    | 1     | Set and clear terms         | 3,205  | 0.0729     | 76.6         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| AOI22xp5    | 1     | Two-way select              | 1,525  | 0.0875     | 88.2         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| OAI22xp5    | 2     | Load enables of registers   | 10,818 | 0.1750     | 176.0        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| XNOR2xp5    | 1     | Compare, counter bit        | 444    | 0.1312     | 137.0        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| INVxp67     | 2     | Polarity, the registers' QN | 6,494  | 0.0875     | 68.2         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| INVx2       | 1     | Polarity at a larger load   | 1,149  | 0.0583     | 102.3        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| HB1xp67     | 2     | Hold, 15 to 18 ps at FF     | 2,141  | 0.1166     | 102.4        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| HB4xp67     | 2     | Hold, 40 to 49 ps at FF     | 46     | 0.2041     | 79.0         |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| BUFx2       | 1     | Slew                        | 451    | 0.0729     | 136.4        |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| BUFx4 (LVT) | 1     | Slow or long net            | 773    | 0.1021     | 2,347.8      |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| SDFHx1      | 4     | Registers                   | 10,740 | 1.4580     | 1,082.4      |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| TIELOx1     | 4     | Ties, at most 16 inputs     | 50     | 0.1750     | 6.8          |
+|             |       | each                        |        |            |              |
++-------------+-------+-----------------------------+--------+------------+--------------+
+| Cluster     | 28    |                             |        | 3.193      | 4,920.5      |
++-------------+-------+-----------------------------+--------+------------+--------------+
+
+Four registers serve one status or configuration bit, which needs the field's own register and one on each side of the crossing (section 20.2), and leave one for a counter bit or a flag. Release 1.1's change needed 45 registers, so a change of that size is out of reach of one cluster and takes the nearest free registers of several (section 20.4). The spare registers are SDFHx1, the scan flop of the design (10,740 of L20's registers against 192 SDFHx2, one SDFHx3 and 63 SDFHx4). The two HB4xp67 were added after review (finding DR-56): a register that takes a ring_clk value on core_clk misses hold at FF by about 90 to 100 ps in shift mode, which two HB1xp67 cannot mend. The 51 signal inputs of a cluster, the registers' D, SE and SI among them, share four TIELOx1. The registers' clock pins are on the core_clk tree (below).
+
+The spares are RVT except one BUFx4 at LVT for a slow or long ECO net. L20's logic is mostly RVT (54,847 cells against 6,729 LVT and 4,516 SLVT), and ECO logic seldom lies on a setup-critical path. An LVT cell leaks about ten times its RVT twin, so a cluster built of LVT alone would leak 27.0 nW against 4.9 nW, but at this count both are small against the limit. The table gives the totals for the 65 clusters of layout L23.
+
++--------------------------------+--------------+--------------------------------------------+
+| Item                           | One cluster  | 65 clusters                                |
++================================+==============+============================================+
+| Spare cells                    | 24           | 1,560                                      |
++--------------------------------+--------------+--------------------------------------------+
+| Tie cells                      | 4            | 260                                        |
++--------------------------------+--------------+--------------------------------------------+
+| Area                           | 3.193 um2    | 207.5 um2, 2.4% of release 1.4's cell area |
+|                                |              | of 8,679 um2 (run F32)                     |
++--------------------------------+--------------+--------------------------------------------+
+| Leakage at TT                  | 4.9 nW       | 0.32 uW                                    |
++--------------------------------+--------------+--------------------------------------------+
+| Leakage at TT, all cells LVT   | 27.0 nW      | 1.76 uW                                    |
++--------------------------------+--------------+--------------------------------------------+
+
+The leakage limit is 1.24 mW at TT and release 1.4 leaked 1.2206 mW (run F32), so the spares take under 2% of the 19.4 uW left. These figures are sums of the Liberty values, and the run record gives sign-off's power check of L23.
+
+Clusters stand on a 20 um grid over the core. A grid square that holds no cell of logic after the first global placement gets no cluster, since no change could use it. Each other grid point takes the nearest free span within half a pitch of it, three rows of the cluster's width or, where only a column is free, 14 rows of the widest cell's width. The column serves the symbol buffer and table channels, whose rows beside the hold strips are about 1.8 to 3.4 um wide. A span keeps out of the macros' halos (2.16 um) and out of the placement blockages, which hold the hold buffer strips, 4.32 um deep in front of each macro's pin edge at half density. The cells take legal sites clear of the taps, the registers with the site of room on each side that placement gives every register (section 18.7). They are fixed (FIRM in the database, FIXED in the DEF) before legalization, so the legalizer and every later stage place the logic around them. The clusters are inserted after the first global placement and the scan stitch, so they join no scan chain. In L23, 32 of the 110 grid squares hold no logic, 13 hold logic but no free span near their point (the macros cover them), and the other 65 hold a cluster each.
+
+The clusters lie in the north band, the centre channel, the table and symbol buffer channels and the east cluster. The spare report (section 20.5) measures the distance from each logic cell's centre to the nearest cluster's box, and fails above 40 um, two pitches. In L23 every register of a unit lies within 12.7 um of a cluster, and the farthest cell of all, a hold buffer beside u_symbuf1, lies 32.3 um from one. Synthesis flattens the names of gates, so the report gives the gates' reach as one figure and each unit's by its registers. The change stage takes the nearest spare of each kind by Manhattan distance between centres, so a kind that a near cluster has used up comes from farther (finding DR-58). The channel beside u_table in front of u_symbuf1's pins held no cell after global placement and so got no cluster, and the hold buffers that the later stages put there lie 18 to 32 um from one.
+
+Each signal input of a spare is tied low through the cluster's tie cells (TIELOx1 cell spare_cNN_tie_K on net spare_cNN_low_K), the registers' D, SE and SI included, and each output is open. SE and SI low keep a spare register out of the scan path, and the eight chains keep their balance, since the spares join none. The logic spares, the tie cells and the tie nets are marked dont_touch, so that repair neither resizes nor removes them. The spare registers are left unmarked, because the clock tree builder stops at a register so marked.
+
+The spare registers' clock pins are on the core_clk tree, which the tree builder balances with every other sink. A register whose clock pin is tied or floating fails sign-off's constraint check, which wants every register clocked in every mode (run E3: 276 register clock pins have no clock). A clock gate in front of them does not help, since the functional constraints hold scan_mode and scan_en at 0 and a gate enabled only by them is off for the timer too (probe T18). A register on the tree needs no clock wiring when a change takes it, and its clock arrives with the tree's skew. The cost is the clock pin power of the 260 spare registers, 0.25 mW at 800 MHz (an idle SDFHx1 on the tree drew 0.96 uW in run F32), and the share of the clock tree that drives them. The run record gives both from sign-off's power check.
+
+20.4 Metal-only ECO procedure
+-----------------------------
+
+A change of release 1.5 is made on the final database of the spare layout by the scripted stage ``make spare-eco`` (``flow/spare_eco.tcl``) in these steps.
+
+1. The change is a patch over the variant's RTL in a change folder, which make applies to a copy. The patched RTL is synthesized with the variant's script and settings, and that netlist is the reference of the ECO's equivalence.
+2. The changed logic is written as a netlist edit in the change folder. It is found by comparing the patched synthesis's cones of the new and changed registers with the layout's netlist by register name. The edit uses the stage's commands, which take the nearest free spare of a kind to a cell or a point, connect a pin to the net of another pin or to a new net, and disconnect a pin.
+3. The stage reads the spare layout's final database. A spare that is taken comes off the tie nets, and an input that the change leaves unused goes back to its tie net. A spare register is on a leaf of the ungated core_clk tree already, so a new core_clk register outside the gated banks needs no clock wiring. One of ring_clk is moved to the ring_clk leaf net of a register near it. A new register of a bank behind one of the five unit clock gates (5,303 registers, among them the sorter's and the recency list) takes the gate's enable into its load enable, or its clock pin moves to the gated leaf, whose insertion differs and must be timed (finding DR-62). Its SE and SI stay tied, so it joins no chain. The new register is therefore not tested by scan, which is a weakness of the procedure.
+4. The changed nets are routed by incremental global and detailed routing with all cells, taps and fillers in place, and no placement step runs. The router may rewire neighbouring nets, which is a metal change as well.
+5. The stage times both modes at SS and FF on parasitics extracted from the result and reports the worst setup and hold slack through each taken spare, with slew, capacitance and fanout violators. A miss is mended by a further edit with free spare buffers or hold buffers, and an antenna violation by a change of routing layer. The stage fails on a routing or antenna violation, on an unrouted net, on a changed net with other than one driver, on a taken spare that drives nothing, and on any cell of the base layout added, removed, resized or moved. Sign-off judges the timing.
+6. The sign-off configuration of the change keeps base_layers (the same cells in the same places, fillers included), pins, pin_order and outline against the spare layout's final DEF, and compares the final netlist with the patched synthesis.
+7. A change whose new registers take part in a clock domain crossing, or in a path that an exception names, carries its constraints and its crossing entries in the change folder, by the names of the taken spares, since a taken spare keeps its name. The change's sign-off configuration reads them (finding DR-57). The rehearsal change has no such register, so this step has not been run.
+
+The procedure has these limits, beyond which a change needs an all-layer ECO as in section 16.
+
+- A change that needs more registers or cells of a kind than the nearby clusters hold takes the next nearest, at a longer wire. Release 1.1's 45 registers would take the registers of twelve clusters.
+- A change far from every cluster pays the wire delay to the nearest one. Within the reach of about 14 um the wire is short, but a change in a strip without clusters, or one that has used up its neighbours, reaches farther.
+- A hold miss that needs more delay than the nearby spare hold buffers give is mended only by chaining several.
+- A macro and the clock gates cannot be changed.
+
+20.5 Verification of the spares
+-------------------------------
+
+The spares change no function, and release 1.4's checks run on L23 with these points added.
+
+- Equivalence. The spares and tie cells are not in the RTL. Their outputs are open, so the final netlist's outputs and registers still match the RTL's, and the spare registers are state that no output reads. ``make spare-equiv-final`` compares the final netlist, without fillers and taps, with the variant's RTL, and sign-off compares it with the synthesized netlist.
+- Reset. The four-state reset simulation runs on the final netlist. A spare register loads its tied D on each clock edge, and no control output depends on it.
+- Scan. The shift simulation runs through the eight chains, which hold no spare. The layout check takes a register for a spare only by its cluster name and its tied SE and SI, fails a spare that is in a chain, and fails any other register with tied scan pins as a register missing from its chain (finding DR-63).
+- Power. No spare input toggles, so the logic spares draw leakage alone and the spare registers their clock pin power. Sign-off's power check of L23 gives the figure.
+- Spare report. ``scripts/spare_report.py`` reads the final DEF and writes each cluster's place and content, the free spares by type and each unit's farthest logic cell from its nearest cluster. It fails on a missing or unparsed input, on a cluster whose content or masters differ from the settings, on a spare that is not fixed, on a free spare input that is open or tied to another cluster, on a tie net with more than 16 loads, and on a reach over a bound where one is given.
