@@ -176,7 +176,8 @@ signoff-level: layout
 	exit $$status
 
 # Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade, the
-# compact variant, the low-power variant and the spare variant. The
+# compact variant, the low-power variant, the spare variant and the
+# rehearsal of a metal-only change on the spare layout. The
 # layouts are built one after another, and each whole sign-off run
 # starts once its layout and the run before it are done, so that a
 # layout is built beside the sign-off run of the level before. Two whole
@@ -184,33 +185,37 @@ signoff-level: layout
 # runs its own targets one at a time. Every step runs to its end and
 # leaves its log and exit code in SIGNOFF_STATUS, and the target fails
 # when any step failed.
-SIGNOFF_LEVELS  = base eco g900 cmp lp spare
-SIGNOFF_STATUS  = build/signoff-status
-SIGNOFF_LAYOUT_base  = layout
-SIGNOFF_LAYOUT_eco   = eco-layout-all
-SIGNOFF_LAYOUT_g900  = g900-layout
-SIGNOFF_LAYOUT_cmp   = cmp-layout
-SIGNOFF_LAYOUT_lp    = lp-layout
-SIGNOFF_LAYOUT_spare = spare-layout
-SIGNOFF_RUN_base     = signoff-level
-SIGNOFF_RUN_eco      = eco-signoff
-SIGNOFF_RUN_g900     = g900-signoff
-SIGNOFF_RUN_cmp      = cmp-signoff
-SIGNOFF_RUN_lp       = lp-signoff
-SIGNOFF_RUN_spare    = spare-signoff
+SIGNOFF_LEVELS           = base eco g900 cmp lp spare rehearsal
+SIGNOFF_STATUS           = build/signoff-status
+SIGNOFF_LAYOUT_base      = layout
+SIGNOFF_LAYOUT_eco       = eco-layout-all
+SIGNOFF_LAYOUT_g900      = g900-layout
+SIGNOFF_LAYOUT_cmp       = cmp-layout
+SIGNOFF_LAYOUT_lp        = lp-layout
+SIGNOFF_LAYOUT_spare     = spare-layout
+SIGNOFF_LAYOUT_rehearsal = spare-eco
+SIGNOFF_RUN_base         = signoff-level
+SIGNOFF_RUN_eco          = eco-signoff
+SIGNOFF_RUN_g900         = g900-signoff
+SIGNOFF_RUN_cmp          = cmp-signoff
+SIGNOFF_RUN_lp           = lp-signoff
+SIGNOFF_RUN_spare        = spare-signoff
+SIGNOFF_RUN_rehearsal    = spare-eco-signoff
 
 # Each level's layout waits for the layout of the level before, and
 # each level's run for its layout and for the run before.
-signoff-layout-eco:   signoff-layout-base
-signoff-layout-g900:  signoff-layout-eco
-signoff-layout-cmp:   signoff-layout-g900
-signoff-layout-lp:    signoff-layout-cmp
-signoff-layout-spare: signoff-layout-lp
-signoff-run-eco:      signoff-run-base
-signoff-run-g900:     signoff-run-eco
-signoff-run-cmp:      signoff-run-g900
-signoff-run-lp:       signoff-run-cmp
-signoff-run-spare:    signoff-run-lp
+signoff-layout-eco:       signoff-layout-base
+signoff-layout-g900:      signoff-layout-eco
+signoff-layout-cmp:       signoff-layout-g900
+signoff-layout-lp:        signoff-layout-cmp
+signoff-layout-spare:     signoff-layout-lp
+signoff-layout-rehearsal: signoff-layout-spare
+signoff-run-eco:          signoff-run-base
+signoff-run-g900:         signoff-run-eco
+signoff-run-cmp:          signoff-run-g900
+signoff-run-lp:           signoff-run-cmp
+signoff-run-spare:        signoff-run-lp
+signoff-run-rehearsal:    signoff-run-spare
 
 .PHONY: signoff $(addprefix signoff-layout-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 

@@ -66,12 +66,13 @@ spare-equiv-final: $(LP_DESIGN)
 # unit's farthest logic from its nearest cluster, which may be at most
 # two grid pitches
 SPARE_REPORT_DEF   = $(SPARE_LAYOUT_DIR)/final.def
+SPARE_REPORT_OUT   = $(SPARE_DIR)/checks/spare_report.rpt
 SPARE_REACH_MAX_UM = 40
 
 spare-report: $(LP_DESIGN)
-	@mkdir -p $(SPARE_DIR)/checks
+	@mkdir -p $(dir $(SPARE_REPORT_OUT))
 	python3 scripts/spare_report.py --def $(SPARE_REPORT_DEF) --settings $(SPARE_FLOORPLAN) \
-	  --tech $(SPARE_DIR)/tech --max-reach-um $(SPARE_REACH_MAX_UM) --out $(SPARE_DIR)/checks/spare_report.rpt
+	  --tech $(SPARE_DIR)/tech --max-reach-um $(SPARE_REACH_MAX_UM) --out $(SPARE_REPORT_OUT)
 
 # The spare clusters among the macros, every other cell left out
 $(SPARE_LAYOUT_DIR)/spares.png: $(SPARE_LAYOUT_DIR)/final.def flow/picture_spares.tcl
@@ -147,6 +148,11 @@ $(SPARE_ECO_LAYOUT)/routed.png: $(SPARE_ECO_LAYOUT)/final.def flow/picture_route
 spare-eco-stage: $(SPARE_ECO_LAYOUT)/$(TOP).gds $(SPARE_ECO_LAYOUT)/routed.png
 
 # The whole sign-off command on the changed layout, without --record,
-# since the rehearsal is not a release
+# since the rehearsal is not a release, and the spare report of the
+# changed layout, which lists the spares that the change took
 spare-eco-signoff: spare-eco
-	signoff run -j $(SIGNOFF_FULL_CORES) $(SPARE_ECO_TOML) --out build/signoff/$(TOP)_spare_eco
+	@status=0; \
+	signoff run -j $(SIGNOFF_FULL_CORES) $(SPARE_ECO_TOML) --out build/signoff/$(TOP)_spare_eco || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_ECO_LAYOUT)/final.def \
+	  SPARE_REPORT_OUT=$(SPARE_ECO_DIR)/checks/spare_report.rpt || status=1; \
+	exit $$status
