@@ -377,3 +377,5 @@ Denser outlines need room beside the registers. At 65% utilization the rows besi
 A variant of a variant reads the other's floorplan settings first, from its own file, and lists both files in ``FLOORPLAN_SETTINGS`` so that a change in either rebuilds the layout, as ``lp/lp.mk`` does over the compact variant. The low-power variant's first build read only its own file and was placed on the release outline, which the layout check caught (runs record of the low-power variant, section 2).
 
 A clock gate in front of a macro's clock pin is handled by three settings, all off by default: ``macro_gate_at_pin`` moves each such gate onto its macro's clock pin after global placement, ``macro_gate_master`` sizes it, and ``macro_gate_tree_level`` hangs its clock input, taken off before the tree is built, on a copy of the tree buffer that many levels above its nearest register leaf. One level up, the gate's delay takes the place of the leaf buffer's. The synthesized ICGx1 cannot drive a macro clock pin within the slew limit, and ICGx4 can. A variant whose synthesis maps to RVT as well (``SYNTH_VTS``) leaks less, since the placement and later repairs then only move cells to LVT or SLVT where timing needs them.
+
+Spare cells come from the placement stage, after the first global placement and the scan stitch, where ``spare_cluster_pitch`` is set (0 by default, which leaves every release's layout unchanged). The cluster list, tie cell, reach and keep-out are settings (``flow/floorplan_settings.tcl``), and the cells are fixed before legalization, so every later stage places around them. Three traps were met on the spare variant. The legality check wants the room beside every register beside a spare register too. Sign-off's constraint check fails a register whose clock pin is tied or gated off by a test signal, so spare registers hang on the tree. A tie cell and its net must not share a name, which the database allows and the netlist readers of sign-off do not (runs record of the spare variant, section 2). A metal-only change runs as its own stage on the final database (``flow/spare_eco.tcl``), which takes its edit from a change folder and fails on any cell added, removed, resized or moved.
