@@ -670,3 +670,72 @@ Each macro's clock now runs only in the cycles that access it, from 1.5% of the 
 ---------------
 
 The variant passes the whole sign-off command with every goal of its limits (F32). Two correlation targets of the flow are missed on its own global route (57.7% of nets within 10% of their extracted capacitance, and the global-route slack 34.8 ps from sign-off's), and these are targets of the flow, not of the views. The gates' enables are not tested by scan, since scan_mode opens every gate. The SRAM items of section 11 hold for the variant as for the releases, and the saving of the macro clock gates rests on the macros' typical Liberty, which charges clock energy on every edge.
+
+16 Spare variant
+================
+
+The spare variant is layout L23 (Design Specification, section 20), which the chip integrates in place of the low-power variant of section 15. It is that variant with 65 clusters of spare cells in its base layers, so that a functional change after tape-out can be made in the metal layers alone. ``make spare-views`` writes and reads back its hand-off views in ``build/spare/views``, and ``make spare-integration-figures`` measures the figures below in ``build/spare/integration``.
+
+16.1 What does not change
+-------------------------
+
+The function, the interface, the resets, the port budgets and the clocks are those of the low-power variant. The die is 201.744 x 218.160 um, and every pin keeps the layer, shape and place of release 1.3. The sign-off configuration's frozen check holds the ports, pin shapes, pin order and outline of L23 against L16's final DEF, and the pin report of L23 equals that of L20 line for line. The eight scan chains have the same ports, lengths and lockup latches as in section 15.3, stitched anew on L23's placement. The spares join no chain and change no function, and the final netlist is proved equal to the RTL.
+
+16.2 What changes
+-----------------
+
+Each cluster holds 24 spare cells and four tie cells on about 3.2 um2, fixed in the rows at one point of a 20 um grid wherever the logic stands: two NAND2, one each of NOR2, AND2, OR2, AOI21, OAI21, AOI22 and XNOR2, two OAI22, three inverters, two HB1 and two HB4 hold cells, a BUFx2, an LVT BUFx4 and four SDFHx1 registers, all RVT but the BUFx4. Every signal input of a spare is tied low and every output is open. The spare registers' clock pins are on the core_clk tree, so that sign-off's constraint check finds every register clocked, and they draw clock pin power in every cycle. The spares' names are spare_cNN_KIND_K, and the spare report (``make spare-report``) lists each cluster's place and content and the spares still free.
+
+The tree was built anew with 260 more sinks, and its insertion delays differ from section 15.2 by up to 13 ps. The low-power variant's timing models therefore do not serve this variant, and its own Liberty views must be used. The delays below were measured on L23 with sign-off's extraction of each corner (rising edge, no derates, 0 ps transition at the pin), as section 5.1 describes. Scan shift mode gives the same figures.
+
++------------------------------------------------------------+----------+----------+----------+
+| Figure (ps), spare variant                                 | SS       | TT       | FF       |
++============================================================+==========+==========+==========+
+| core_clk to its 11,092 flops, least early                  | 234.8    | 175.8    | 143.4    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, mean                                | 247.2    | 186.5    | 152.7    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to its flops, greatest late                       | 262.2    | 197.6    | 162.6    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the nine SRAM clock pins, mean (estimate)      | 250.8    | 187.0    | 151.0    |
++------------------------------------------------------------+----------+----------+----------+
+| core_clk to the SRAM clock pins, greatest late (estimate)  | 262.1    | 195.7    | 158.2    |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its 164 flops, least early                     | 47.9     | 36.5     | 30.1     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, mean                                | 51.1     | 38.8     | 32.1     |
++------------------------------------------------------------+----------+----------+----------+
+| ring_clk to its flops, greatest late                       | 54.7     | 41.6     | 34.5     |
++------------------------------------------------------------+----------+----------+----------+
+
+The core_clk flops' mean at SS lies 13.3 ps below the low-power variant's (247.2 against 260.5 ps), and the nine SRAM clock pins now arrive 3.6 ps after that mean, against 26 ps before it. The ring_clk flops' mean lies 2.4 ps above it. The worst transition in the clock trees is 52.8 ps at SS by sign-off's measure.
+
+The figures below are those of sign-off run F35 on the sustained workload at 800 MHz, with 2.5 mW assumed for each SRAM macro, beside run F32 of the low-power variant. All are estimates.
+
++----------------------------------------------+--------------------------+--------------------------+
+| Figure                                       | Low-power variant (F32)  | Spare variant (F35)      |
++==============================================+==========================+==========================+
+| Power on the workload, one copy              | 38.50 mW                 | 38.95 mW                 |
++----------------------------------------------+--------------------------+--------------------------+
+| Of which in the SRAM macros                  | 27.95 mW                 | 27.95 mW                 |
++----------------------------------------------+--------------------------+--------------------------+
+| Of which in the clock group                  | 2.69 mW                  | 2.89 mW                  |
++----------------------------------------------+--------------------------+--------------------------+
+| Of which in the spare registers' clock pins  | \-                       | 0.25 mW                  |
++----------------------------------------------+--------------------------+--------------------------+
+| Leakage at TT, one copy                      | 1.221 mW                 | 1.221 mW                 |
++----------------------------------------------+--------------------------+--------------------------+
+| Sixteen copies, workload power               | 616 mW                   | 623 mW                   |
++----------------------------------------------+--------------------------+--------------------------+
+| Static IR drop, worst rail                   | 1.39 mV (0.198%)         | 2.21 mV (0.316%)         |
++----------------------------------------------+--------------------------+--------------------------+
+
+16.3 Metal-only changes
+-----------------------
+
+A change after tape-out is made by the procedure of the Design Specification, section 20.4, on the spare layout's final database, and only the metal and via masks change. The change is given as a patch over the RTL and a netlist edit on the spares (``spare/rehearsal/`` holds a rehearsed example), ``make spare-eco`` runs the edit and routes it with every cell, tap and fill cell in place, and the change's own sign-off configuration keeps the base layers, pins, pin order and outline of the spare layout and proves the changed netlist equal to the patched RTL's synthesis. The chip team then takes the changed GDS and the views built from it, and every copy of the block on the chip keeps its base masks. A change that needs more spares of a kind than the clusters near it hold, or more hold delay than the spare hold cells give, or any change of a macro or clock gate, needs new base layers.
+
+16.4 Open items
+---------------
+
+The spare registers cost 0.25 mW of clock pin power, and the variant draws 0.45 mW more than the low-power variant, under the limit of 39.5 mW but over the 0.3 mW aimed at. The correlation targets of the flow and the SRAM items of section 11 stand as for the low-power variant. A register added by a metal-only change is not tested by scan.
