@@ -94,3 +94,22 @@ enargite_enc_lp,setup_slack_ns,0.113966
 enargite_enc_lp,synth_cells,60453
 enargite_enc_lp,timed_endpoints,47349
 enargite_enc_lp,wire_length_um,515433
+enargite_enc_spare,bench_block_cycles,5370.2
+enargite_enc_spare,bench_block_cycles_random,9629
+enargite_enc_spare,bench_block_cycles_worst,9809
+enargite_enc_spare,bench_code_cycles,267
+enargite_enc_spare,bench_count_cycles,291
+enargite_enc_spare,bench_sort_cycles,2341
+enargite_enc_spare,cell_area_um2,8927.64
+enargite_enc_spare,core_area_um2,42217.1
+enargite_enc_spare,die_area_um2,44012.5
+enargite_enc_spare,excepted_endpoints,172
+enargite_enc_spare,exceptions,12
+enargite_enc_spare,hold_slack_ns,0.010077
+enargite_enc_spare,max_delays_ns,1.25
+enargite_enc_spare,period_ns,1.25
+enargite_enc_spare,power_mw,38.9529
+enargite_enc_spare,setup_slack_ns,0.106019
+enargite_enc_spare,synth_cells,60453
+enargite_enc_spare,timed_endpoints,47349
+enargite_enc_spare,wire_length_um,519031
