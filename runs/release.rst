@@ -184,3 +184,20 @@ Release 1.4 is the low-power variant of release 1.3 for the sixteen copies on th
 Releases 1.0 to 1.3 came out as before: L8, K2, L10 and L16 byte for byte (final DEF md5 e8b5e4c3..., 9e709127..., b88abe7f... and e94c078b...), with the sign-off figures of F10, F13, F19 and F21. L20 came out byte for byte as in its scratch build (md5 de44d515...). runs/signoff.csv after the run equals the committed file but for the variant's new row, which is committed from F32. The variant met every check and goal of the sign-off command: setup +114.0 ps and hold +10.3 ps over both modes and three corners, workload power 38.50 mW against 48.3 mW, leakage 1.2206 mW against 1.24 mW at TT, and the frozen check on L16's ports, pin shapes, pin order and outline. The project's own checks passed but two correlation targets (57.7% of nets within 10% of their extracted capacitance, and the global-route slack 34.8 ps from sign-off's), which stand in the pending list. The variant's run record gives its figures beside releases 1.1 and 1.3.
 
 ``make lp-views`` built the hand-off views of L20 and read each back, and ``make lp-integration-figures`` measured the figures of the integration notes, section 15, both on the scratch build whose final DEF equals F32's. Release 1.3's power goal stays open for release 1.3, whose layout is unchanged. The open items of release 1.4 are the two correlation targets, the estimates that rest on the macros' typical-only views, the scan coverage of the macro gates' enables, and the power plan's measures 2 and 4, which were not taken.
+
+6 Release 1.5
+=============
+
+Release 1.5 is the spare variant of release 1.4 that the chip tapes out in place of it (Design Specification, section 20): the low-power variant's RTL, outline and pins, with 65 clusters of spare cells in its base layers, as layout L23, and a scripted metal-only ECO stage rehearsed on it. Its design and flow are those of commit 9147e82, and later commits add documents, records and pictures. Runs F37 to F43 were one ``make signoff`` in a clean clone of commit 9147e82 with an empty build folder and a link to the lock folder beside it (229 minutes, with each level's layout built beside the sign-off run of the level before). The run gave these verdicts, as the make target lists them::
+
+    F37  SIGNOFF PASS enargite_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    F38  SIGNOFF PASS enargite_enc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F39  SIGNOFF PASS enargite_enc_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F40  SIGNOFF OPEN enargite_enc_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    F41  SIGNOFF PASS enargite_enc_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F42  SIGNOFF PASS enargite_enc_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F43  SIGNOFF FAIL enargite_enc_spare_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Releases 1.0 to 1.4 came out as before: L8, K2, L10, L16 and L20 byte for byte (final DEF md5 e8b5e4c3..., 9e709127..., b88abe7f..., e94c078b... and de44d515...), with the verdicts of F28 to F32, and F37 compared the lock too (28 checks passed, against 27 in F28). L23 came out equal to its working build (md5 2350be96...), and runs/signoff.csv after the run equals the committed file but for the variant's new rows, which are committed from F42. The spare variant met every check and goal of the sign-off command: setup +106.0 ps and hold +10.1 ps over both modes and three corners, workload power 38.95 mW against 39.5 mW, leakage 1.2212 mW against 1.24 mW at TT, and the frozen check on L16's ports, pin shapes, pin order and outline. The project's own checks passed but two correlation targets (58.3% of nets within 10% of their extracted capacitance, and the global-route slack 33.1 ps from sign-off's) and the hold-cost check (132.2 ps of hold cells on six of the 100 worst setup paths), which stand in the pending list. F43, the rehearsal of a metal-only change on L23, is recorded in the variant's run record, section 6.
+
+``make spare-views`` built the hand-off views of L23 and read each back, and ``make spare-integration-figures`` measured the figures of the integration notes, section 16, both on the working build whose final DEF equals F42's. Release 1.3's power goal stays open for release 1.3. The open items of release 1.5 are the two correlation targets and the hold-cost check, the power aim missed by 0.15 mW, the estimates that rest on the macros' typical-only views, and the kinds of metal-only change that the rehearsal did not run (a crossing, a register of a gated bank, a hold repair with spare hold cells).

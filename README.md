@@ -6,19 +6,20 @@ valid/ready stream: move-to-front and zero-run coding, up to six code tables cho
 package-merge code lengths limited to 15 bits, and canonical codes. The block is one flat level on ASAP7 at
 800 MHz with nine SRAM macros. The chip carries sixteen copies.
 
-<img src="doc/images/routed_lp.png" alt="Routed layout of the low-power variant, run L20" width="300"> <img src="doc/images/routed.png" alt="Routed layout of release 1.0, run L8" width="356">
+<img src="doc/images/routed_spare.png" alt="Routed layout of the spare variant, run L23" width="300"> <img src="doc/images/spares.png" alt="Spare cell clusters of the spare variant, run L23" width="300"> <img src="doc/images/routed.png" alt="Routed layout of release 1.0, run L8" width="356">
 
-Routed layouts of the low-power variant (run L20, left, 201.7 x 218.2 um) and of release 1.0 (run L8, right,
-241.1 x 218.2 um) at the same scale, drawn by `flow/picture_routed.tcl`: the symbol buffers on the west and
-east edges, the histogram memories and the table store below the north band of stream logic, and the
-sorter's four memories around the centre channel. `doc/images/routed_compact.png` shows the compact variant's
-layout L16, `doc/images/routed_900.png` the 900 MHz grade's layout L10, `doc/images/placed.png` release 1.0's
+Routed layout of the spare variant (run L23, left, 201.7 x 218.2 um), its 65 spare cell clusters alone among
+the macros (middle, `flow/picture_spares.tcl`), and release 1.0's routed layout (run L8, right, 241.1 x 218.2
+um) at the same scale, drawn by `flow/picture_routed.tcl`: the symbol buffers on the west and east edges, the
+histogram memories and the table store below the north band of stream logic, and the sorter's four memories
+around the centre channel. `doc/images/routed_lp.png` shows the low-power variant's layout L20,
+`doc/images/routed_compact.png` the compact variant's layout L16, `doc/images/routed_900.png` the 900 MHz grade's layout L10, `doc/images/placed.png` release 1.0's
 placement, and `doc/images/eco_changes.png` marks on K2 the 319 cells that release 1.1's ECO added and the
 499 nets whose wiring it changed (`make eco-picture`).
 
 ## Status
 
-Five releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
+Six releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
 functional ECO on release 1.0's routed database: the RTL, model and testbench changes are patches in `eco/`,
 and `make eco` applies them to a copy and changes layout L8 by script, keeping every cell of L8 in place.
 Release 1.2 is the 900 MHz speed grade of release 1.1 for the DDR5-7200 controller bin, implemented again in
@@ -27,56 +28,65 @@ L8's outline and behind L8's pins (`make g900-NAME`, `grade/`). Release 1.3 is t
 with L8's ports on the same edges in the same order (`make cmp-NAME`, `compact/`). Release 1.4 is the
 low-power variant that the chip integrates in place of release 1.3: the same function, outline and pins,
 with a clock gate in each SRAM wrapper so that each macro is clocked only in the cycles that access it
-(`make lp-NAME`, `lp/`). The grade and both variants use release 1.1's bench with the locked repair of its
-status-read test (`grade/bench.patch`).
+(`make lp-NAME`, `lp/`). Release 1.5 is the spare variant that the chip tapes out in place of release 1.4:
+the same RTL, outline and pins, with 65 clusters of spare cells placed by the flow, so that a later functional
+change can be made in the metal layers alone by a scripted stage (`make spare-NAME`, `make spare-eco`,
+`spare/`), rehearsed on a change in two units. The grade and the variants use release 1.1's bench with the
+locked repair of its status-read test (`grade/bench.patch`).
 
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
-| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12, F16, F22 and F28 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.1 | f994334 | K2, the ECO of L8 | F13; F17, F23 and F29 from clean checkouts | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
-| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F24 and F30 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.3 | c3c03c9 | L16, the compact variant | F21; F25 and F31 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
-| 1.4 | 5939021 | L20, the low-power variant | F32 from a clean checkout | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
+| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12, F16, F22, F28 and F37 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.1 | f994334 | K2, the ECO of L8 | F13; F17, F23, F29 and F38 from clean checkouts | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
+| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F24, F30 and F39 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.3 | c3c03c9 | L16, the compact variant | F21; F25, F31 and F40 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
+| 1.4 | 5939021 | L20, the low-power variant | F32 and F41 from clean checkouts | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
+| 1.5 | 9147e82 | L23, the spare variant | F42 from a clean checkout; rehearsal K3 and F43 | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW; correlation and hold-cost missed, so not signed off |
 
-One `make signoff` from a clean checkout of 5939021 (F28 to F32, 185 minutes) rebuilt L8, K2, L10 and L16
-byte for byte and built L20, with the verdicts of the table. The low-power variant passes every check and
-goal of the sign-off command: its workload power is 28% below release 1.1's, nearly all of it from the macro
-clocks, and its leakage is 0.019 mW under release 1.1's (runs/lp.rst). Release 1.3's power goal and the
-correlation targets that the global-route estimate misses on each layout stand in `signoff/pending`. The
-project's own checks pass otherwise. No release is therefore **signed off** against every target. All power
-figures rest on the macros' typical-only views and are estimates. `runs/` records every run named below,
-and `runs/release.rst` gives each release's run.
+One `make signoff` from a clean checkout of 9147e82 (F37 to F43, 229 minutes) rebuilt L8, K2, L10, L16 and
+L20 byte for byte, built L23 and the rehearsal change on it, with the verdicts of the table. The spare variant
+passes every check and goal of the sign-off command: 38.95 mW on the workload against 39.5 mW, of which 0.25
+mW is the clock pin power of its 260 spare registers, and 1.221 mW of leakage against 1.24 mW (runs/spare.rst).
+Its rehearsal change, a sticky status flag in two units 140 um apart made of eight spares, kept every cell,
+fill cell and tap in place and was proved equal to the patched RTL's synthesis. Release 1.3's power goal, the
+correlation targets that the global-route estimate misses on each layout, and the spare layout's hold cells on
+six of its 100 worst setup paths stand in `signoff/pending`, and the spare variant misses the aim of staying
+within 0.3 mW of release 1.4's power by 0.15 mW. The project's own checks pass otherwise. No release is
+therefore **signed off** against every target. All power figures rest on the macros' typical-only views and
+are estimates. `runs/` records every run named below, and `runs/release.rst` gives each release's run.
 
-The table gives each target against its measured figure for release 1.4, with releases 1.3 and 1.1 beside it.
+The table gives each target against its measured figure for release 1.5, with releases 1.4 and 1.3 beside it.
 
-| Target | Specification | Release 1.4 (low-power variant) | Release 1.3 | Release 1.1 | Run |
+| Target | Specification | Release 1.5 (spare variant) | Release 1.4 | Release 1.3 | Run |
 |---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz); 1.111 ns for the grade | setup +114.0 ps at SS (+331.0 TT, +396.2 FF), hold +10.3 ps at FF, both modes, extracted; zero setup slack at 1.136 ns | +120.9 ps, +10.2 ps; 1.129 ns | +107.2 ps, +10.6 ps | F32, T17, F31, F29 |
-| Power on the workload | at most 48.3 mW at TT (release 1.1's less a tenth) | 38.50 mW (estimate): macros 27.95, clock group 2.69 mW | 53.81 mW | 53.70 mW | F32, F31, F29 |
-| Leakage | at most 1.24 mW at TT | 1.221 mW at TT, 1.525 mW at SS and 100 C (estimates) | 1.234, 1.592 mW | 1.240, 1.628 mW | F32, Q1 |
-| Sixteen copies | reported | 616 mW on the workload, 24.4 mW leakage at SS | 861, 25.5 mW | 859, 26.1 mW | F32 |
-| Macro clock duty | each macro clocked only when accessed | 1.5% (u_merge) to 66.1% (u_table.u_ram) of the cycles, each within its bound | every cycle | every cycle | D2 |
-| Die area | at most 44,100 um2 | 44,012 um2: die 201.744 x 218.160 um, L16's outline | same | 52,589 um2 | F32 |
-| Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 65.5% of the core, 1.081 | 65.6%, 1.081 | 54.7%, 1.105 | F32 |
-| Ports, pins and pin order | release 1.3's | frozen check on L16's ports, pin shapes, pin order and outline passes | L8's order | L8's | F32 |
-| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | same | same | L20 |
-| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | same | same | F32 |
-| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | same | same | F32 |
-| Cells | about 60,000 | 60,453 synthesized; 66,092 placed, 8,679 um2; 14 clock gates, 1,202 hold and 410 clock tree cells | 60,630; 66,943, 8,730 um2; 5, 1,852, 291 | 60,630; 66,530, 8,705 um2; 5, 1,417, 253 | F32, L20 |
-| SLVT share | at most 35% of cells | 6.8% of the routed cells | 8.1% | 8.9% | F32 |
-| Wire length, overflow | no global-route overflow | 515,433 um; no overflow | 526,770 um | 571,881 um | F32 |
-| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 2 lockup latches, stitched anew, shifted in simulation | 1 lockup latch | 3 lockup latches | F32 |
-| Clock skew, core_clk registers | within the 30 ps allowance | 21.8 ps at SS | 21.0 ps | 22.7 ps | F32 |
-| Clock transition | 100 ps on clock paths, set by the constraints | 85.6 ps worst, at SS | 72.7 ps | 81.8 ps | F32 |
-| Clock insertion at SS, core_clk flops' mean | reported | 260.5 ps; SRAM clock pins 234.2 ps | 254.5, 259.6 ps | 224.8 ps (L8) | L20 |
-| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.198% (estimate) | 0.275% | 0.28% | F32 |
-| DRC, LVS, routing | clean | pass | pass | pass | F32 |
-| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | none on the 100 worst | none | hold6386 on 12 (L8) | F32 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | same | F32 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control; the project's own duty check catches six mutants that hold a macro clock on, which the bench passes | 30 of 30, 19 of 20 | same; a second draw (seed 2) caught 24 of 30, and its ten survivors were neither proved equivalent nor caught by a test, so all stay listed as survivors (runs/b8_survivors.rst) | F32, D2, B8 |
-| Net capacitance against extraction | 90% of nets over 20 um within 10% | 57.7%, missed | 57.5% | 61.3% (L8) | F32 |
-| Path delay against extraction | the 100 worst paths within 5% | 100 of sign-off's 100 worst | 97 | 100 (L8) | F32 |
-| Global-route slack against sign-off | within 25 ps | 34.8 ps apart (+79.2 against +114.0 ps), missed | 13.8 ps | 47.6 ps (L8) | F32 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz) | setup +106.0 ps at SS (+337.9 TT, +402.4 FF), hold +10.1 ps at FF, both modes, extracted; zero setup slack at about 1.144 ns | +114.0 ps, +10.3 ps; 1.136 ns | +120.9 ps, +10.2 ps; 1.129 ns | F42, F41, F40 |
+| Power on the workload | at most 39.5 mW at TT | 38.95 mW (estimate): macros 27.95, clock group 2.89, spare registers' clock pins 0.25 mW; aim of release 1.4's plus 0.3 mW missed by 0.15 mW | 38.50 mW | 53.81 mW | F42, F41, F40 |
+| Leakage | at most 1.24 mW at TT | 1.221 mW at TT, 1.531 mW at SS and 100 C (estimates); the spares 0.3 uW | 1.221, 1.525 mW | 1.234, 1.592 mW | F42 |
+| Sixteen copies | reported | 623 mW on the workload, 24.5 mW leakage at SS | 616, 24.4 mW | 861, 25.5 mW | F42 |
+| Spare cells | a few percent of the cell area, every region | 65 clusters of 24 spares and 4 tie cells on a 20 um grid: 1,560 spares, 260 of them registers, 207.5 um2 (2.4%); every unit's registers within 12.7 um of a cluster, every cell within 32.3 um | none | none | F42 |
+| Metal-only change | rehearsed, base layers kept | 8 spares in two units, no cell moved, added or removed; base layers, pins, outline kept; equal to the patched synthesis | \- | \- | K3, F43 |
+| Macro clock duty | each macro clocked only when accessed | 1.5% (u_merge) to 66.1% (u_table.u_ram) of the cycles, each within its bound | same | every cycle | D2 |
+| Die area | at most 44,100 um2 | 44,012 um2: die 201.744 x 218.160 um, L16's outline | same | same | F42 |
+| Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 66.1% of the core, 1.081 | 65.5%, 1.081 | 65.6%, 1.081 | F42 |
+| Ports, pins and pin order | release 1.3's | frozen check on L16's ports, pin shapes, pin order and outline passes | same | L8's order | F42 |
+| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | same | same | L23 |
+| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | same | same | F42 |
+| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | same | same | F42 |
+| Cells | about 60,000 | 60,453 synthesized; 68,215 placed, 8,928 um2; 14 clock gates, 1,629 hold and 283 clock tree cells | 60,453; 66,092, 8,679 um2; 14, 1,202, 410 | 60,630; 66,943, 8,730 um2; 5, 1,852, 291 | F42, L23 |
+| SLVT share | at most 35% of cells | 6.6% of the routed cells | 6.8% | 8.1% | F42 |
+| Wire length, overflow | no global-route overflow | 519,031 um; no overflow | 515,433 um | 526,770 um | F42 |
+| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 2 lockup latches, no spare in any, shifted in simulation | same | 1 lockup latch | F42 |
+| Clock skew, core_clk registers | within the 30 ps allowance | 13.7 ps at SS | 21.8 ps | 21.0 ps | F42 |
+| Clock transition | 100 ps on clock paths, set by the constraints | 83.9 ps worst, at SS | 85.6 ps | 72.7 ps | F42 |
+| Clock insertion at SS, core_clk flops' mean | reported | 247.2 ps; SRAM clock pins 250.8 ps | 260.5, 234.2 ps | 254.5, 259.6 ps | L23 |
+| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.316% (estimate) | 0.198% | 0.275% | F42 |
+| DRC, LVS, routing | clean | pass | pass | pass | F42 |
+| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | 132.2 ps on 6 of the 100 worst, missed (listed) | none | none | F42 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | same | F42 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control; the project's own duty check catches six mutants that hold a macro clock on, which the bench passes | same | 30 of 30, 19 of 20 | F42, D2 |
+| Net capacitance against extraction | 90% of nets over 20 um within 10% | 58.3%, missed | 57.7% | 57.5% | F42 |
+| Path delay against extraction | the 100 worst paths within 5% | 100 of sign-off's 100 worst | 100 | 97 | F42 |
+| Global-route slack against sign-off | within 25 ps | 33.1 ps apart (+72.9 against +106.0 ps), missed | 34.8 ps | 13.8 ps | F42 |
 
 The 900 MHz grade (release 1.2, F19) meets 1.111 ns with +107.9 ps of setup and +10.9 ps of hold slack and
 draws 57.5 mW at 900 MHz; runs/release.rst gives its figures.
@@ -95,6 +105,7 @@ draws 57.5 mW at 900 MHz; runs/release.rst gives its figures.
 | `grade/` | release 1.2: the 900 MHz grade's settings, make targets and the repair of the bench's status-read test |
 | `compact/` | release 1.3: the compact variant's outline, channel, pin and placement settings and make targets |
 | `lp/` | release 1.4: the low-power variant's RTL patch (a clock gate in each SRAM wrapper), settings, make targets and macro clock duty check |
+| `spare/` | release 1.5: the spare variant's cluster settings and make targets, and the rehearsal change of the metal-only ECO stage |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and reports |
 | `verif/` | checks of the mutant survivors, and the macro clock duty monitor with its mutants |
@@ -122,27 +133,34 @@ early constraint checks on the placed layout.
 `make ci` also runs the same sign-off checks and the simulator's runs on the patched copy of release 1.1
 (`make eco-bench`, `make eco-sim`), the sign-off checks for the 900 MHz grade (`make g900-bench`), and for
 the low-power variant the sign-off checks, the simulator's runs and the macro clock duty check with its
-mutants (`make lp-bench`, `make lp-sim`, `make lp-clock-duty`, `make lp-clock-duty-mutant`). It places two
-layouts, release 1.0 and the low-power variant, each through placement with its layout check, equivalence
-and early checks (`make place`, `make lp-place` and the checks of each). The placements of the 900 MHz grade
-and of the compact variant left CI with release 1.4 to keep it near 20 minutes; they still run in
-`make signoff`, and `make g900-place` and `make cmp-place` run them alone. The compact variant's RTL and
+mutants (`make lp-bench`, `make lp-sim`, `make lp-clock-duty`, `make lp-clock-duty-mutant`); the spare
+variant has the low-power variant's RTL. It places two layouts, release 1.0 and the spare variant, each through
+placement with its layout check, equivalence and early checks (`make place`, `make spare-place` and the checks
+of each). The placements of the 900 MHz grade and of the compact variant left CI with release 1.4, and that of
+the low-power variant with release 1.5, to keep it near 20 minutes; they still run in `make signoff`, and
+`make g900-place`, `make cmp-place` and `make lp-place` run them alone. The compact variant's RTL and
 bench are the grade's, and CI runs them at the grade's period only; the variant's own bench run at 1.25 ns
 is part of `make signoff`.
 
-`make signoff` rebuilds the level to GDS, runs the whole sign-off command with `--record` and then the
-project's own checks (`own-checks`, `scan-sim`, `reset-xcheck`, `correlation`). It then builds the ECO of
-release 1.1 (`make eco`), runs the command on `signoff/enargite_enc_eco1.toml` with `--record` and the own
-checks on the ECO layout (`eco-own-checks`, `eco-layout-check`, `eco-scan-sim`, `eco-reset-xcheck`,
-`eco-equiv`). Then it builds the 900 MHz grade, runs the command on `signoff/enargite_enc_900.toml` with
-`--record`, the same own checks on the grade's layout, the routed layout check, the equivalence of its final
-netlist (`g900-equiv-final`) and `g900-hold-cost`. Last it does the same for the compact variant on
-`signoff/enargite_enc_compact.toml` (`cmp-signoff`, with `cmp-leakage` among its own checks), and for the
-low-power variant on `signoff/enargite_enc_lp.toml` (`lp-signoff`, with `lp-leakage`, `lp-clock-duty` and
-`lp-clock-duty-mutant` among its own checks). It takes about three hours and up to 36 GB. Commit `runs/signoff.csv` after it.
-`make eco-views`, `make g900-views`, `make cmp-views` and `make lp-views` write and read back the hand-off
-views of K2, L10, L16 and L20, as `make views` does for L8, and every base target runs on the grade as
-`make g900-NAME`, on the compact variant as `make cmp-NAME` and on the low-power variant as `make lp-NAME`.
+`make signoff` rebuilds every level to GDS, runs the whole sign-off command on each with `--record` and then
+the project's own checks. Release 1.0 gets `own-checks`, `scan-sim`, `reset-xcheck` and `correlation`; the ECO
+of release 1.1 (`make eco`, `signoff/enargite_enc_eco1.toml`) its own checks on the ECO layout; the 900 MHz
+grade (`signoff/enargite_enc_900.toml`), the compact variant (`signoff/enargite_enc_compact.toml`), the
+low-power variant (`signoff/enargite_enc_lp.toml`) and the spare variant (`signoff/enargite_enc_spare.toml`)
+the same own checks with the routed layout check, the equivalence of the final netlist, `hold-cost` and
+`leakage`, the low-power variant the macro clock duty check and its mutants, and the spare variant the duty
+check and `spare-report`. Last it runs the rehearsal of a metal-only change on the spare layout (`make
+spare-eco`, `signoff/enargite_enc_spare_eco.toml`, without `--record`) and the spare report of the changed
+layout. Each level's layout is built beside the sign-off run of the level before, and one whole run goes at a
+time, since each needs most of the memory: the last run took 229 minutes and up to 36 GB, 200 minutes without the
+rehearsal, since the seven whole runs of 27 to 37 minutes follow one another once the layouts are done. Each step's log and exit code
+stand in `build/signoff-status`. Commit `runs/signoff.csv` after it.
+`make eco-views`, `make g900-views`, `make cmp-views`, `make lp-views` and `make spare-views` write and read
+back the hand-off views of K2, L10, L16, L20 and L23, as `make views` does for L8, and every base target runs
+on the grade as `make g900-NAME`, on the compact variant as `make cmp-NAME`, on the low-power variant as
+`make lp-NAME` and on the spare variant as `make spare-NAME`. `make spare-eco` runs the metal-only change of
+the folder `SPARE_ECO_CHANGE` (by default `spare/rehearsal`) on the spare layout, and `make spare-report` and
+`make spare-picture` report and draw the spare clusters.
 `make lp-power-table` splits release 1.3's power by group and register bank from its last sign-off run.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
