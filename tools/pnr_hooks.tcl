@@ -52,6 +52,13 @@ proc stage_step {step} {
       set_extraction_rules_file $::env(LAYOUT_RCX_RULES)
       estimate_parasitics -placement
     }
+    spare_eco_route {
+      # laypnr's detailed router leaves the layers of the global guides
+      # wherever it likes, and its -top_routing_layer routes every net
+      # with wire above that layer anew. The nets of a metal-only change
+      # therefore get their layer range from set_net_routing.
+      set_net_routing -layers $::spare_eco_route_layers $::spare_eco_route_nets
+    }
     default {}
   }
 }

@@ -26,6 +26,17 @@ SYNTH_COMMAND  = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT
                  "reset_synchronizers=$(RESET_SYNCHRONIZERS)" \
                  $(RTL_FILES)
 
+# A metal-only change's logic mapped again onto the spare cell kinds:
+# $(1) the cone's Verilog, $(2) the file of spare masters, $(3) the
+# technology set-up and $(4) the netlist written.
+SPARE_REMAP_SCRIPT = tools/spare_remap.tcl
+
+define spare_remap
+	$(SYNTH_TOOL) $(SPARE_REMAP_SCRIPT) cone=$(1) masters=$(2) tech=$(3) out=$(4) > $(4:.v=.log) 2>&1 \
+	  || { tail -20 $(4:.v=.log); exit 1; }
+	grep -q 'PROOF-001.*proved' $(4:.v=.log) || { echo "spare-remap: no self-check proof in $(4:.v=.log)"; exit 1; }
+endef
+
 # ------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------
