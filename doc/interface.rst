@@ -340,7 +340,11 @@ The status fields are captured by an update and read by shifting.
 | 15:0    | blocks_done      | Blocks whose last beat has been sent since the core reset, modulo  |
 |         |                  | 2^16. The reset marker is not counted.                             |
 +---------+------------------+--------------------------------------------------------------------+
-| 31:16   | last_beats       | Number of beats of the last block sent, 0 before the first         |
+| 26:16   | last_beats       | Number of beats of the last block sent, 0 before the first. Bits   |
+|         |                  | 31:16 before release 1.6, whose top five bits always read zero.    |
++---------+------------------+--------------------------------------------------------------------+
+| 31:27   | blocks_expanded  | Expanded blocks (more than 512 beats) among those counted in       |
+|         |                  | blocks_done, modulo 2^5. From release 1.6, zero before.            |
 +---------+------------------+--------------------------------------------------------------------+
 | 47:32   | framing_errors   | Framing errors since the core reset, modulo 2^16                   |
 +---------+------------------+--------------------------------------------------------------------+
@@ -356,6 +360,10 @@ The status fields are captured by an update and read by shifting.
 The counters are kept on core_clk and reach the ring by the status transfer, which repeats continuously. busy is 1 from the first beat of a block or fragment until its last beat has been sent or it has been dropped. config_pending is kept on the ring side.
 
 blocks_done, last_beats and blocks_folded count a block on the core_clk edge after the one on which its last beat transfers, so a folded block enters blocks_folded on the same edge as blocks_done. The three counters enter the snapshot on one core_clk edge, so in every snapshot blocks_folded equals the number of folded blocks among the blocks that blocks_done counts, modulo 2^14. A folded block that is still in the encoder is not yet counted, and a block that a core reset drops is counted in neither field. A dropped fragment is never counted, since it sends no last beat. The field exists from release 1.1. In release 1.0 bits 63:50 read as zero.
+
+A block is expanded when its compressed form takes more than 512 beats, that is more than the 4,096 bytes that it came from. A block of exactly 512 beats is not expanded. blocks_expanded counts such blocks on the same edge as blocks_done, enters the snapshot with it and returns to 0 on a core reset, so in every snapshot it equals the number of expanded blocks among the blocks that blocks_done counts, modulo 2^5. The largest block takes 1,060 beats, so last_beats needs 11 bits. The field exists from release 1.6. In earlier releases bits 31:27 read as zero.
+
+Firmware reads the number of expanded blocks over an interval as the difference of two reads modulo 32, beside the difference of blocks_done modulo 2^16. The intake takes at most one beat every four cycles, so a block occupies the encoder for at least 4,096 core_clk cycles (5.12 us at 800 MHz). A read at least every 100 us therefore sees at most 19 new blocks, and the field never wraps unseen. An encoder of a release before 1.6 reads 0 in bits 31:27 whatever it sends, so firmware must know the release of the encoder that it reads before it takes a difference of 0 as no expanded block. last_beats must be masked to bits 26:16 from release 1.6 on.
 
 6.3 Holding register and transfer
 ---------------------------------
@@ -399,8 +407,8 @@ The table gives the outcome wherever two requests meet on one resource, or state
 +--------------------------------+------------------------------------------------------------------+
 | The last beat of a block and   | The counters count the block on the edge after its last beat. A  |
 | the loading of the status      | snapshot loaded on that edge or earlier shows the block in none  |
-| snapshot                       | of blocks_done, last_beats and blocks_folded, and a later one in |
-|                                | all three.                                                       |
+| snapshot                       | of blocks_done, last_beats, blocks_folded and blocks_expanded,   |
+|                                | and a later one in all four.                                     |
 +--------------------------------+------------------------------------------------------------------+
 | config_pending and the update  | The snapshot shows the state before the edge, so config_pending  |
 | that captures it               | does not yet count the configuration that this update takes.     |
@@ -470,11 +478,11 @@ A reset of one domain clears that domain alone. The table gives the outcome of e
 | Core reset alone   | Every block in the encoder is dropped, in the intake, the sorter and the     |
 |                    | emitter. A block partly sent ends without out_last, and the reset marker     |
 |                    | follows. The beat count restarts at beat 1. blocks_done, last_beats,         |
-|                    | framing_errors and blocks_folded return to 0. The pending configuration is   |
-|                    | discarded, and the core asks the ring for the current one, which is the      |
-|                    | waiting configuration in the holding register if there is one and the shadow |
-|                    | otherwise. in_ready rises after it arrives. The segment, the holding         |
-|                    | register and the shadow keep their contents.                                 |
+|                    | framing_errors, blocks_folded and blocks_expanded return to 0. The pending   |
+|                    | configuration is discarded, and the core asks the ring for the current one,  |
+|                    | which is the waiting configuration in the holding register if there is one   |
+|                    | and the shadow otherwise. in_ready rises after it arrives. The segment, the  |
+|                    | holding register and the shadow keep their contents.                         |
 +--------------------+------------------------------------------------------------------------------+
 | Ring reset alone   | The segment is cleared to 0 and a partial shift is lost. The holding         |
 |                    | register returns to the defaults, which are sent to the core once and        |

@@ -25,6 +25,25 @@ set ::clock_tree_built 1
 set stage_database $::env(SPARE_ECO_BASE_DB)
 source $flow_dir/scenes.tcl
 
+# A change may keep its wires below a layer, so that the masks above it
+# are not cut again. Those layers and their vias are then held. The
+# global route of the touched nets keeps below that layer, and detailed
+# routing follows its guides. Detailed routing itself keeps the base
+# layer range, since below it every net with wires above is routed anew.
+set spare_eco_top_layer   [lindex $signal_layers 1]
+set spare_eco_held_layers {}
+set spare_eco_nets_first  1
+set spare_eco_fixed_margin_um 20.0
+if {[info exists ::env(SPARE_ECO_SETTINGS)] && $::env(SPARE_ECO_SETTINGS) ne ""} {
+  source $::env(SPARE_ECO_SETTINGS)
+}
+if {$spare_eco_top_layer ne [lindex $signal_layers 1]} {
+  set_routing_layers -signal [lindex $signal_layers 0]-$spare_eco_top_layer
+  foreach layer $spare_eco_held_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -69,6 +88,31 @@ proc net_wires {} {
 
 set base_cells [cell_states]
 set base_wires [net_wires]
+
+# The shapes of a net's wiring on the held layers, vias by the metal
+# layers that they join
+proc held_shapes {shapes} {
+  set held {}
+  for {set index 0} {$index < [llength $shapes]} {} {
+    set name [lindex $shapes $index]
+    set via [[ord::get_db_tech] findVia $name]
+    if {$via ne "NULL"} {
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      set size 3
+    } else {
+      set layers [list $name]
+      set size 5
+    }
+    foreach layer $layers {
+      if {$layer in $::spare_eco_held_layers} {
+        lappend held [lrange $shapes $index [expr {$index + $size - 1}]]
+        break
+      }
+    }
+    incr index $size
+  }
+  return [lsort $held]
+}
 
 # Free spares by kind: every input on a tie net of its own cluster and
 # the output open
@@ -173,6 +217,23 @@ proc eco_take {kind near} {
     }
   }
   lassign $best span inst
+  return [take_spare $kind $inst $span $near]
+}
+
+# A spare named by a generated edit, which chose it by distance from
+# the point given. It must be free and of the kind asked for.
+proc eco_take_named {kind name near} {
+  set inst [find_inst $name]
+  if {![dict exists $::free $kind] || [lsearch -exact [dict get $::free $kind] $inst] < 0} {
+    error "spare_eco: $name is no free spare of kind $kind"
+  }
+  set here [list [expr {round([lindex $near 0] * $::dbu)}] [expr {round([lindex $near 1] * $::dbu)}]]
+  set at [centre $inst]
+  set span [expr {abs([lindex $at 0] - [lindex $here 0]) + abs([lindex $at 1] - [lindex $here 1])}]
+  return [take_spare $kind $inst $span $near]
+}
+
+proc take_spare {kind inst span near} {
   dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $inst]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
@@ -288,7 +349,17 @@ puts "spare_eco: [llength $taken] spares taken, [llength $new_nets] nets added, 
 # ------------------------------------------------------------------
 
 # Every cell stays where it is, so no placement step runs. The touched
-# nets lose their wires and are routed again.
+# nets lose their wires and are routed again, which a net with wires on
+# a held layer cannot.
+foreach name $touched {
+  if {![dict exists $base_wires $name]} {
+    continue
+  }
+  set held [held_shapes [dict get $base_wires $name]]
+  if {[llength $held] > 0} {
+    error "spare_eco: net $name has wires on the held layers ([lindex $held 0]) and cannot be routed again"
+  }
+}
 foreach name $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -297,11 +368,93 @@ foreach name $touched {
 }
 global_route -end_incremental
 
+# With held layers the touched nets keep to the layers below them and
+# are routed first and without timing, so that they do not climb by
+# slack.
+#
+# The router moves neighbouring wires to make way, onto the held layers
+# too. Every other net near the change with wire on a held layer is
+# therefore fixed for the route, and marked routed again after it, and
+# the rest near the change keep below the held layers like the change's
+# own nets.
+set route_options {}
+set fixed_nets {}
+set kept_nets {}
+if {[llength $spare_eco_held_layers] > 0} {
+  set change_nets [lsort [concat $touched $new_nets]]
+  lappend route_options -no_timing
+  if {$spare_eco_nets_first} {
+    lappend route_options -first_nets $change_nets
+  }
+  set ::spare_eco_route_nets $change_nets
+
+  set margin [expr {round($spare_eco_fixed_margin_um * $dbu)}]
+  set area {}
+  foreach name $::spare_eco_route_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {$area eq ""} {
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $area x1 y1 x2 y2
+        set area [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                       [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+    }
+  }
+  lassign $area x1 y1 x2 y2
+  set x1 [expr {$x1 - $margin}]
+  set y1 [expr {$y1 - $margin}]
+  set x2 [expr {$x2 + $margin}]
+  set y2 [expr {$y2 + $margin}]
+  set via_names [dict create]
+  foreach via [[ord::get_db_tech] getVias] {
+    dict set via_names [$via getName] 1
+  }
+  dict for {name shapes} $base_wires {
+    if {$name in $change_nets} {
+      continue
+    }
+    for {set index 0} {$index < [llength $shapes]} {} {
+      set shape [lrange $shapes $index [expr {$index + 4}]]
+      if {[dict exists $via_names [lindex $shape 0]]} {
+        set shape [lrange $shape 0 2]
+      }
+      incr index [llength $shape]
+      if {[llength $shape] == 3} {
+        lassign $shape layer xa ya
+        set xb $xa
+        set yb $ya
+      } else {
+        lassign $shape layer xa ya xb yb
+      }
+      if {$xb >= $x1 && $xa <= $x2 && $yb >= $y1 && $ya <= $y2} {
+        set net [$block findNet $name]
+        if {[llength [held_shapes $shapes]] > 0} {
+          $net setWireType FIXED
+          lappend fixed_nets $net
+        } else {
+          lappend kept_nets $name
+        }
+        break
+      }
+    }
+  }
+  set ::spare_eco_route_nets   [concat $change_nets $kept_nets]
+  set ::spare_eco_route_layers [lindex $signal_layers 0]-$spare_eco_top_layer
+  stage_step spare_eco_route
+  puts [format "spare_eco: within %.1f um of the change %d nets fixed and %d kept below %s" \
+          $spare_eco_fixed_margin_um [llength $fixed_nets] [llength $kept_nets] [lindex $spare_eco_held_layers 0]]
+}
 detailed_route \
   -output_drc           $layout_dir/spare_eco_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer    [lindex $signal_layers 1] \
-  -verbose              1
+  -verbose              1 \
+  {*}$route_options
+foreach net $fixed_nets {
+  $net setWireType ROUTED
+}
 if {[file size $layout_dir/spare_eco_drc.rpt] > 0} {
   error "spare_eco: detailed routing left violations, see $layout_dir/spare_eco_drc.rpt"
 }
@@ -352,6 +505,30 @@ dict for {name shapes} $base_wires {
   if {[dict exists $wires_after $name] && [dict get $wires_after $name] ne $shapes} {
     lappend rerouted $name
   }
+}
+
+# No wire or via on a held layer is added, removed or moved.
+set held_changed {}
+dict for {name shapes} $wires_after {
+  set before [expr {[dict exists $base_wires $name] ? [held_shapes [dict get $base_wires $name]] : {}}]
+  if {[held_shapes $shapes] ne $before} {
+    lappend held_changed $name
+  }
+}
+dict for {name shapes} $base_wires {
+  if {![dict exists $wires_after $name] && [llength [held_shapes $shapes]] > 0} {
+    lappend held_changed $name
+  }
+}
+if {[llength $held_changed] > 0} {
+  foreach name [lrange $held_changed 0 19] {
+    set before [expr {[dict exists $base_wires $name] ? [held_shapes [dict get $base_wires $name]] : {}}]
+    set after  [held_shapes [dict get $wires_after $name]]
+    puts "spare_eco: $name changed on a held layer[expr {$name in $touched ? ", touched by the edit" : ""}]"
+    puts "  removed: [lrange [lmap shape $before {expr {$shape in $after ? [continue] : $shape}}] 0 5]"
+    puts "  added:   [lrange [lmap shape $after {expr {$shape in $before ? [continue] : $shape}}] 0 5]"
+  }
+  error "spare_eco: [llength $held_changed] nets changed on the held layers, first [lindex $held_changed 0]"
 }
 
 # ------------------------------------------------------------------
@@ -425,6 +602,9 @@ puts $report [format "%-28s %d" nets_touched [llength $touched]]
 puts $report [format "%-28s %d" nets_rerouted [llength $rerouted]]
 puts $report [format "%-28s %d" inputs_tied_again $retied]
 puts $report [format "%-28s %d" cells_changed [llength $changed]]
+puts $report [format "%-28s %s" top_routing_layer $spare_eco_top_layer]
+puts $report [format "%-28s %s" held_layers [expr {[llength $spare_eco_held_layers] ? [join $spare_eco_held_layers ,] : "none"}]]
+puts $report [format "%-28s %d" held_layer_nets_changed [llength $held_changed]]
 
 puts $report "\n## spares taken (distance from the point asked for, um)"
 foreach item $taken {

@@ -107,6 +107,8 @@ SPARE_ECO_CHANGE  = spare/rehearsal
 SPARE_ECO_TOML    = signoff/$(TOP)_spare_eco.toml
 SPARE_ECO_LP      = LP_DIR=$(SPARE_ECO_DIR) LP_PATCHES="$(LP_PATCHES) $(SPARE_ECO_CHANGE)/rtl.patch"
 SPARE_ECO_LAYOUT  = $(SPARE_ECO_DIR)/layout
+SPARE_ECO_EDIT    = $(SPARE_ECO_CHANGE)/edit.tcl
+SPARE_ECO_SETTINGS =
 
 .PHONY: spare-eco spare-eco-synth spare-eco-stage spare-eco-signoff
 
@@ -121,14 +123,15 @@ spare-eco: spare-eco-synth
 	$(MAKE) --no-print-directory $(SPARE_VARS) spare-eco-stage
 
 $(SPARE_ECO_LAYOUT)/spare_eco.sha256: FORCE
-	$(call content_stamp,flow/spare_eco.tcl flow/extract.tcl $(SPARE_ECO_CHANGE)/edit.tcl $(LATE_SCRIPTS) \
+	$(call content_stamp,flow/spare_eco.tcl flow/extract.tcl $(SPARE_ECO_EDIT) $(SPARE_ECO_SETTINGS) $(LATE_SCRIPTS) \
 	  $(SPARE_LAYOUT_DIR)/final.def $(CONSTRAINTS) $(LATE_TECH) $(PLATFORM_DIR)/rcx_patterns.rules,\
 	  $(PNR_VERSION) $(EXTRACTOR_VERSION) $(LAYOUT_THREADS))
 
 $(SPARE_ECO_LAYOUT)/final.odb: $(SPARE_ECO_LAYOUT)/spare_eco.sha256
 	$(LAYOUT_ENV) LAYOUT_DIR=$(SPARE_ECO_LAYOUT) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  LAYOUT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LAYOUT_EXTRACTOR=$(OPENROAD) \
-	  SPARE_ECO_BASE_DB=$(SPARE_LAYOUT_DIR)/final.odb SPARE_ECO_EDIT=$(SPARE_ECO_CHANGE)/edit.tcl \
+	  SPARE_ECO_BASE_DB=$(SPARE_LAYOUT_DIR)/final.odb SPARE_ECO_EDIT=$(SPARE_ECO_EDIT) \
+	  SPARE_ECO_SETTINGS=$(SPARE_ECO_SETTINGS) \
 	  $(PNR) -exit flow/spare_eco.tcl > $(SPARE_ECO_LAYOUT)/spare_eco.log 2>&1 \
 	  || { tail -20 $(SPARE_ECO_LAYOUT)/spare_eco.log; exit 1; }
 	$(PNR_LOG_CHECK) $(SPARE_ECO_LAYOUT)/spare_eco.log
@@ -155,4 +158,157 @@ spare-eco-signoff: spare-eco
 	signoff run -j $(SIGNOFF_FULL_CORES) $(SPARE_ECO_TOML) --out build/signoff/$(TOP)_spare_eco || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_ECO_LAYOUT)/final.def \
 	  SPARE_REPORT_OUT=$(SPARE_ECO_DIR)/checks/spare_report.rpt || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Release 1.6: status field blocks_expanded in metal
+# ------------------------------------------------------------------
+
+# The change's patches go over the spare variant's RTL and bench and
+# over release 1.1's model and cases generator, in a copy of their own.
+# Its netlist edit is not written by hand: it is derived from the
+# synthesis of the patched RTL and the spare layout (spare-eco1-map).
+SPARE_ECO1_DIR      = build/spare_eco1
+SPARE_ECO1_SRC      = $(SPARE_ECO1_DIR)/src
+SPARE_ECO1_DESIGN   = $(SPARE_ECO1_DIR)/design.json
+SPARE_ECO1_CHANGE   = spare/eco1
+SPARE_ECO1_PATCHES  = $(wildcard $(foreach name,rtl model tests bench,$(SPARE_ECO1_CHANGE)/$(name).patch))
+SPARE_ECO1_PLUSARGS = +test=expanded
+SPARE_ECO1_TOML     = signoff/$(TOP)_spare_eco1.toml
+SPARE_ECO1_RTL_FILES = $(shell python3 -c 'import json, sys; \
+                       print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/models/" not in f))' \
+                       $(SPARE_ECO1_DESIGN))
+
+.PHONY: spare-eco1-src spare-eco1-bench spare-eco1-sim
+
+$(SPARE_ECO1_DIR)/src.sha256: $(LP_DESIGN) $(ECO_DESIGN) FORCE
+	$(call content_stamp,$(SPARE_ECO1_PATCHES) spare/design_json.py $(LP_DESIGN) \
+	  $(sort $(shell find $(LP_SRC)/rtl $(LP_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json -type f \
+	    -not -path '*/__pycache__/*' -not -path '*/tests/cases/*')),$(SPARE_ECO1_PATCHES) $(SPARE_ECO1_PLUSARGS))
+
+$(SPARE_ECO1_DESIGN): $(SPARE_ECO1_DIR)/src.sha256
+	rm -rf $(SPARE_ECO1_SRC) $@
+	mkdir -p $(SPARE_ECO1_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(SPARE_ECO1_SRC)/
+	rm -rf $(SPARE_ECO1_SRC)/tests/cases
+	find $(SPARE_ECO1_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(SPARE_ECO1_PATCHES); do \
+	  echo "spare-eco1-src: $$patch"; \
+	  patch -p1 -d $(SPARE_ECO1_SRC) --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	! find $(SPARE_ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	cd $(SPARE_ECO1_SRC) && python3 tests/gen_cases.py --out tests/cases > gen_cases.log 2>&1 \
+	  || { tail -20 gen_cases.log; exit 1; }
+	python3 spare/design_json.py --design $(LP_DESIGN) --move $(LP_SRC)=$(SPARE_ECO1_SRC) \
+	  --move $(ECO_SRC)=$(SPARE_ECO1_SRC) $(addprefix --plusarg ,$(SPARE_ECO1_PLUSARGS)) --out $@
+
+spare-eco1-src: $(SPARE_ECO1_DESIGN)
+
+# Release 1.6 ships the patched RTL, so CI runs its RTL checks beside
+# those of the releases before.
+spare-eco1-bench: $(SPARE_ECO1_DESIGN)
+	signoff run -j $(BENCH_CORES) $(SPARE_ECO1_TOML) --only $(BENCH_CHECKS) --out $(SPARE_ECO1_DIR)/signoff-bench
+
+spare-eco1-sim: $(SPARE_ECO1_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(SPARE_ECO1_DESIGN) SIM_DIR=$(SPARE_ECO1_DIR)/sim
+
+# Synthesis of the patched RTL as the spare variant's, in the change's
+# own folder. Its netlist is the one that sign-off's equivalence reads.
+SPARE_ECO1_SYNTH = $(SPARE_ECO1_DIR)/synth
+
+.PHONY: spare-eco1-synth
+
+spare-eco1-synth: $(SPARE_ECO1_DESIGN)
+	$(MAKE) --no-print-directory $(SPARE_VARS) SYNTH_DIR=$(SPARE_ECO1_SYNTH) RTL_FILES="$(SPARE_ECO1_RTL_FILES)" synth
+
+# The netlist edit: the cone of the registers that the change adds, cut
+# from the patched synthesis back to registers that the layout has, is
+# mapped again onto the spare kinds alone, and each of its gates takes
+# the nearest free spare of its kind to the point that its connections
+# pull it to.
+SPARE_ECO1_MAP    = $(SPARE_ECO1_DIR)/map
+SPARE_ECO1_NETLIST = $(SPARE_ECO1_SYNTH)/$(TOP).v
+
+$(SPARE_ECO1_MAP)/map.sha256: FORCE
+	$(call content_stamp,scripts/spare_map.py $(SPARE_REMAP_SCRIPT) $(SPARE_ECO1_CHANGE)/registers.txt \
+	  $(SPARE_ECO1_NETLIST) $(SPARE_LAYOUT_DIR)/final.v $(SPARE_LAYOUT_DIR)/final.def $(SPARE_DIR)/tech/tech.tcl,\
+	  $(SYNTH_VERSION))
+
+$(SPARE_ECO1_MAP)/edit.tcl: $(SPARE_ECO1_MAP)/map.sha256
+	rm -f $@
+	python3 scripts/spare_map.py cone --tech $(SPARE_DIR)/tech --base-netlist $(SPARE_LAYOUT_DIR)/final.v \
+	  --synth $(SPARE_ECO1_NETLIST) --registers $(SPARE_ECO1_CHANGE)/registers.txt --out-dir $(SPARE_ECO1_MAP)
+	$(call spare_remap,$(SPARE_ECO1_MAP)/cone.v,$(SPARE_ECO1_MAP)/spare_masters.txt,$(SPARE_DIR)/tech,$(SPARE_ECO1_MAP)/mapped.v)
+	python3 scripts/spare_map.py edit --tech $(SPARE_DIR)/tech --base-netlist $(SPARE_LAYOUT_DIR)/final.v \
+	  --base-def $(SPARE_LAYOUT_DIR)/final.def --mapped $(SPARE_ECO1_MAP)/mapped.v --prefix eco1 --out-dir $(SPARE_ECO1_MAP)
+
+.PHONY: spare-eco1-map spare-eco1
+
+spare-eco1-map: spare-eco1-synth
+	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory $(SPARE_ECO1_MAP)/edit.tcl
+
+# The change on a copy of the spare layout's final database, its stream
+# and routed picture
+SPARE_ECO1_STAGE = SPARE_ECO_DIR=$(SPARE_ECO1_DIR) SPARE_ECO_CHANGE=$(SPARE_ECO1_CHANGE) \
+                   SPARE_ECO_EDIT=$(SPARE_ECO1_MAP)/edit.tcl SPARE_ECO_SETTINGS=$(SPARE_ECO1_CHANGE)/settings.tcl
+
+spare-eco1: spare-eco1-map
+	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_ECO1_STAGE) spare-eco-stage
+
+# ------------------------------------------------------------------
+# Sign-off of release 1.6
+# ------------------------------------------------------------------
+
+# The base targets on the changed layout, each in the change's folders.
+# The change adds no register and leaves every scan connection as it
+# is, so the spare layout's chain report holds for it. The change runs
+# no global route of its own, so the correlation stays the spare
+# layout's.
+SPARE_ECO1_LAYOUT = $(SPARE_ECO1_DIR)/layout
+SPARE_ECO1_OUT    = build/signoff/$(TOP)_spare_eco1
+SPARE_ECO1_VARS   = $(SPARE_VARS) LAYOUT_DIR=$(SPARE_ECO1_LAYOUT) CHECKS_DIR=$(SPARE_ECO1_DIR)/checks \
+                    NETLIST_SIM_DIR=$(SPARE_ECO1_DIR)/netlist-sim SIGNOFF_OUT=$(SPARE_ECO1_OUT) \
+                    SIGNOFF_TOML=$(SPARE_ECO1_TOML) VIEWS_DIR=$(SPARE_ECO1_DIR)/views \
+                    VIEWS_WORK=$(SPARE_ECO1_DIR)/views_work INTEGRATION_DIR=$(SPARE_ECO1_DIR)/integration
+SPARE_ECO1_BUILT  = $(foreach file,final.odb final.def final.v $(TOP).gds,-o $(SPARE_ECO1_LAYOUT)/$(file))
+SPARE_ECO1_CHECKS = own-checks scan-sim reset-xcheck hold-cost leakage
+
+.PHONY: spare-eco1-signoff spare-eco1-own-checks spare-eco1-clock-duty spare-eco1-views
+
+$(SPARE_ECO1_LAYOUT)/scan_chains.rpt: $(SPARE_LAYOUT_DIR)/scan_chains.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SPARE_ECO1_LAYOUT)/floorplan.def: $(SPARE_LAYOUT_DIR)/floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The macro clock duty on the patched RTL, with the bounds of the
+# low-power variant
+spare-eco1-clock-duty: SIM_DESIGN = $(LP_DESIGN)
+spare-eco1-clock-duty: lp-src $(SPARE_ECO1_DESIGN)
+	@mkdir -p $(SPARE_ECO1_DIR)/clock-duty
+	@$(LP_CLOCK_DUTY_WORKLOAD); \
+	echo "bench run $$run on $(SPARE_ECO1_SRC)"; \
+	$(call lp_clock_duty_run,$(SPARE_ECO1_SRC),$(SPARE_ECO1_DIR)/clock-duty)
+
+spare-eco1-own-checks: $(SPARE_ECO1_LAYOUT)/scan_chains.rpt $(SPARE_ECO1_LAYOUT)/floorplan.def
+	@status=0; \
+	for check in $(SPARE_ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory $(SPARE_ECO1_VARS) $(SPARE_ECO1_BUILT) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory $(SPARE_ECO1_VARS) SPARE_LAYOUT_DIR=$(SPARE_ECO1_LAYOUT) \
+	  SPARE_DIR=$(SPARE_ECO1_DIR) TECH_DIR=$(SPARE_DIR)/tech $(SPARE_ECO1_BUILT) \
+	  spare-layout-check-routed spare-equiv-final || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_ECO1_LAYOUT)/final.def \
+	  SPARE_REPORT_OUT=$(SPARE_ECO1_DIR)/checks/spare_report.rpt || status=1; \
+	$(MAKE) --no-print-directory spare-eco1-clock-duty || status=1; \
+	exit $$status
+
+# The whole sign-off command with --record, then the project's own checks
+spare-eco1-signoff: spare-eco1
+	@status=0; \
+	signoff run -j $(SIGNOFF_FULL_CORES) --record $(SPARE_ECO1_TOML) --out $(SPARE_ECO1_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-eco1-own-checks || status=1; \
 	exit $$status
