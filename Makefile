@@ -176,16 +176,17 @@ signoff-level: layout
 	exit $$status
 
 # Release 1.0, the ECO of release 1.1 on it, the 900 MHz grade, the
-# compact variant, the low-power variant, the spare variant and the
-# rehearsal of a metal-only change on the spare layout. The
-# layouts are built one after another, and each whole sign-off run
+# compact variant, the low-power variant, the spare variant and release
+# 1.6, the metal-only change on the spare layout. The rehearsal change
+# keeps its own target, spare-eco-signoff. The layouts are built one
+# after another, and each whole sign-off run
 # starts once its layout and the run before it are done, so that a
 # layout is built beside the sign-off run of the level before. Two whole
 # runs never overlap, since each needs most of the memory, and each step
 # runs its own targets one at a time. Every step runs to its end and
 # leaves its log and exit code in SIGNOFF_STATUS, and the target fails
 # when any step failed.
-SIGNOFF_LEVELS           = base eco g900 cmp lp spare rehearsal
+SIGNOFF_LEVELS           = base eco g900 cmp lp spare metal
 SIGNOFF_STATUS           = build/signoff-status
 SIGNOFF_LAYOUT_base      = layout
 SIGNOFF_LAYOUT_eco       = eco-layout-all
@@ -193,14 +194,14 @@ SIGNOFF_LAYOUT_g900      = g900-layout
 SIGNOFF_LAYOUT_cmp       = cmp-layout
 SIGNOFF_LAYOUT_lp        = lp-layout
 SIGNOFF_LAYOUT_spare     = spare-layout
-SIGNOFF_LAYOUT_rehearsal = spare-eco
+SIGNOFF_LAYOUT_metal     = spare-eco1
 SIGNOFF_RUN_base         = signoff-level
 SIGNOFF_RUN_eco          = eco-signoff
 SIGNOFF_RUN_g900         = g900-signoff
 SIGNOFF_RUN_cmp          = cmp-signoff
 SIGNOFF_RUN_lp           = lp-signoff
 SIGNOFF_RUN_spare        = spare-signoff
-SIGNOFF_RUN_rehearsal    = spare-eco-signoff
+SIGNOFF_RUN_metal        = spare-eco1-signoff
 
 # Each level's layout waits for the layout of the level before, and
 # each level's run for its layout and for the run before.
@@ -209,13 +210,13 @@ signoff-layout-g900:      signoff-layout-eco
 signoff-layout-cmp:       signoff-layout-g900
 signoff-layout-lp:        signoff-layout-cmp
 signoff-layout-spare:     signoff-layout-lp
-signoff-layout-rehearsal: signoff-layout-spare
+signoff-layout-metal:     signoff-layout-spare
 signoff-run-eco:          signoff-run-base
 signoff-run-g900:         signoff-run-eco
 signoff-run-cmp:          signoff-run-g900
 signoff-run-lp:           signoff-run-cmp
 signoff-run-spare:        signoff-run-lp
-signoff-run-rehearsal:    signoff-run-spare
+signoff-run-metal:        signoff-run-spare
 
 .PHONY: signoff $(addprefix signoff-layout-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
@@ -308,7 +309,8 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # the variant's macro clock check, and for release 1.0 and the spare
 # variant the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early constraint checks.
-# The spare variant has the low-power variant's RTL. The compact
+# The spare variant has the low-power variant's RTL, and release 1.6
+# that RTL with its patch. The compact
 # variant shares the grade's RTL and bench, and the placements of the
 # grade, the compact and the low-power variant run in make signoff only.
 ci: bench sim
@@ -319,6 +321,8 @@ ci: bench sim
 	$(MAKE) lp-sim
 	$(MAKE) lp-clock-duty
 	$(MAKE) lp-clock-duty-mutant
+	$(MAKE) spare-eco1-bench
+	$(MAKE) spare-eco1-sim
 	$(MAKE) cell-list
 	$(MAKE) synth
 	$(MAKE) place

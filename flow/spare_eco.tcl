@@ -629,3 +629,13 @@ foreach row $spare_paths {
 }
 close $report
 puts "spare_eco: report written to $layout_dir/spare_eco.rpt"
+
+# The cells and nets of the change, for its picture
+set stream [open $layout_dir/spare_eco_objects.txt w]
+foreach item $taken {
+  puts $stream "cell [lindex $item 0]"
+}
+foreach name [lsort -unique [concat $new_nets $rerouted]] {
+  puts $stream "net $name"
+}
+close $stream

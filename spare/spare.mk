@@ -298,13 +298,32 @@ spare-eco1-own-checks: $(SPARE_ECO1_LAYOUT)/scan_chains.rpt $(SPARE_ECO1_LAYOUT)
 	for check in $(SPARE_ECO1_CHECKS); do \
 	  $(MAKE) --no-print-directory $(SPARE_ECO1_VARS) $(SPARE_ECO1_BUILT) $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory $(SPARE_ECO1_VARS) SPARE_LAYOUT_DIR=$(SPARE_ECO1_LAYOUT) \
-	  SPARE_DIR=$(SPARE_ECO1_DIR) TECH_DIR=$(SPARE_DIR)/tech $(SPARE_ECO1_BUILT) \
-	  spare-layout-check-routed spare-equiv-final || status=1; \
+	$(MAKE) --no-print-directory SPARE_LAYOUT_DIR=$(SPARE_ECO1_LAYOUT) spare-layout-check-routed || status=1; \
+	$(MAKE) --no-print-directory spare-eco1-equiv-final || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_ECO1_LAYOUT)/final.def \
 	  SPARE_REPORT_OUT=$(SPARE_ECO1_DIR)/checks/spare_report.rpt || status=1; \
 	$(MAKE) --no-print-directory spare-eco1-clock-duty || status=1; \
 	exit $$status
+
+# The final netlist, without fill and taps, against the patched RTL, by
+# the base equivalence target with the change's RTL and synthesis. The
+# equivalence checker pairs registers by name, so the copy that it reads
+# gives the taken-over registers the names of the patched RTL.
+SPARE_ECO1_EQUIV_NETLIST = $(SPARE_ECO1_DIR)/equiv_netlist/$(TOP).v
+SPARE_ECO1_EQUIV_DIR     = $(SPARE_ECO1_DIR)/equiv_final
+
+.PHONY: spare-eco1-equiv-final
+
+spare-eco1-equiv-final: $(SPARE_ECO1_DESIGN)
+	@mkdir -p $(dir $(SPARE_ECO1_EQUIV_NETLIST))
+	grep -v -E '^[[:space:]]*(FILLER|TAPCELL)[A-Za-z0-9_]*[[:space:]]+[^[:space:]]+[[:space:]]*\(\);' \
+	  $(SPARE_ECO1_LAYOUT)/final.v > $(SPARE_ECO1_EQUIV_NETLIST).tmp
+	! grep -q -E '^[[:space:]]*(FILLER|TAPCELL)' $(SPARE_ECO1_EQUIV_NETLIST).tmp
+	python3 scripts/rename_registers.py --pairs $(SPARE_ECO1_CHANGE)/registers.txt \
+	  --netlist $(SPARE_ECO1_EQUIV_NETLIST).tmp --out $(SPARE_ECO1_EQUIV_NETLIST)
+	rm $(SPARE_ECO1_EQUIV_NETLIST).tmp
+	$(MAKE) --no-print-directory $(SPARE_VARS) SYNTH_DIR=$(SPARE_ECO1_SYNTH) RTL_FILES="$(SPARE_ECO1_RTL_FILES)" \
+	  EQUIV_DIR=$(shell realpath -m $(SPARE_ECO1_EQUIV_DIR)) EQUIV_NETLIST=$(SPARE_ECO1_EQUIV_NETLIST) equiv-netlist
 
 # The whole sign-off command with --record, then the project's own checks
 spare-eco1-signoff: spare-eco1
@@ -312,3 +331,29 @@ spare-eco1-signoff: spare-eco1
 	signoff run -j $(SIGNOFF_FULL_CORES) --record $(SPARE_ECO1_TOML) --out $(SPARE_ECO1_OUT) || status=1; \
 	$(MAKE) --no-print-directory spare-eco1-own-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the changed layout, read back, and its abstract
+# against the spare layout's: the same size and pins, and obstructions
+# that differ on the re-cut layers only
+SPARE_ECO1_HELD = M5,M6,M7,M8,M9
+
+spare-eco1-views:
+	$(MAKE) --no-print-directory $(SPARE_ECO1_VARS) $(SPARE_ECO1_BUILT) views
+	python3 scripts/lef_compare.py --base $(SPARE_DIR)/views/$(TOP).lef --changed $(SPARE_ECO1_DIR)/views/$(TOP).lef \
+	  --held-layers $(SPARE_ECO1_HELD) --report $(SPARE_ECO1_DIR)/checks/lef_compare.rpt
+
+# The north-west corner of the changed layout with the spare clusters,
+# the spares that the change took (highlighted) and the nets that it
+# added or routed again
+SPARE_ECO1_PICTURE_AREA = 0 165 140 218.16
+
+$(SPARE_ECO1_LAYOUT)/change.png: $(SPARE_ECO1_LAYOUT)/final.def flow/picture_change.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH_DIR=$(SPARE_DIR)/tech LAYOUT_PICTURE_DEF=$< \
+	  LAYOUT_PICTURE_OBJECTS=$(SPARE_ECO1_LAYOUT)/spare_eco_objects.txt \
+	  LAYOUT_PICTURE_AREA="$(SPARE_ECO1_PICTURE_AREA)" LAYOUT_PICTURE=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture_change.tcl > $(SPARE_ECO1_LAYOUT)/change_picture.log 2>&1 \
+	  || { tail -20 $(SPARE_ECO1_LAYOUT)/change_picture.log; exit 1; }
+
+.PHONY: spare-eco1-picture
+
+spare-eco1-picture: $(SPARE_ECO1_LAYOUT)/change.png
