@@ -713,3 +713,73 @@ The spare cells and the metal-only change procedure (Design Specification, secti
 |        | registers, whose count (260 on |           | to the settings.             |                | section 5)         |
 |        | L22) is held to nothing.       |           |                              |                |                    |
 +--------+--------------------------------+-----------+------------------------------+----------------+--------------------+
+
+9 Review of release 1.6
+=======================
+
+Release 1.6 (Design Specification, section 21, with section 20 for the spare plan and the metal-only procedure, and Interface Specification, sections 6, 7 and 8.2) was reviewed by a reader who had no part in it, from the change's RTL, model, case and bench patches, its register pairs and routing settings, its sign-off configuration, the mapping script and the stage, their results on run K13, L23's final netlist and DEF, and the synthesis of the patched RTL. No layout, sign-off run or build target was run for the review. Read-only scripts compared the next state of each of the 10,996 registers of the changed netlist with the patched synthesis by random simulation (256 vectors, last_beats[15:11] standing for blocks_expanded[4:0]) and found no difference, while L23 differs from the same synthesis in exactly those five registers. The five counter bits were compared exhaustively over their 19 to 23 inputs, and the wires and vias of M5 to M9 and V4 to V8, special nets included, were compared between the two final DEFs, with no difference. These cases held no fault: blocks of 512 and 513 beats, the 32nd and 33rd expanded block, a block whose block_done meets the edge on which the core reset rises or the edge after (the counter shares the process and reset of blocks_done), a snapshot on the counting edge, a dropped fragment, which raises no block_done, and the worst-case block of 1,060 beats in 11 bits. The five registers taken over keep their names, scan pins, chain order and ungated clock leaf, so shift is unchanged and capture takes the new logic, and the snapshot reads them exactly as the patched synthesis reads blocks_expanded. Hold at FF held in the stage's timing (+77.8 ps through the taken spares). The settings, the stage and the sign-off configuration agree on the held layers, and a swap of two register pairs is rejected by the mapping script. The faults found are below, each with its fix and the status of the fix.
+
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| ID      | Failing case                                 | Severity | Fix                                  | Status     | Covered by         |
++=========+==============================================+==========+======================================+============+====================+
+| DR-64   | make spare-eco1-signoff runs the change's    | Medium   | The layout check reads the spare     | Fixed      | make spare-        |
+|         | own checks. The layout check was given       |          | layout's set-up, and spare-          |            | eco1-own-checks in |
+|         | --tech build/spare_eco1/tech, a folder that  |          | eco1-equiv-final proves the final    |            | run F45; the       |
+|         | no target builds, and the equivalence of the |          | netlist against the patched RTL with |            | layout check       |
+|         | final netlist expanded the spare variant's   |          | the patched synthesis as its         |            | passed on K13      |
+|         | variables again, so it resynthesized release |          | reference.                           |            |                    |
+|         | 1.5's RTL and compared it with the patched   |          |                                      |            |                    |
+|         | synthesis. Both failed whatever the layout,  |          |                                      |            |                    |
+|         | and the project's own proof of the changed   |          |                                      |            |                    |
+|         | netlist against the release 1.6 RTL never    |          |                                      |            |                    |
+|         | ran.                                         |          |                                      |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| DR-65   | Firmware written for releases 1.0 to 1.5     | Medium   | Sections 21.1 of the Design          | Fixed in   | None: the bench    |
+|         | reads last_beats in bits 31:16. On release   |          | Specification and 17 of the          | the        | reads bits 26:16   |
+|         | 1.6, after one expanded block of 600 beats,  |          | Integration Notes say that firmware  | documents  | alone              |
+|         | it reads 2,048 + 600 = 2,648 beats, above    |          | must mask last_beats to bits 26:16   |            |                    |
+|         | the 1,060 that any block can take, and after |          | before it reads a release 1.6        |            |                    |
+|         | 31 expanded blocks up to 64,548.             |          | encoder. Hiding the field behind a   |            |                    |
+|         |                                              |          | configuration bit was not taken,     |            |                    |
+|         |                                              |          | since the change request fixes the   |            |                    |
+|         |                                              |          | field, and the bit would add a       |            |                    |
+|         |                                              |          | crossing from ring_clk in spares.    |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| DR-66   | New firmware on a release 1.5 encoder that   | Low      | The Interface Specification, section | Fixed in   | None               |
+|         | has sent 100 blocks of random data reads 0   |          | 6.2, and the Integration Notes,      | the        |                    |
+|         | in bits 31:27. The segment carries no        |          | section 17, say that firmware learns | documents  |                    |
+|         | release number, and a release 1.6 encoder    |          | the release from the chip it is      |            |                    |
+|         | reads the same 0 until its first expanded    |          | built for and treats bits 31:27 of   |            |                    |
+|         | block, so the ring cannot tell the two       |          | an earlier release as absent, not as |            |                    |
+|         | apart.                                       |          | zero.                                |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| DR-67   | spare_map.py joins each input of the cone to | Medium   | Synthesis keeps every register's     | Open       | F44 and F45        |
+|         | the layout's register output or named net of |          | polarity by its same-polarity rule,  |            | (equiv, rtl);      |
+|         | the same name and checks only which          |          | on which the mapping relies, and the |            | spare-eco1-equiv-  |
+|         | registers read the taken-over registers,     |          | equivalence of the changed netlist   |            | final              |
+|         | never the logic behind a name. A patched     |          | (sign-off's equiv and rtl, and       |            |                    |
+|         | synthesis that stores block_beats[9]         |          | spare-eco1-equiv-final) catches a    |            |                    |
+|         | inverted, an equivalent netlist, passes the  |          | wrong join after routing. A          |            |                    |
+|         | cone phase, and its cone on L23's QN of      |          | comparison of the edited netlist's   |            |                    |
+|         | block_beats[9] counts a 17-beat block as     |          | next states with the patched         |            |                    |
+|         | expanded and misses a 513-beat block. The    |          | synthesis before routing was not     |            |                    |
+|         | stage checks no function, so only the        |          | added.                               |            |                    |
+|         | equivalence after routing catches it.        |          |                                      |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| DR-68   | Section 21.7 said that a further change in   | Low      | Both statements corrected. A second  | Fixed in   | spare report of    |
+|         | the north-west corner has no AOI21 within 77 |          | AOI21 per cluster is left to a rerun | the        | the changed layout |
+|         | um, but the AOI21 of clusters c40 and c41    |          | of the mapping on a layout with that | documents  | (free AOI21 by     |
+|         | stay free at about 41 and 49 um. Section     |          | content.                             |            | cluster)           |
+|         | 21.3 said that two AOI21 per cluster would   |          |                                      |            |                    |
+|         | have kept the eight within the four clusters |          |                                      |            |                    |
+|         | inside 29 um, but the gates are pulled east  |          |                                      |            |                    |
+|         | by block_done's register at (131.7, 204.3)   |          |                                      |            |                    |
+|         | um and the reset net's cells at about (89,   |          |                                      |            |                    |
+|         | 202) um.                                     |          |                                      |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
+| DR-69   | The Interface Specification said that a read | Low      | Section 6.2 gives at most 20 blocks  | Fixed in   | None               |
+|         | every 100 us sees at most 19 new blocks.     |          | taken in and at most the two in the  | the        |                    |
+|         | Twenty blocks 4,096 cycles apart end within  |          | symbol buffers, so at most 22, below | documents  |                    |
+|         | 97.3 us, and blocks already in the encoder   |          | 32.                                  |            |                    |
+|         | can end closer together.                     |          |                                      |            |                    |
++---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+

@@ -363,7 +363,7 @@ blocks_done, last_beats and blocks_folded count a block on the core_clk edge aft
 
 A block is expanded when its compressed form takes more than 512 beats, that is more than the 4,096 bytes that it came from. A block of exactly 512 beats is not expanded. blocks_expanded counts such blocks on the same edge as blocks_done, enters the snapshot with it and returns to 0 on a core reset, so in every snapshot it equals the number of expanded blocks among the blocks that blocks_done counts, modulo 2^5. The largest block takes 1,060 beats, so last_beats needs 11 bits. The field exists from release 1.6. In earlier releases bits 31:27 read as zero.
 
-Firmware reads the number of expanded blocks over an interval as the difference of two reads modulo 32, beside the difference of blocks_done modulo 2^16. The intake takes at most one beat every four cycles, so a block occupies the encoder for at least 4,096 core_clk cycles (5.12 us at 800 MHz). A read at least every 100 us therefore sees at most 19 new blocks, and the field never wraps unseen. An encoder of a release before 1.6 reads 0 in bits 31:27 whatever it sends, so firmware must know the release of the encoder that it reads before it takes a difference of 0 as no expanded block. last_beats must be masked to bits 26:16 from release 1.6 on.
+Firmware reads the number of expanded blocks over an interval as the difference of two reads modulo 32, beside the difference of blocks_done modulo 2^16. The intake takes at most one beat every four cycles, so a block occupies the encoder for at least 4,096 core_clk cycles (5.12 us at 800 MHz). At most 20 blocks therefore enter the encoder in any 100 us, and a block that ends in that time entered in it or was already inside, where the two symbol buffers hold at most two. A read at least every 100 us therefore sees at most 22 new blocks, fewer than the 32 at which the field would wrap unseen. An encoder of a release before 1.6 reads 0 in bits 31:27 whatever it sends, and the segment carries no release number, so firmware must know from the chip it is built for which release its encoders are, and must treat bits 31:27 of an earlier release as absent rather than as zero. last_beats must be masked to bits 26:16 from release 1.6 on.
 
 6.3 Holding register and transfer
 ---------------------------------

@@ -1441,9 +1441,9 @@ The spare registers' clock pins are on the core_clk tree, which the tree builder
 A change of release 1.5 is made on the final database of the spare layout by the scripted stage ``make spare-eco`` (``flow/spare_eco.tcl``) in these steps.
 
 1. The change is a patch over the variant's RTL in a change folder, which make applies to a copy. The patched RTL is synthesized with the variant's script and settings, and that netlist is the reference of the ECO's equivalence.
-2. The changed logic is written as a netlist edit in the change folder. It is found by comparing the patched synthesis's cones of the new and changed registers with the layout's netlist by register name. The edit uses the stage's commands, which take the nearest free spare of a kind to a cell or a point, connect a pin to the net of another pin or to a new net, and disconnect a pin.
+2. The changed logic is a netlist edit. It is found by comparing the patched synthesis's cones of the new and changed registers with the layout's netlist by register name. The edit uses the stage's commands, which take the nearest free spare of a kind to a cell or a point, or a named free spare, connect a pin to the net of another pin or to a new net, and disconnect a pin. The rehearsal's edit is written in its change folder. From release 1.6 on, ``scripts/spare_map.py`` writes the edit from the patched synthesis and the layout (section 21.2).
 3. The stage reads the spare layout's final database. A spare that is taken comes off the tie nets, and an input that the change leaves unused goes back to its tie net. A spare register is on a leaf of the ungated core_clk tree already, so a new core_clk register outside the gated banks needs no clock wiring. One of ring_clk is moved to the ring_clk leaf net of a register near it. A new register of a bank behind one of the five unit clock gates (5,303 registers, among them the sorter's and the recency list) takes the gate's enable into its load enable, or its clock pin moves to the gated leaf, whose insertion differs and must be timed (finding DR-62). Its SE and SI stay tied, so it joins no chain. The new register is therefore not tested by scan, which is a weakness of the procedure.
-4. The changed nets are routed by incremental global and detailed routing with all cells, taps and fillers in place, and no placement step runs. The router may rewire neighbouring nets, which is a metal change as well.
+4. The changed nets are routed by incremental global and detailed routing with all cells, taps and fillers in place, and no placement step runs. The router may rewire neighbouring nets, which is a metal change as well. A change folder may name the highest layer that the change may use and the layers above it that it holds. The stage then keeps the changed nets and their neighbours below the held layers and fails on any change of a held layer (section 21.4).
 5. The stage times both modes at SS and FF on parasitics extracted from the result and reports the worst setup and hold slack through each taken spare, with slew, capacitance and fanout violators. A miss is mended by a further edit with free spare buffers or hold buffers, and an antenna violation by a change of routing layer. The stage fails on a routing or antenna violation, on an unrouted net, on a changed net with other than one driver, on a taken spare that drives nothing, and on any cell of the base layout added, removed, resized or moved. Sign-off judges the timing.
 6. The sign-off configuration of the change keeps base_layers (the same cells in the same places, fillers included), pins, pin_order and outline against the spare layout's final DEF, and compares the final netlist with the patched synthesis.
 7. A change whose new registers take part in a clock domain crossing, or in a path that an exception names, carries its constraints and its crossing entries in the change folder, by the names of the taken spares, since a taken spare keeps its name. The change's sign-off configuration reads them (finding DR-57). The rehearsal change has no such register, so this step has not been run.
@@ -1465,3 +1465,141 @@ The spares change no function, and release 1.4's checks run on L23 with these po
 - Scan. The shift simulation runs through the eight chains, which hold no spare. The layout check takes a register for a spare only by its cluster name and its tied SE and SI, fails a spare that is in a chain, and fails any other register with tied scan pins as a register missing from its chain (finding DR-63).
 - Power. No spare input toggles, so the logic spares draw leakage alone and the spare registers their clock pin power. Sign-off's power check of L23 gives the figure.
 - Spare report. ``scripts/spare_report.py`` reads the final DEF and writes each cluster's place and content, the free spares by type and each unit's farthest logic cell from its nearest cluster. It fails on a missing or unparsed input, on a cluster whose content or masters differ from the settings, on a spare that is not fixed, on a free spare input that is open or tied to another cluster, on a tie net with more than 16 loads, and on a reach over a bound where one is given.
+
+21 Release 1.6: expanded blocks in metal
+========================================
+
+21.1 Change
+-----------
+
+Release 1.6 changes the function of release 1.5 (layout L23) in the metal layers alone. Status bits 31:27, which read zero before, carry blocks_expanded, the number of blocks among those counted in blocks_done whose output took more than 512 beats, modulo 2^5. last_beats narrows to bits 26:16, so firmware that reads last_beats in bits 31:16 must mask it to bits 26:16 before it reads a release 1.6 encoder, or it reads 2,048 times the count of expanded blocks on top (finding DR-65). The Interface Specification, section 6.2, gives the field and its use by firmware. The output stream, the configuration and the other fields are unchanged.
+
+The RTL change is a patch over release 1.5's enc_ring (``spare/eco1/rtl.patch``). It narrows last_beats to 11 bits, compares block_beats with 512 and counts on block_done, in the same process as blocks_done, so the new counter counts on the same edge, enters the snapshot on the same edge and returns to 0 on the core reset. The model, the cases and the bench are patched in the same folder.
+
+21.2 Change at gate level
+-------------------------
+
+The RTL narrows last_beats, so synthesis of the patched RTL drops last_beats[15:11] and adds blocks_expanded[4:0], and no other register changes. The change takes over the five freed registers for the counter (``spare/eco1/registers.txt``). They sit beside the snapshot registers in u_ring, hang on the ungated core_clk tree, and are in their scan chains already. The snapshot reads them in bits 31:27 exactly as the patched RTL reads blocks_expanded, so the snapshot's logic stays as it is. The mapping script fails where a new register has no freed register to take over, or where the registers that read the two differ.
+
+``scripts/spare_map.py`` cuts the cone of the counter's data inputs from the patched synthesis back to registers and named nets that L23 has too: the 16 block_beats registers, block_done, the core reset and the five counter bits, 28 gates of synthesis. Synthesis maps the cone again onto the spare logic kinds alone, at a 300 ps target, because every level of logic costs a wire between clusters. An area mapping gave 31 cells in 10 levels and missed setup by 195.7 ps at SS (run K7). The 300 ps mapping gives 38 cells in 7 levels. Each cell takes the nearest free spare of its kind to the point that its connections pull it to, the scarcest kinds first, and moves and swaps between spares of a kind then shorten the wire, weighted toward the deepest paths. A net of three or more loads spread over 30 um or more gets a free BUFx4 beside its driver, five nets here. The script writes the stage's edit, and no cell is chosen by hand. The cells taken are given in the table below.
+
+The table lists them.
+
++----------------+--------+
+| Kind           | Cells  |
++================+========+
+| NAND2xp5       | 9      |
++----------------+--------+
+| AOI21xp5       | 8      |
++----------------+--------+
+| INVxp67        | 5      |
++----------------+--------+
+| BUFx4 (LVT)    | 5      |
++----------------+--------+
+| OR2x2          | 4      |
++----------------+--------+
+| NOR2xp67       | 4      |
++----------------+--------+
+| OAI21xp5       | 4      |
++----------------+--------+
+| AND2x2         | 2      |
++----------------+--------+
+| XNOR2xp5       | 1      |
++----------------+--------+
+| AOI22xp5       | 1      |
++----------------+--------+
+| Total          | 43     |
++----------------+--------+
+
+The old next-state gates of the five registers lose their only load and stay in place, unconnected at their outputs.
+
+21.3 Spares taken
+-----------------
+
+The change takes 43 spares from eight clusters in the north-west corner, where the packer's block_beats registers and the counter lie within 10 um of each other. The table gives each cluster, its Manhattan distance from the counter registers (about 15, 209 um) and what it gave.
+
++------------+--------------+-------------+-------+------------------------------------------+
+| Cluster    | Centre (um)  | From the    | Cells | Kinds                                    |
+|            |              | counter     |       |                                          |
+|            |              | (um)        |       |                                          |
++============+==============+=============+=======+==========================================+
+| spare_c55  | 12.0, 212.4  | 6           | 9     | 2 NAND2, 2 INV, NOR2, AND2, AOI21,       |
+|            |              |             |       | XNOR2, BUFx4                             |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c45  | 12.0, 192.4  | 20          | 3     | NAND2, AOI21, BUFx4                      |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c56  | 32.1, 212.4  | 20          | 8     | 2 NAND2, OR2, OAI21, AOI22, AOI21, INV,  |
+|            |              |             |       | BUFx4                                    |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c46  | 27.8, 192.4  | 29          | 7     | 2 NAND2, AND2, AOI21, OAI21, NOR2, INV   |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c57  | 52.0, 212.4  | 40          | 8     | 2 NAND2, AOI21, OAI21, OR2, NOR2, INV,   |
+|            |              |             |       | BUFx4                                    |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c47  | 52.0, 197.0  | 49          | 4     | NOR2, AOI21, OAI21, OR2                  |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c58  | 72.0, 212.4  | 60          | 3     | AOI21, OR2, BUFx4                        |
++------------+--------------+-------------+-------+------------------------------------------+
+| spare_c48  | 75.5, 192.4  | 77          | 1     | AOI21                                    |
++------------+--------------+-------------+-------+------------------------------------------+
+
+AOI21xp5 is the kind that binds. The mapping uses one for each counter bit and three more, each cluster holds one, and the change took the AOI21 of all eight clusters, the farthest 77 um away. The gates are pulled east of the counter as well, since block_done's register stands at about (131.7, 204.3) um and the cells on the core reset net about (89, 202) um, so even with more AOI21 per cluster the change would not have stayed within the four clusters nearest the counter.
+
+21.4 Masks
+----------
+
+The change is routed on M4 and below. It re-cuts seven masks: M1, V1, M2, V2, M3, V3 and M4. M5 to M9 and the vias from V4 up are held, and the sign-off configuration holds them with the [frozen] layers key. The stage checks the same before it writes the layout, and fails on any wire or via of a held layer that is added, removed or moved, on any net.
+
+The router took M5 to M7 for the change unless kept from them. Its detailed routing does not keep to the layers of the global guides, and its top routing layer option routes every net with wire above that layer anew (runs K4 to K6). The stage therefore sets the layer range of the change's nets, fixes the wires of every other net with wire on a held layer within 20 um of the change, and keeps the remaining nets there below M5 too, since the router otherwise moved one of them onto M5 to make way (K8 to K12). Run K13 routed with no violation, 43 nets added, 49 rerouted and none changed on a held layer.
+
+21.5 Registers and scan
+-----------------------
+
+The change adds no register. The five registers that it takes over keep their scan connections, so the eight chains keep their lengths and order, and the shift simulation runs through every chain as in release 1.5. Their next state now comes from the spare cells, and in shift mode their scan input still takes over through the register's own scan multiplexer. No spare register is used, and all 260 stay free.
+
+21.6 Timing
+-----------
+
+The change's paths start at block_beats, block_done, the core reset and the counter registers and end at the counter registers, all on the ungated core_clk tree, so the logic and its wire set their slack. On the extraction of K13 the worst setup slack through a taken spare is +406.7 ps in func at SS and the worst hold slack +77.8 ps at FF, and the block's worst slacks stay those of L23 (setup +106.0 ps at SS, hold +10.1 ps at FF). The five buffers removed 14 slew violations of up to 510 ps on three nets that the counter's bits share (K12). Sign-off's figures at SS, TT and FF in both modes are in the release record.
+
+21.7 Spare pool left
+--------------------
+
+The table gives the free spares by kind before and after the change, and what is left in the eight clusters of the north-west corner that the change used (c45 to c48 and c55 to c58). The rest of the die is untouched.
+
++------------------+---------+--------+---------+--------------------------------+
+| Kind             | Free    | Taken  | Free    | Left in the eight clusters of  |
+|                  | before  |        | after   | the north-west corner          |
++==================+=========+========+=========+================================+
+| NAND2xp5         | 130     | 9      | 121     | 7 of 16                        |
++------------------+---------+--------+---------+--------------------------------+
+| NOR2xp67         | 65      | 4      | 61      | 4 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| AND2x2           | 65      | 2      | 63      | 6 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| OR2x2            | 65      | 4      | 61      | 4 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| AOI21xp5         | 65      | 8      | 57      | 0 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| OAI21xp5         | 65      | 4      | 61      | 4 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| AOI22xp5         | 65      | 1      | 64      | 7 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| OAI22xp5         | 130     | 0      | 130     | 16 of 16                       |
++------------------+---------+--------+---------+--------------------------------+
+| XNOR2xp5         | 65      | 1      | 64      | 7 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| INVxp67          | 130     | 5      | 125     | 11 of 16                       |
++------------------+---------+--------+---------+--------------------------------+
+| INVx2            | 65      | 0      | 65      | 8 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| HB1xp67, HB4xp67 | 260     | 0      | 260     | 32 of 32                       |
++------------------+---------+--------+---------+--------------------------------+
+| BUFx2            | 65      | 0      | 65      | 8 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| BUFx4 (LVT)      | 65      | 5      | 60      | 3 of 8                         |
++------------------+---------+--------+---------+--------------------------------+
+| SDFHx1           | 260     | 0      | 260     | 32 of 32                       |
++------------------+---------+--------+---------+--------------------------------+
+
+A further change near the counter finds the nearest free AOI21 in clusters c40 and c41, about 41 and 49 um away, and three BUFx4 in the eight clusters. The spare plan of section 20.3 holds one AOI21 per cluster, which a counter of more than a few bits exhausts, while no change has used an OAI22xp5 so far. Whether a second AOI21xp5 in place of one OAI22xp5 would shorten such a change is to be shown by mapping it again on a layout with that content, which has not been run.
