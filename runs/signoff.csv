@@ -113,3 +113,22 @@ enargite_enc_spare,setup_slack_ns,0.106019
 enargite_enc_spare,synth_cells,60453
 enargite_enc_spare,timed_endpoints,47349
 enargite_enc_spare,wire_length_um,519031
+enargite_enc_spare_eco1,bench_block_cycles,5370.2
+enargite_enc_spare_eco1,bench_block_cycles_random,9629
+enargite_enc_spare_eco1,bench_block_cycles_worst,9809
+enargite_enc_spare_eco1,bench_code_cycles,267
+enargite_enc_spare_eco1,bench_count_cycles,291
+enargite_enc_spare_eco1,bench_sort_cycles,2341
+enargite_enc_spare_eco1,cell_area_um2,8927.64
+enargite_enc_spare_eco1,core_area_um2,42217.1
+enargite_enc_spare_eco1,die_area_um2,44012.5
+enargite_enc_spare_eco1,excepted_endpoints,172
+enargite_enc_spare_eco1,exceptions,12
+enargite_enc_spare_eco1,hold_slack_ns,0.010079
+enargite_enc_spare_eco1,max_delays_ns,1.25
+enargite_enc_spare_eco1,period_ns,1.25
+enargite_enc_spare_eco1,power_mw,38.9546
+enargite_enc_spare_eco1,setup_slack_ns,0.106032
+enargite_enc_spare_eco1,synth_cells,60580
+enargite_enc_spare_eco1,timed_endpoints,47349
+enargite_enc_spare_eco1,wire_length_um,520504
