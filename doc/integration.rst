@@ -739,3 +739,50 @@ A change after tape-out is made by the procedure of the Design Specification, se
 ---------------
 
 The spare registers cost 0.25 mW of clock pin power, and the variant draws 0.45 mW more than the low-power variant, under the limit of 39.5 mW but over the 0.3 mW aimed at. The correlation targets of the flow and the SRAM items of section 11 stand as for the low-power variant. A register added by a metal-only change is not tested by scan.
+
+17 Release 1.6
+==============
+
+Release 1.6 is layout K14 (Design Specification, section 21), a change of release 1.5's layout L23 in the metal layers alone, which the chip takes in place of release 1.5 by re-cutting the masks below. ``make spare-eco1`` makes the change on L23's final database, and ``make spare-eco1-views`` writes and reads back its hand-off views in ``build/spare_eco1/views``.
+
+17.1 What changes
+-----------------
+
+Status bits 31:27 carry blocks_expanded, and last_beats narrows to bits 26:16 (Interface Specification, section 6.2). Firmware that reads last_beats in bits 31:16, as releases 1.0 to 1.5 allowed, must mask it to bits 26:16 before it reads a release 1.6 encoder, since it otherwise reads 2,048 more beats for each expanded block counted (finding DR-65). The segment holds no release number, so firmware learns the encoders' release from the chip it is built for, and treats bits 31:27 of an earlier release as absent, not as zero (DR-66).
+
+The change re-cuts seven masks and holds the rest, as the table gives. The sign-off configuration's frozen check holds the base layers and each held layer of L23.
+
++------------------------------------------------------+------------+
+| Layers                                               | Release    |
+|                                                      | 1.6        |
++======================================================+============+
+| Base layers (wells, implants, active, gate,          | Held       |
+| contacts)                                            |            |
++------------------------------------------------------+------------+
+| M1, V1, M2, V2, M3, V3, M4                           | Re-cut     |
++------------------------------------------------------+------------+
+| V4, M5, V5, M6, V6, M7, V7, M8, V8, M9               | Held       |
++------------------------------------------------------+------------+
+
+The change takes 43 of L23's 1,560 spares, in eight clusters of the north-west corner, and leaves 1,517. Those eight clusters have no AOI21xp5 left, and the nearest free ones are about 41 um from the status registers (Design Specification, section 21.7). ``make spare-report`` on the changed layout lists the spares still free by cluster.
+
+17.2 What does not change
+-------------------------
+
+The die, the pins (layer, shape, place and order), the power grid, the clock trees and the scan chains are those of release 1.5, and so are the configuration, the output stream and the other status fields. The change adds no register: five registers that the narrowed last_beats frees hold the new counter, in their scan chains as before. The abstract has release 1.5's size and pins, with obstructions that differ on M3 and M4 alone. The clock insertion delays of section 16.2 stand, since no clock net was touched. The Liberty, netlist and parasitic views were written again from K14 and its sign-off extraction and read back, and these views, not release 1.5's, go with the re-cut masks. The table gives the figures of sign-off runs F42 and F45 on the sustained workload, power, leakage and IR drop as estimates.
+
++--------------------------------------+--------------------+--------------------+
+| Figure                               | Release 1.5 (F42)  | Release 1.6 (F45)  |
++======================================+====================+====================+
+| Power on the workload, one copy      | 38.95 mW           | 38.95 mW           |
++--------------------------------------+--------------------+--------------------+
+| Leakage at TT, one copy              | 1.221 mW           | 1.221 mW           |
++--------------------------------------+--------------------+--------------------+
+| Setup slack, func at SS              | +106.0 ps          | +106.0 ps          |
++--------------------------------------+--------------------+--------------------+
+| Hold slack, func at FF               | +10.1 ps           | +10.1 ps           |
++--------------------------------------+--------------------+--------------------+
+| Clock skew, sign-off                 | 13.0 ps            | 13.0 ps            |
++--------------------------------------+--------------------+--------------------+
+| Static IR drop, worst rail           | 0.316%             | 0.316%             |
++--------------------------------------+--------------------+--------------------+

@@ -201,3 +201,14 @@ Release 1.5 is the spare variant of release 1.4 that the chip tapes out in place
 Releases 1.0 to 1.4 came out as before: L8, K2, L10, L16 and L20 byte for byte (final DEF md5 e8b5e4c3..., 9e709127..., b88abe7f..., e94c078b... and de44d515...), with the verdicts of F28 to F32, and F37 compared the lock too (28 checks passed, against 27 in F28). L23 came out equal to its working build (md5 2350be96...), and runs/signoff.csv after the run equals the committed file but for the variant's new rows, which are committed from F42. The spare variant met every check and goal of the sign-off command: setup +106.0 ps and hold +10.1 ps over both modes and three corners, workload power 38.95 mW against 39.5 mW, leakage 1.2212 mW against 1.24 mW at TT, and the frozen check on L16's ports, pin shapes, pin order and outline. The project's own checks passed but two correlation targets (58.3% of nets within 10% of their extracted capacitance, and the global-route slack 33.1 ps from sign-off's) and the hold-cost check (132.2 ps of hold cells on six of the 100 worst setup paths), which stand in the pending list. F43, the rehearsal of a metal-only change on L23, is recorded in the variant's run record, section 6.
 
 ``make spare-views`` built the hand-off views of L23 and read each back, and ``make spare-integration-figures`` measured the figures of the integration notes, section 16, both on the working build whose final DEF equals F42's. Release 1.3's power goal stays open for release 1.3. The open items of release 1.5 are the two correlation targets and the hold-cost check, the power aim missed by 0.15 mW, the estimates that rest on the macros' typical-only views, and the kinds of metal-only change that the rehearsal did not run (a crossing, a register of a gated bank, a hold repair with spare hold cells).
+
+7 Release 1.6
+=============
+
+Release 1.6 is release 1.5 with the status field blocks_expanded made in the metal layers alone (Design Specification, section 21): 43 spares of L23 taken and 92 nets added or rerouted on M1 to M4, with every cell, tap and fill cell, the pins, the outline and the wires and vias of M5 to M9 kept, as layout K14. Its design and flow are those of the commit that records F45, and the change's folder is ``spare/eco1``. F45 ran the whole sign-off command with ``--record`` in the working tree and gave::
+
+    F45  SIGNOFF PASS enargite_enc_spare_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every goal of the locked limits was met, with setup +106.0 ps and hold +10.1 ps over both modes and three corners, workload power 38.955 mW against 39.5 mW and leakage 1.2212 mW against 1.24 mW. The frozen check kept the base layers, pins, pin order and outline of L23 and each of the layers V4 to M9. The project's own checks passed but the hold-cost check, which misses on the same two hold cells as on L23. ``make spare-eco1-views`` wrote the hand-off views of K14 and read each back, and the abstract has L23's size and 142 pins unchanged, with obstructions that differ on M3 and M4 alone (``scripts/lef_compare.py``). runs/spare_eco1.rst gives the runs and the figures beside release 1.5's.
+
+A ``make signoff`` from a clean checkout, which rebuilds releases 1.0 to 1.5 and ends with release 1.6 in place of the rehearsal, has not been run for release 1.6. The open items of release 1.6 are that run, the hold-cost check, the estimates that rest on the macros' typical-only views, the mapping's reliance on register polarity before the equivalence checks (finding DR-67), and the kinds of metal-only change that still have not been run (a new register stitched into a chain, a crossing, a hold repair with spare hold cells).

@@ -17,9 +17,15 @@ around the centre channel. `doc/images/routed_lp.png` shows the low-power varian
 placement, and `doc/images/eco_changes.png` marks on K2 the 319 cells that release 1.1's ECO added and the
 499 nets whose wiring it changed (`make eco-picture`).
 
+<img src="doc/images/change_eco1.png" alt="Release 1.6 change in metal on L23, run K14" width="900">
+
+Release 1.6's change in metal (run K14): the north-west corner of L23 (0 to 140 um by 165 to 218 um) with
+the macros, the 43 spares that the change took, the cells that its new nets reach, and the wires on M1 to M4
+of the 92 nets that it added or routed again, drawn by `flow/picture_change.tcl` (`make spare-eco1-picture`).
+
 ## Status
 
-Six releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
+Seven releases stand. Release 1.1 adds the status field `blocks_folded` (bits 63:50 of the ring segment) by a
 functional ECO on release 1.0's routed database: the RTL, model and testbench changes are patches in `eco/`,
 and `make eco` applies them to a copy and changes layout L8 by script, keeping every cell of L8 in place.
 Release 1.2 is the 900 MHz speed grade of release 1.1 for the DDR5-7200 controller bin, implemented again in
@@ -31,8 +37,11 @@ with a clock gate in each SRAM wrapper so that each macro is clocked only in the
 (`make lp-NAME`, `lp/`). Release 1.5 is the spare variant that the chip tapes out in place of release 1.4:
 the same RTL, outline and pins, with 65 clusters of spare cells placed by the flow, so that a later functional
 change can be made in the metal layers alone by a scripted stage (`make spare-NAME`, `make spare-eco`,
-`spare/`), rehearsed on a change in two units. The grade and the variants use release 1.1's bench with the
-locked repair of its status-read test (`grade/bench.patch`).
+`spare/`), rehearsed on a change in two units. Release 1.6 adds the status field `blocks_expanded` (bits
+31:27) to release 1.5 in the metal layers alone: the patches are in `spare/eco1/`, a script maps the patched
+RTL's synthesis onto free spares, and `make spare-eco1` makes the change on L23 with every cell, the pins and
+the masks from V4 up kept. The grade and the variants use release 1.1's bench with the locked repair of its
+status-read test (`grade/bench.patch`), and release 1.6 that bench with its own patch.
 
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
@@ -42,6 +51,7 @@ locked repair of its status-read test (`grade/bench.patch`).
 | 1.3 | c3c03c9 | L16, the compact variant | F21; F25, F31 and F40 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
 | 1.4 | 5939021 | L20, the low-power variant | F32 and F41 from clean checkouts | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
 | 1.5 | 9147e82 | L23, the spare variant | F42 from a clean checkout; rehearsal K3 and F43 | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW; correlation and hold-cost missed, so not signed off |
+| 1.6 | 8bf9302 | K14, the change in metal on L23 | F45 in the working tree; no clean-checkout run yet | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW, M5 to M9 held; correlation (L23's) and hold-cost missed, so not signed off |
 
 One `make signoff` from a clean checkout of 9147e82 (F37 to F43, 229 minutes) rebuilt L8, K2, L10, L16 and
 L20 byte for byte, built L23 and the rehearsal change on it, with the verdicts of the table. The spare variant
@@ -55,38 +65,43 @@ within 0.3 mW of release 1.4's power by 0.15 mW. The project's own checks pass o
 therefore **signed off** against every target. All power figures rest on the macros' typical-only views and
 are estimates. `runs/` records every run named below, and `runs/release.rst` gives each release's run.
 
-The table gives each target against its measured figure for release 1.5, with releases 1.4 and 1.3 beside it.
+Release 1.6 passed every check and goal of the sign-off command in the working tree (F45): it took 43 spares,
+added and rerouted 92 nets on M1 to M4, changed no cell and no wire or via from V4 up, and left the block's
+worst slacks and power as they were (runs/spare_eco1.rst). Its own checks pass but the hold-cost check, as on
+L23. It has not yet been through a `make signoff` from a clean checkout.
 
-| Target | Specification | Release 1.5 (spare variant) | Release 1.4 | Release 1.3 | Run |
+The table gives each target against its measured figure for release 1.6, with releases 1.5 and 1.4 beside it.
+
+| Target | Specification | Release 1.6 (change in metal) | Release 1.5 (spare variant) | Release 1.4 | Run |
 |---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz) | setup +106.0 ps at SS (+337.9 TT, +402.4 FF), hold +10.1 ps at FF, both modes, extracted; zero setup slack at about 1.144 ns | +114.0 ps, +10.3 ps; 1.136 ns | +120.9 ps, +10.2 ps; 1.129 ns | F42, F41, F40 |
-| Power on the workload | at most 39.5 mW at TT | 38.95 mW (estimate): macros 27.95, clock group 2.89, spare registers' clock pins 0.25 mW; aim of release 1.4's plus 0.3 mW missed by 0.15 mW | 38.50 mW | 53.81 mW | F42, F41, F40 |
-| Leakage | at most 1.24 mW at TT | 1.221 mW at TT, 1.531 mW at SS and 100 C (estimates); the spares 0.3 uW | 1.221, 1.525 mW | 1.234, 1.592 mW | F42 |
-| Sixteen copies | reported | 623 mW on the workload, 24.5 mW leakage at SS | 616, 24.4 mW | 861, 25.5 mW | F42 |
-| Spare cells | a few percent of the cell area, every region | 65 clusters of 24 spares and 4 tie cells on a 20 um grid: 1,560 spares, 260 of them registers, 207.5 um2 (2.4%); every unit's registers within 12.7 um of a cluster, every cell within 32.3 um | none | none | F42 |
-| Metal-only change | rehearsed, base layers kept | 8 spares in two units, no cell moved, added or removed; base layers, pins, outline kept; equal to the patched synthesis | \- | \- | K3, F43 |
-| Macro clock duty | each macro clocked only when accessed | 1.5% (u_merge) to 66.1% (u_table.u_ram) of the cycles, each within its bound | same | every cycle | D2 |
-| Die area | at most 44,100 um2 | 44,012 um2: die 201.744 x 218.160 um, L16's outline | same | same | F42 |
-| Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 66.1% of the core, 1.081 | 65.5%, 1.081 | 65.6%, 1.081 | F42 |
-| Ports, pins and pin order | release 1.3's | frozen check on L16's ports, pin shapes, pin order and outline passes | same | L8's order | F42 |
-| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | held by the layout check | same | same | L23 |
-| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | same | same | F42 |
-| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | same | same | F42 |
-| Cells | about 60,000 | 60,453 synthesized; 68,215 placed, 8,928 um2; 14 clock gates, 1,629 hold and 283 clock tree cells | 60,453; 66,092, 8,679 um2; 14, 1,202, 410 | 60,630; 66,943, 8,730 um2; 5, 1,852, 291 | F42, L23 |
-| SLVT share | at most 35% of cells | 6.6% of the routed cells | 6.8% | 8.1% | F42 |
-| Wire length, overflow | no global-route overflow | 519,031 um; no overflow | 515,433 um | 526,770 um | F42 |
-| Scan | eight balanced chains | 8 chains of 1,374 or 1,375 flops, 2 lockup latches, no spare in any, shifted in simulation | same | 1 lockup latch | F42 |
-| Clock skew, core_clk registers | within the 30 ps allowance | 13.7 ps at SS | 21.8 ps | 21.0 ps | F42 |
-| Clock transition | 100 ps on clock paths, set by the constraints | 83.9 ps worst, at SS | 85.6 ps | 72.7 ps | F42 |
-| Clock insertion at SS, core_clk flops' mean | reported | 247.2 ps; SRAM clock pins 250.8 ps | 260.5, 234.2 ps | 254.5, 259.6 ps | L23 |
-| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.316% (estimate) | 0.198% | 0.275% | F42 |
-| DRC, LVS, routing | clean | pass | pass | pass | F42 |
-| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | 132.2 ps on 6 of the 100 worst, missed (listed) | none | none | F42 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches | same | same | F42 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control; the project's own duty check catches six mutants that hold a macro clock on, which the bench passes | same | 30 of 30, 19 of 20 | F42, D2 |
-| Net capacitance against extraction | 90% of nets over 20 um within 10% | 58.3%, missed | 57.7% | 57.5% | F42 |
-| Path delay against extraction | the 100 worst paths within 5% | 100 of sign-off's 100 worst | 100 | 97 | F42 |
-| Global-route slack against sign-off | within 25 ps | 33.1 ps apart (+72.9 against +106.0 ps), missed | 34.8 ps | 13.8 ps | F42 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns (800 MHz) | setup +106.0 ps at SS (+338.7 TT, +402.6 FF), hold +10.1 ps at FF, both modes, extracted | setup +106.0 ps at SS (+337.9 TT, +402.4 FF), hold +10.1 ps at FF, both modes, extracted; zero setup slack at about 1.144 ns | +114.0 ps, +10.3 ps; 1.136 ns | F45, F42, F41, F40 |
+| Power on the workload | at most 39.5 mW at TT | 38.95 mW (estimate), 0.002 mW above release 1.5 | 38.95 mW (estimate): macros 27.95, clock group 2.89, spare registers' clock pins 0.25 mW; aim of release 1.4's plus 0.3 mW missed by 0.15 mW | 38.50 mW | F45, F42, F41, F40 |
+| Leakage | at most 1.24 mW at TT | 1.221 mW at TT, 1.531 mW at SS and 100 C (estimates) | 1.221 mW at TT, 1.531 mW at SS and 100 C (estimates); the spares 0.3 uW | 1.221, 1.525 mW | F45, F42 |
+| Sixteen copies | reported | 623 mW on the workload, 24.5 mW leakage at SS | 623 mW on the workload, 24.5 mW leakage at SS | 616, 24.4 mW | F45, F42 |
+| Spare cells | a few percent of the cell area, every region | 43 taken from eight clusters, 1,517 left; no AOI21 left in the north-west corner's eight clusters | 65 clusters of 24 spares and 4 tie cells on a 20 um grid: 1,560 spares, 260 of them registers, 207.5 um2 (2.4%); every unit's registers within 12.7 um of a cluster, every cell within 32.3 um | none | F45, F42 |
+| Metal-only change | rehearsed, base layers kept | blocks_expanded: 43 spares, 43 nets added and 49 rerouted; M1 to M4 and V1 to V3 re-cut, V4 to M9 held; no cell moved, added or removed; equal to the patched synthesis and RTL | 8 spares in two units, no cell moved, added or removed; base layers, pins, outline kept; equal to the patched synthesis | \- | F45, K14; K3, F43 |
+| Macro clock duty | each macro clocked only when accessed | same as release 1.5 | 1.5% (u_merge) to 66.1% (u_table.u_ram) of the cycles, each within its bound | same | D2, F45 |
+| Die area | at most 44,100 um2 | same | 44,012 um2: die 201.744 x 218.160 um, L16's outline | same | F45, F42 |
+| Utilization, aspect ratio | 65% of the core; 1.0 to 1.3 | 66.1% of the core, 1.081 | 66.1% of the core, 1.081 | 65.5%, 1.081 | F45, F42 |
+| Ports, pins and pin order | release 1.3's | frozen check on L23's ports, pin shapes, pin order and outline passes | frozen check on L16's ports, pin shapes, pin order and outline passes | same | F45, F42 |
+| Pins, macro orientation, layers | streams north; ring, scan, clocks, resets west; N or FN; M2 to M7 | same as release 1.5 | held by the layout check | same | K14, L23 |
+| Throughput, sustained workload | at most 10,240 cycles a block at MERGE_WIDTH 8 | 5,370 cycles | 5,370 cycles | same | F45, F42 |
+| Every block, worst case | at most 10,240 cycles | 9,809 cycles on the worst-case stream | 9,809 cycles on the worst-case stream | same | F45, F42 |
+| Cells | about 60,000 | 60,580 synthesized; 68,215 placed, none added, moved or removed | 60,453 synthesized; 68,215 placed, 8,928 um2; 14 clock gates, 1,629 hold and 283 clock tree cells | 60,453; 66,092, 8,679 um2; 14, 1,202, 410 | F45, F42, L23 |
+| SLVT share | at most 35% of cells | 6.6% of the routed cells | 6.6% of the routed cells | 6.8% | F45, F42 |
+| Wire length, overflow | no global-route overflow | 520,504 um (1,473 um more, on M2 to M4); no overflow | 519,031 um; no overflow | 515,433 um | F45, F42 |
+| Scan | eight balanced chains | same chains: the five registers taken over keep their place in them, shifted in simulation | 8 chains of 1,374 or 1,375 flops, 2 lockup latches, no spare in any, shifted in simulation | same | F45, F42 |
+| Clock skew, core_clk registers | within the 30 ps allowance | 13.7 ps at SS | 13.7 ps at SS | 21.8 ps | F45, F42 |
+| Clock transition | 100 ps on clock paths, set by the constraints | 83.9 ps worst, at SS | 83.9 ps worst, at SS | 85.6 ps | F45, F42 |
+| Clock insertion at SS, core_clk flops' mean | reported | same: no clock net touched | 247.2 ps; SRAM clock pins 250.8 ps | 260.5, 234.2 ps | K14, L23 |
+| Static IR drop | within 2% per rail, 2.5 mW a macro | 0.316% (estimate) | 0.316% (estimate) | 0.198% | F45, F42 |
+| DRC, LVS, routing | clean | pass | pass | pass | F45, F42 |
+| Hold cells on setup paths | none on a launch segment of the 100 worst setup paths | the same two hold cells as L23's, missed (listed) | 132.2 ps on 6 of the 100 worst, missed (listed) | none | F45, F42 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.3% of branches on the patched RTL | 98.6% of lines, 98.3% of branches | same | F45, F42 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control; the duty check passes on the patched RTL | 30 of 30, 19 of 20 in control; the project's own duty check catches six mutants that hold a macro clock on, which the bench passes | same | F45, F42, D2 |
+| Net capacitance against extraction | 90% of nets over 20 um within 10% | L23's (the change runs no global route) | 58.3%, missed | 57.7% | F45, F42 |
+| Path delay against extraction | the 100 worst paths within 5% | L23's | 100 of sign-off's 100 worst | 100 | F45, F42 |
+| Global-route slack against sign-off | within 25 ps | L23's | 33.1 ps apart (+72.9 against +106.0 ps), missed | 34.8 ps | F45, F42 |
 
 The 900 MHz grade (release 1.2, F19) meets 1.111 ns with +107.9 ps of setup and +10.9 ps of hold slack and
 draws 57.5 mW at 900 MHz; runs/release.rst gives its figures.
@@ -105,7 +120,7 @@ draws 57.5 mW at 900 MHz; runs/release.rst gives its figures.
 | `grade/` | release 1.2: the 900 MHz grade's settings, make targets and the repair of the bench's status-read test |
 | `compact/` | release 1.3: the compact variant's outline, channel, pin and placement settings and make targets |
 | `lp/` | release 1.4: the low-power variant's RTL patch (a clock gate in each SRAM wrapper), settings, make targets and macro clock duty check |
-| `spare/` | release 1.5: the spare variant's cluster settings and make targets, and the rehearsal change of the metal-only ECO stage |
+| `spare/` | release 1.5: the spare variant's cluster settings and make targets, and the rehearsal change of the metal-only ECO stage; release 1.6: the change folder `spare/eco1` |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and reports |
 | `verif/` | checks of the mutant survivors, and the macro clock duty monitor with its mutants |
@@ -133,8 +148,9 @@ early constraint checks on the placed layout.
 `make ci` also runs the same sign-off checks and the simulator's runs on the patched copy of release 1.1
 (`make eco-bench`, `make eco-sim`), the sign-off checks for the 900 MHz grade (`make g900-bench`), and for
 the low-power variant the sign-off checks, the simulator's runs and the macro clock duty check with its
-mutants (`make lp-bench`, `make lp-sim`, `make lp-clock-duty`, `make lp-clock-duty-mutant`); the spare
-variant has the low-power variant's RTL. It places two layouts, release 1.0 and the spare variant, each through
+mutants (`make lp-bench`, `make lp-sim`, `make lp-clock-duty`, `make lp-clock-duty-mutant`), and for
+release 1.6 the sign-off checks and the simulator's runs on its patched copy (`make spare-eco1-bench`, `make
+spare-eco1-sim`); the spare variant has the low-power variant's RTL. It places two layouts, release 1.0 and the spare variant, each through
 placement with its layout check, equivalence and early checks (`make place`, `make spare-place` and the checks
 of each). The placements of the 900 MHz grade and of the compact variant left CI with release 1.4, and that of
 the low-power variant with release 1.5, to keep it near 20 minutes; they still run in `make signoff`, and
@@ -149,18 +165,22 @@ grade (`signoff/enargite_enc_900.toml`), the compact variant (`signoff/enargite_
 low-power variant (`signoff/enargite_enc_lp.toml`) and the spare variant (`signoff/enargite_enc_spare.toml`)
 the same own checks with the routed layout check, the equivalence of the final netlist, `hold-cost` and
 `leakage`, the low-power variant the macro clock duty check and its mutants, and the spare variant the duty
-check and `spare-report`. Last it runs the rehearsal of a metal-only change on the spare layout (`make
-spare-eco`, `signoff/enargite_enc_spare_eco.toml`, without `--record`) and the spare report of the changed
-layout. Each level's layout is built beside the sign-off run of the level before, and one whole run goes at a
-time, since each needs most of the memory: the last run took 229 minutes and up to 36 GB, 200 minutes without the
-rehearsal, since the seven whole runs of 27 to 37 minutes follow one another once the layouts are done. Each step's log and exit code
-stand in `build/signoff-status`. Commit `runs/signoff.csv` after it.
+check and `spare-report`. Last it runs release 1.6, the change in metal on the spare layout (`make
+spare-eco1-signoff`, `signoff/enargite_enc_spare_eco1.toml`), with the same own checks on the changed layout
+and the spare report that lists the spares taken and left. The rehearsal change keeps its own target, `make
+spare-eco-signoff` (`signoff/enargite_enc_spare_eco.toml`, without `--record`). Each level's layout is built
+beside the sign-off run of the level before, and one whole run goes at a time, since each needs most of the
+memory: the last clean run, of release 1.5 with the rehearsal in the last place, took 229 minutes and up to 36
+GB, since the seven whole runs of 27 to 37 minutes follow one another once the layouts are done. Each step's
+log and exit code stand in `build/signoff-status`. Commit `runs/signoff.csv` after it.
 `make eco-views`, `make g900-views`, `make cmp-views`, `make lp-views` and `make spare-views` write and read
 back the hand-off views of K2, L10, L16, L20 and L23, as `make views` does for L8, and every base target runs
 on the grade as `make g900-NAME`, on the compact variant as `make cmp-NAME`, on the low-power variant as
 `make lp-NAME` and on the spare variant as `make spare-NAME`. `make spare-eco` runs the metal-only change of
 the folder `SPARE_ECO_CHANGE` (by default `spare/rehearsal`) on the spare layout, and `make spare-report` and
-`make spare-picture` report and draw the spare clusters.
+`make spare-picture` report and draw the spare clusters. `make spare-eco1` makes release 1.6's change:
+`make spare-eco1-map` maps the patched synthesis onto free spares and writes the stage's edit, and `make
+spare-eco1-views` and `make spare-eco1-picture` write its hand-off views and its picture.
 `make lp-power-table` splits release 1.3's power by group and register bank from its last sign-off run.
 After it, `make views` writes the hand-off views (LEF, Liberty for SS, TT and FF, sign-off's SPEF of each
 corner, netlist, SDC by mode and GDS) and reads each back, `make integration-figures` measures the figures of
