@@ -722,14 +722,14 @@ Release 1.6 (Design Specification, section 21, with section 20 for the spare pla
 +---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
 | ID      | Failing case                                 | Severity | Fix                                  | Status     | Covered by         |
 +=========+==============================================+==========+======================================+============+====================+
-| DR-64   | make spare-eco1-signoff runs the change's    | Medium   | The layout check reads the spare     | Fixed      | make spare-        |
-|         | own checks. The layout check was given       |          | layout's set-up, and spare-          |            | eco1-own-checks in |
-|         | --tech build/spare_eco1/tech, a folder that  |          | eco1-equiv-final proves the final    |            | run F45; the       |
-|         | no target builds, and the equivalence of the |          | netlist against the patched RTL with |            | layout check       |
-|         | final netlist expanded the spare variant's   |          | the patched synthesis as its         |            | passed on K13      |
-|         | variables again, so it resynthesized release |          | reference.                           |            |                    |
-|         | 1.5's RTL and compared it with the patched   |          |                                      |            |                    |
-|         | synthesis. Both failed whatever the layout,  |          |                                      |            |                    |
+| DR-64   | make spare-eco1-signoff runs the change's    | Medium   | The layout check reads the spare     | Fixed      | F45's own checks:  |
+|         | own checks. The layout check was given       |          | layout's set-up, and spare-          |            | layout check       |
+|         | --tech build/spare_eco1/tech, a folder that  |          | eco1-equiv-final proves the final    |            | passed,            |
+|         | no target builds, and the equivalence of the |          | netlist against the patched RTL with |            | equivalence 1,758  |
+|         | final netlist expanded the spare variant's   |          | the patched synthesis as its         |            | of 1,758 points;   |
+|         | variables again, so it resynthesized release |          | reference, the five taken-over       |            | the same           |
+|         | 1.5's RTL and compared it with the patched   |          | registers under the RTL's names.     |            | equivalence failed |
+|         | synthesis. Both failed whatever the layout,  |          |                                      |            | on L23's netlist   |
 |         | and the project's own proof of the changed   |          |                                      |            |                    |
 |         | netlist against the release 1.6 RTL never    |          |                                      |            |                    |
 |         | ran.                                         |          |                                      |            |                    |
@@ -766,7 +766,7 @@ Release 1.6 (Design Specification, section 21, with section 20 for the spare pla
 |         | stage checks no function, so only the        |          | added.                               |            |                    |
 |         | equivalence after routing catches it.        |          |                                      |            |                    |
 +---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
-| DR-68   | Section 21.7 said that a further change in   | Low      | Both statements corrected. A second  | Fixed in   | spare report of    |
+| DR-68   | Section 21.7 said that a further change in   | Low      | Both statements corrected. A second  | Fixed in   | Spare report of    |
 |         | the north-west corner has no AOI21 within 77 |          | AOI21 per cluster is left to a rerun | the        | the changed layout |
 |         | um, but the AOI21 of clusters c40 and c41    |          | of the mapping on a layout with that | documents  | (free AOI21 by     |
 |         | stay free at about 41 and 49 um. Section     |          | content.                             |            | cluster)           |
