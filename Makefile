@@ -310,29 +310,30 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # variant the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early constraint checks.
 # The spare variant has the low-power variant's RTL, and release 1.6
-# that RTL with its patch. The compact
-# variant shares the grade's RTL and bench, and the placements of the
-# grade, the compact and the low-power variant run in make signoff only.
-ci: bench sim
-	$(MAKE) eco-bench
-	$(MAKE) eco-sim
-	$(MAKE) g900-bench
-	$(MAKE) lp-bench
-	$(MAKE) lp-sim
-	$(MAKE) lp-clock-duty
-	$(MAKE) lp-clock-duty-mutant
-	$(MAKE) spare-eco1-bench
-	$(MAKE) spare-eco1-sim
-	$(MAKE) cell-list
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) layout-check
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) spare-place
-	$(MAKE) spare-layout-check
-	$(MAKE) spare-equiv
-	$(MAKE) spare-early
+# that RTL with its patch. The compact variant shares the grade's RTL
+# and bench, and the placements of the grade, the compact and the
+# low-power variant run in make signoff only.
+#
+# The RTL checks and the placements run side by side, each group one
+# target at a time, once the sources and set-ups that both read are
+# built, so that no two makes build the same file.
+CI_RTL_CHECKS    = bench sim eco-bench eco-sim g900-bench lp-bench lp-sim lp-clock-duty lp-clock-duty-mutant \
+                   spare-eco1-bench spare-eco1-sim
+CI_LAYOUT_CHECKS = cell-list synth place layout-check equiv early spare-place spare-layout-check spare-equiv spare-early
+CI_BENCH_CORES   = 9
+
+.PHONY: ci-sources ci-rtl ci-layout
+
+ci-sources: $(TECH_FILES) $(ECO_DESIGN) $(LP_DESIGN) $(SPARE_ECO1_DESIGN)
+
+ci-rtl:
+	@for check in $(CI_RTL_CHECKS); do $(MAKE) --no-print-directory BENCH_CORES=$(CI_BENCH_CORES) $$check || exit 1; done
+
+ci-layout:
+	@for check in $(CI_LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+ci: ci-sources
+	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
