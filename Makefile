@@ -314,26 +314,29 @@ reset-xcheck: $(CELL_MODELS) tb/$(RESET_XCHECK_TOP).sv
 # and bench, and the placements of the grade, the compact and the
 # low-power variant run in make signoff only.
 #
-# The RTL checks and the placements run side by side, each group one
-# target at a time, once the sources and set-ups that both read are
-# built, so that no two makes build the same file.
-CI_RTL_CHECKS    = bench sim eco-bench eco-sim g900-bench lp-bench lp-sim lp-clock-duty lp-clock-duty-mutant \
-                   spare-eco1-bench spare-eco1-sim
+# The RTL checks, in two groups, and the placements run side by side,
+# each group one target at a time, once the sources and set-ups that
+# they share are built, so that no two makes build the same file.
+CI_RTL_CHECKS_A  = bench sim eco-bench eco-sim g900-bench
+CI_RTL_CHECKS_B  = lp-bench lp-sim lp-clock-duty lp-clock-duty-mutant spare-eco1-bench spare-eco1-sim
 CI_LAYOUT_CHECKS = cell-list synth place layout-check equiv early spare-place spare-layout-check spare-equiv spare-early
-CI_BENCH_CORES   = 9
+CI_BENCH_CORES   = 7
 
-.PHONY: ci-sources ci-rtl ci-layout
+.PHONY: ci-sources ci-rtl-a ci-rtl-b ci-layout
 
 ci-sources: $(TECH_FILES) $(ECO_DESIGN) $(LP_DESIGN) $(SPARE_ECO1_DESIGN)
 
-ci-rtl:
-	@for check in $(CI_RTL_CHECKS); do $(MAKE) --no-print-directory BENCH_CORES=$(CI_BENCH_CORES) $$check || exit 1; done
+ci-rtl-a:
+	@for check in $(CI_RTL_CHECKS_A); do $(MAKE) --no-print-directory BENCH_CORES=$(CI_BENCH_CORES) $$check || exit 1; done
+
+ci-rtl-b:
+	@for check in $(CI_RTL_CHECKS_B); do $(MAKE) --no-print-directory BENCH_CORES=$(CI_BENCH_CORES) $$check || exit 1; done
 
 ci-layout:
 	@for check in $(CI_LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 
 ci: ci-sources
-	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-rtl-a ci-rtl-b ci-layout
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
