@@ -152,8 +152,8 @@ mutants (`make lp-bench`, `make lp-sim`, `make lp-clock-duty`, `make lp-clock-du
 release 1.6 the sign-off checks and the simulator's runs on its patched copy (`make spare-eco1-bench`, `make
 spare-eco1-sim`); the spare variant has the low-power variant's RTL. It places two layouts, release 1.0 and the spare variant, each through
 placement with its layout check, equivalence and early checks (`make place`, `make spare-place` and the checks
-of each). The RTL checks and the two placements run side by side, each group one target at a time, once the sources
-and set-ups that both read are built. The placements of the 900 MHz grade and of the compact variant left CI
+of each). The RTL checks, in two groups, and the two placements run side by side, each group one target at a time,
+once the sources and set-ups that they share are built. The placements of the 900 MHz grade and of the compact variant left CI
 with release 1.4, and that of the low-power variant with release 1.5, to keep it near 20 minutes; they still run in `make signoff`, and
 `make g900-place`, `make cmp-place` and `make lp-place` run them alone. The compact variant's RTL and
 bench are the grade's, and CI runs them at the grade's period only; the variant's own bench run at 1.25 ns
