@@ -1560,7 +1560,7 @@ The change adds no register. The five registers that it takes over keep their sc
 21.6 Timing
 -----------
 
-The change's paths start at block_beats, block_done, the core reset and the counter registers and end at the counter registers, all on the ungated core_clk tree, so the logic and its wire set their slack. On the extraction of K13 the worst setup slack through a taken spare is +406.7 ps in func at SS and the worst hold slack +77.8 ps at FF, and the block's worst slacks stay those of L23 (setup +106.0 ps at SS, hold +10.1 ps at FF). The five buffers removed 14 slew violations of up to 510 ps on three nets that the counter's bits share (K12). Sign-off's figures at SS, TT and FF in both modes are in the release record.
+The change's paths start at block_beats, block_done, the core reset and the counter registers and end at the counter registers, all on the ungated core_clk tree, so the logic and its wire set their slack. On the extraction of K13 the worst setup slack through a taken spare is +406.7 ps in func at SS and the worst hold slack +77.8 ps at FF, and the block's worst slacks stay those of L23 (setup +106.0 ps at SS, hold +10.1 ps at FF). The five buffers removed 14 slew violations of up to 510 ps on three nets that the counter's bits share (K12). Sign-off's figures at SS, TT and FF in both modes are in the run record of release 1.6.
 
 21.7 Spare pool left
 --------------------

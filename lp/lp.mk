@@ -81,7 +81,7 @@ LP_EQUIV_NETLIST = $(LP_DIR)/equiv_netlist/$(TOP).v
 
 .PHONY: lp-layout-check-routed lp-equiv-final lp-signoff
 
-lp-layout-check-routed: $(LP_DESIGN)
+lp-layout-check-routed: $(LP_DESIGN) $(LP_PIN_REFERENCE)
 	LAYOUT_VARIANT_SETTINGS=$(LP_FLOORPLAN) python3 scripts/check_layout.py \
 	  --floorplan   $(LP_LAYOUT_DIR)/floorplan.def \
 	  --placed      $(LP_LAYOUT_DIR)/final.def --routed \

@@ -42,7 +42,7 @@ SPARE_EQUIV_NETLIST = $(SPARE_DIR)/equiv_netlist/$(TOP).v
 
 .PHONY: spare-layout-check-routed spare-equiv-final spare-report spare-picture spare-signoff
 
-spare-layout-check-routed: $(LP_DESIGN)
+spare-layout-check-routed: $(LP_DESIGN) $(LP_PIN_REFERENCE)
 	LAYOUT_VARIANT_SETTINGS=$(SPARE_FLOORPLAN) python3 scripts/check_layout.py \
 	  --floorplan   $(SPARE_LAYOUT_DIR)/floorplan.def \
 	  --placed      $(SPARE_LAYOUT_DIR)/final.def --routed \
@@ -284,6 +284,10 @@ $(SPARE_ECO1_LAYOUT)/floorplan.def: $(SPARE_LAYOUT_DIR)/floorplan.def
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The routed layout check compares the pins with release 1.0's
+# floorplan, which the own checks build first where a clean build has
+# not made it yet.
+#
 # The macro clock duty on the patched RTL, with the bounds of the
 # low-power variant
 spare-eco1-clock-duty: SIM_DESIGN = $(LP_DESIGN)
@@ -298,6 +302,7 @@ spare-eco1-own-checks: $(SPARE_ECO1_LAYOUT)/scan_chains.rpt $(SPARE_ECO1_LAYOUT)
 	for check in $(SPARE_ECO1_CHECKS); do \
 	  $(MAKE) --no-print-directory $(SPARE_ECO1_VARS) $(SPARE_ECO1_BUILT) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory floorplan || status=1; \
 	$(MAKE) --no-print-directory SPARE_LAYOUT_DIR=$(SPARE_ECO1_LAYOUT) spare-layout-check-routed || status=1; \
 	$(MAKE) --no-print-directory spare-eco1-equiv-final || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_ECO1_LAYOUT)/final.def \
