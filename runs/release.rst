@@ -205,10 +205,10 @@ Releases 1.0 to 1.4 came out as before: L8, K2, L10, L16 and L20 byte for byte (
 7 Release 1.6
 =============
 
-Release 1.6 is release 1.5 with the status field blocks_expanded made in the metal layers alone (Design Specification, section 21): 43 spares of L23 taken and 92 nets added or rerouted on M1 to M4, with every cell, tap and fill cell, the pins, the outline and the wires and vias of M5 to M9 kept, as layout K14. Its design and flow are those of the commit that records F45, and the change's folder is ``spare/eco1``. F45 ran the whole sign-off command with ``--record`` in the working tree and gave::
+Release 1.6 is release 1.5 with the status field blocks_expanded made in the metal layers alone (Design Specification, section 21): 43 spares of L23 taken and 92 nets added or rerouted on M1 to M4, with every cell, tap and fill cell, the pins, the outline and the wires and vias of M5 to M9 kept, as layout K14. Its design and flow are those of commit 8bf9302, which records F45, and later commits change documents, the order of CI and the own checks' prerequisites. The change's folder is ``spare/eco1``. F45 ran the whole sign-off command with ``--record`` in the working tree and gave::
 
     F45  SIGNOFF PASS enargite_enc_spare_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every goal of the locked limits was met, with setup +106.0 ps and hold +10.1 ps over both modes and three corners, workload power 38.955 mW against 39.5 mW and leakage 1.2212 mW against 1.24 mW. The frozen check kept the base layers, pins, pin order and outline of L23 and each of the layers V4 to M9. The project's own checks passed but the hold-cost check, which misses on the same two hold cells as on L23. ``make spare-eco1-views`` wrote the hand-off views of K14 and read each back, and the abstract has L23's size and 142 pins unchanged, with obstructions that differ on M3 and M4 alone (``scripts/lef_compare.py``). runs/spare_eco1.rst gives the runs and the figures beside release 1.5's.
 
-A ``make signoff`` from a clean checkout, which rebuilds releases 1.0 to 1.5 and ends with release 1.6 in place of the rehearsal, has not been run for release 1.6. The open items of release 1.6 are that run, the hold-cost check, the estimates that rest on the macros' typical-only views, the mapping's reliance on register polarity before the equivalence checks (finding DR-67), and the kinds of metal-only change that still have not been run (a new register stitched into a chain, a crossing, a hold repair with spare hold cells).
+F46 built release 1.6 alone in a clean clone of commit 8d4805c with an empty build folder (``make spare-eco1-signoff``, 46 minutes): L23 and K14 came out byte for byte (final DEF md5 2350be96... and d0973f9f...), the sign-off command passed 29 checks with F45's figures, and the own checks gave F45's results once release 1.0's floorplan, which the routed layout check reads, was built (commit d509fd8 makes the own checks build it). A ``make signoff`` from a clean checkout, which rebuilds releases 1.0 to 1.5 and ends with release 1.6 in place of the rehearsal, has not been run for release 1.6. The open items of release 1.6 are that run, the hold-cost check, the estimates that rest on the macros' typical-only views, the mapping's reliance on register polarity before the equivalence checks (finding DR-67), and the kinds of metal-only change that still have not been run (a new register stitched into a chain, a crossing, a hold repair with spare hold cells).

@@ -1,10 +1,10 @@
 .. 
    ==================================================================
-   spare_eco1.rst : runs of release 1.6, S13 to F45
+   spare_eco1.rst : runs of release 1.6, S13 to F46
    ==================================================================
 
 =========================================================
-Runs S13 to F45: release 1.6, blocks_expanded in metal
+Runs S13 to F46: release 1.6, blocks_expanded in metal
 =========================================================
 
 Release 1.6 adds the status field blocks_expanded to release 1.5 by a change in the metal layers alone of layout L23 (Design Specification, section 21). Each run below was made in the working tree. The metal-only stage ran with ``make spare-eco1`` on 8 threads, and the sign-off runs with their own ``--out``, F45 with ``--record``.
@@ -75,6 +75,11 @@ The runs are listed below in the order they were made.
 +------------+--------------------------------------------------+--------------------------------------------------+
 | F45        | Whole sign-off with --record on K14, then the    | SIGNOFF PASS enargite_enc_spare_eco1, 29 passed; |
 |            | change's own checks (make spare-eco1-signoff)    | own checks pass but hold-cost, as on L23         |
++------------+--------------------------------------------------+--------------------------------------------------+
+| F46        | make spare-eco1-signoff in a clean clone of      | L23 and K14 byte for byte (2350be96...,          |
+|            | commit 8d4805c with an empty build folder        | d0973f9f...); SIGNOFF PASS, 29 passed, figures   |
+|            |                                                  | equal to F45's; own checks as F45's once release |
+|            |                                                  | 1.0's floorplan was built                        |
 +------------+--------------------------------------------------+--------------------------------------------------+
 
 2 Function
@@ -148,6 +153,8 @@ The frozen check passed the base layers, pins, pin order and outline of L23 and 
 
 The own checks passed but one: the SLVT share (6.6%), outline and utilization (66.1%, aspect 1.081), the clock tree in both modes at SS, TT and FF, the shift simulation through the eight chains (1,374 or 1,375 flops and 2 lockup latches, 6,875 shifts), the four-state reset simulation, leakage at each corner, the routed layout check with the pin comparison (260 spare registers, none in a chain), the equivalence of the final netlist with the patched RTL (1,758 of 1,758 points, 22 s), the spare report of the changed layout (65 clusters as set, 1,517 spares free and 43 used, reach 32.3 um) and the macro clock duty check on the patched RTL. The hold-cost check failed as on L23, on the same two hold cells hold5584 and hold5523 on the paths to u_selector.stage2_below, which the change does not touch, and stands in the pending list. The correlation check was not run, since the change runs no global route of its own and L23's correlation stands.
 
+F46 built release 1.6 alone from a clean clone of commit 8d4805c with an empty build folder and the lock folder beside it (``make spare-eco1-signoff``, 46 minutes). The spare layout came out as L23 (final DEF md5 2350be96...), and the change as K14 (md5 d0973f9f..., equal to the working build's), and the whole sign-off command passed 29 checks with figures equal to F45's, so runs/signoff.csv after the run equals the committed file. Of the own checks, the routed layout check stopped, since it compares the pins with release 1.0's floorplan, which a build of release 1.6 alone does not make. The own checks now build that floorplan first, and with it the check passed in the same clone. The others gave F45's results, the hold-cost miss included.
+
 5 Figures
 =========
 
@@ -214,7 +221,7 @@ The change's paths set neither worst slack. Shift mode's setup slack fell by 18 
 ============
 
 - The hold-cost check misses on K14 as on L23 (listed).
-- The clean-checkout ``make signoff`` with release 1.6 in it has not been run. F45 ran in the working tree.
+- The clean-checkout ``make signoff`` of every release with release 1.6 in the last place has not been run. F45 ran in the working tree, and F46 built release 1.6 alone in a clean clone.
 - The mapping script joins the cone's inputs by name and relies on synthesis keeping every register's polarity. A wrong join is caught only by the equivalence checks after routing (finding DR-67).
 - The change adds no register, so a register added by a metal-only change and stitched into a chain by metal has still not been run. Neither has a change with a crossing (DR-57) or a hold repair with spare hold cells (DR-56).
 - The router keeps a change below a layer only with per-net layer ranges and fixed neighbours (section 3). The global route's guides alone did not hold it.

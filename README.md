@@ -51,7 +51,7 @@ status-read test (`grade/bench.patch`), and release 1.6 that bench with its own 
 | 1.3 | c3c03c9 | L16, the compact variant | F21; F25, F31 and F40 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
 | 1.4 | 5939021 | L20, the low-power variant | F32 and F41 from clean checkouts | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
 | 1.5 | 9147e82 | L23, the spare variant | F42 from a clean checkout; rehearsal K3 and F43 | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW; correlation and hold-cost missed, so not signed off |
-| 1.6 | 8bf9302 | K14, the change in metal on L23 | F45 in the working tree; no clean-checkout run yet | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW, M5 to M9 held; correlation (L23's) and hold-cost missed, so not signed off |
+| 1.6 | 8bf9302 | K14, the change in metal on L23 | F45 in the working tree; F46 building release 1.6 alone in a clean clone | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW, M5 to M9 held; correlation (L23's) and hold-cost missed, so not signed off |
 
 One `make signoff` from a clean checkout of 9147e82 (F37 to F43, 229 minutes) rebuilt L8, K2, L10, L16 and
 L20 byte for byte, built L23 and the rehearsal change on it, with the verdicts of the table. The spare variant
@@ -68,7 +68,8 @@ are estimates. `runs/` records every run named below, and `runs/release.rst` giv
 Release 1.6 passed every check and goal of the sign-off command in the working tree (F45): it took 43 spares,
 added and rerouted 92 nets on M1 to M4, changed no cell and no wire or via from V4 up, and left the block's
 worst slacks and power as they were (runs/spare_eco1.rst). Its own checks pass but the hold-cost check, as on
-L23. It has not yet been through a `make signoff` from a clean checkout.
+L23. Built alone in a clean clone (F46), L23 and K14 came out byte for byte with the same verdict; the
+`make signoff` of every release from a clean checkout with release 1.6 in it has not been run yet.
 
 The table gives each target against its measured figure for release 1.6, with releases 1.5 and 1.4 beside it.
 
