@@ -753,17 +753,17 @@ Release 1.6 (Design Specification, section 21, with section 20 for the spare pla
 |         | block, so the ring cannot tell the two       |          | an earlier release as absent, not as |            |                    |
 |         | apart.                                       |          | zero.                                |            |                    |
 +---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
-| DR-67   | spare_map.py joins each input of the cone to | Medium   | Synthesis keeps every register's     | Open       | F44 and F45        |
-|         | the layout's register output or named net of |          | polarity by its same-polarity rule,  |            | (equiv, rtl);      |
-|         | the same name and checks only which          |          | on which the mapping relies, and the |            | spare-eco1-equiv-  |
-|         | registers read the taken-over registers,     |          | equivalence of the changed netlist   |            | final              |
-|         | never the logic behind a name. A patched     |          | (sign-off's equiv and rtl, and       |            |                    |
-|         | synthesis that stores block_beats[9]         |          | spare-eco1-equiv-final) catches a    |            |                    |
-|         | inverted, an equivalent netlist, passes the  |          | wrong join after routing. A          |            |                    |
-|         | cone phase, and its cone on L23's QN of      |          | comparison of the edited netlist's   |            |                    |
-|         | block_beats[9] counts a 17-beat block as     |          | next states with the patched         |            |                    |
-|         | expanded and misses a 513-beat block. The    |          | synthesis before routing was not     |            |                    |
-|         | stage checks no function, so only the        |          | added.                               |            |                    |
+| DR-67   | spare_map.py joins each input of the cone to | Medium   | Before routing,                      | Fixed      | V1 (1,758 of 1,758 |
+|         | the layout's register output or named net of |          | scripts/spare_edit_netlist.py        |            | points), V2 (a     |
+|         | the same name and checks only which          |          | applies the edit to L23's netlist,   |            | swapped join       |
+|         | registers read the taken-over registers,     |          | and make spare-eco1-equiv-edit       |            | fails)             |
+|         | never the logic behind a name. A patched     |          | proves that netlist equal to the     |            |                    |
+|         | synthesis that stores block_beats[9]         |          | patched RTL. The stage waits for the |            |                    |
+|         | inverted, an equivalent netlist, passes the  |          | proof, so a wrong join fails before  |            |                    |
+|         | cone phase, and its cone on L23's QN of      |          | the route.                           |            |                    |
+|         | block_beats[9] counts a 17-beat block as     |          |                                      |            |                    |
+|         | expanded and misses a 513-beat block. The    |          |                                      |            |                    |
+|         | stage checks no function, so only the        |          |                                      |            |                    |
 |         | equivalence after routing catches it.        |          |                                      |            |                    |
 +---------+----------------------------------------------+----------+--------------------------------------+------------+--------------------+
 | DR-68   | Section 21.7 said that a further change in   | Low      | Both statements corrected. A second  | Fixed in   | Spare report of    |

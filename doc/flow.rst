@@ -378,4 +378,4 @@ A variant of a variant reads the other's floorplan settings first, from its own 
 
 A clock gate in front of a macro's clock pin is handled by three settings, all off by default: ``macro_gate_at_pin`` moves each such gate onto its macro's clock pin after global placement, ``macro_gate_master`` sizes it, and ``macro_gate_tree_level`` hangs its clock input, taken off before the tree is built, on a copy of the tree buffer that many levels above its nearest register leaf. One level up, the gate's delay takes the place of the leaf buffer's. The synthesized ICGx1 cannot drive a macro clock pin within the slew limit, and ICGx4 can. A variant whose synthesis maps to RVT as well (``SYNTH_VTS``) leaks less, since the placement and later repairs then only move cells to LVT or SLVT where timing needs them.
 
-Spare cells come from the placement stage, after the first global placement and the scan stitch, where ``spare_cluster_pitch`` is set (0 by default, which leaves every release's layout unchanged). The cluster list, tie cell, reach and keep-out are settings (``flow/floorplan_settings.tcl``), and the cells are fixed before legalization, so every later stage places around them. Three traps were met on the spare variant. The legality check wants the room beside every register beside a spare register too. Sign-off's constraint check fails a register whose clock pin is tied or gated off by a test signal, so spare registers hang on the tree. A tie cell and its net must not share a name, which the database allows and the netlist readers of sign-off do not (runs record of the spare variant, section 2). A metal-only change runs as its own stage on the final database (``flow/spare_eco.tcl``), which takes its edit from a change folder and fails on any cell added, removed, resized or moved. The edit can be written by ``scripts/spare_map.py``, which cuts the changed registers' cones from the patched synthesis, has synthesis map them again onto the spare kinds alone, and gives each cell the nearest free spare of its kind, with a spare buffer on far-spread nets. A change folder's settings can hold layers above a top layer. The router then does not keep to the global guides' layers, and its top-layer option reroutes every net above it, so the stage sets a layer range on the change's nets and their neighbours, fixes the neighbours with wire on a held layer, and fails on any change of a held layer (runs record of release 1.6, section 3).
+Spare cells come from the placement stage, after the first global placement and the scan stitch, where ``spare_cluster_pitch`` is set (0 by default, which leaves every release's layout unchanged). The cluster list, tie cell, reach and keep-out are settings (``flow/floorplan_settings.tcl``), and the cells are fixed before legalization, so every later stage places around them. Three traps were met on the spare variant. The legality check wants the room beside every register beside a spare register too. Sign-off's constraint check fails a register whose clock pin is tied or gated off by a test signal, so spare registers hang on the tree. A tie cell and its net must not share a name, which the database allows and the netlist readers of sign-off do not (runs record of the spare variant, section 2). A metal-only change runs as its own stage on the final database (``flow/spare_eco.tcl``), which takes its edit from a change folder and fails on any cell added, removed, resized or moved. The edit can be written by ``scripts/spare_map.py``, which cuts the changed registers' cones from the patched synthesis, has synthesis map them again onto the spare kinds alone, and gives each cell the nearest free spare of its kind, with a spare buffer on far-spread nets. Before the stage routes, ``scripts/spare_edit_netlist.py`` applies the edit to the base layout's netlist, and that netlist must be proved equal to the patched RTL, so a wrong join fails before routing. A change folder's settings can hold layers above a top layer. The router then does not keep to the global guides' layers, and its top-layer option reroutes every net above it, so the stage sets a layer range on the change's nets and their neighbours, fixes the neighbours with wire on a held layer, and fails on any change of a held layer (runs record of release 1.6, section 3).

@@ -1481,7 +1481,7 @@ The RTL change is a patch over release 1.5's enc_ring (``spare/eco1/rtl.patch``)
 
 The RTL narrows last_beats, so synthesis of the patched RTL drops last_beats[15:11] and adds blocks_expanded[4:0], and no other register changes. The change takes over the five freed registers for the counter (``spare/eco1/registers.txt``). They sit beside the snapshot registers in u_ring, hang on the ungated core_clk tree, and are in their scan chains already. The snapshot reads them in bits 31:27 exactly as the patched RTL reads blocks_expanded, so the snapshot's logic stays as it is. The mapping script fails where a new register has no freed register to take over, or where the registers that read the two differ.
 
-``scripts/spare_map.py`` cuts the cone of the counter's data inputs from the patched synthesis back to registers and named nets that L23 has too: the 16 block_beats registers, block_done, the core reset and the five counter bits, 28 gates of synthesis. Synthesis maps the cone again onto the spare logic kinds alone, at a 300 ps target, because every level of logic costs a wire between clusters. An area mapping gave 31 cells in 10 levels and missed setup by 195.7 ps at SS (run K7). The 300 ps mapping gives 38 cells in 7 levels. Each cell takes the nearest free spare of its kind to the point that its connections pull it to, the scarcest kinds first, and moves and swaps between spares of a kind then shorten the wire, weighted toward the deepest paths. A net of three or more loads spread over 30 um or more gets a free BUFx4 beside its driver, five nets here. The script writes the stage's edit, and no cell is chosen by hand. The cells taken are given in the table below.
+``scripts/spare_map.py`` cuts the cone of the counter's data inputs from the patched synthesis back to registers and named nets that L23 has too: the 16 block_beats registers, block_done, the core reset and the five counter bits, 28 gates of synthesis. Synthesis maps the cone again onto the spare logic kinds alone, at a 300 ps target, because every level of logic costs a wire between clusters. An area mapping gave 31 cells in 10 levels and missed setup by 195.7 ps at SS (run K7). The 300 ps mapping gives 38 cells in 7 levels. Each cell takes the nearest free spare of its kind to the point that its connections pull it to, the scarcest kinds first, and moves and swaps between spares of a kind then shorten the wire, weighted toward the deepest paths. A net of three or more loads spread over 30 um or more gets a free BUFx4 beside its driver, five nets here. The script writes the stage's edit, and no cell is chosen by hand. The joins rest on each register keeping its polarity in synthesis, so before routing the edit is applied to L23's netlist by ``scripts/spare_edit_netlist.py``, and that netlist must be proved equal to the patched RTL (``make spare-eco1-equiv-edit``, which the stage waits for). A join on the wrong register or the wrong polarity fails there. The cells taken are given in the table below.
 
 The table lists them.
 

@@ -1,11 +1,11 @@
 .. 
    ==================================================================
-   spare_eco1.rst : runs of release 1.6, S13 to F46
+   spare_eco1.rst : runs of release 1.6, S13 to V2
    ==================================================================
 
-=========================================================
-Runs S13 to F46: release 1.6, blocks_expanded in metal
-=========================================================
+=======================================================
+Runs S13 to V2: release 1.6, blocks_expanded in metal
+=======================================================
 
 Release 1.6 adds the status field blocks_expanded to release 1.5 by a change in the metal layers alone of layout L23 (Design Specification, section 21). Each run below was made in the working tree. The metal-only stage ran with ``make spare-eco1`` on 8 threads, and the sign-off runs with their own ``--out``, F45 with ``--record``.
 
@@ -81,6 +81,13 @@ The runs are listed below in the order they were made.
 |            |                                                  | equal to F45's; own checks as F45's once release |
 |            |                                                  | 1.0's floorplan was built                        |
 +------------+--------------------------------------------------+--------------------------------------------------+
+| V1         | K14's edit applied to L23's netlist before       | EQUIVALENT, 1,758 of 1,758 points in 21.5 s; 48  |
+|            | routing, proved against the patched RTL (make    | instances edited, connections equal to K14's     |
+|            | spare-eco1-equiv-edit)                           | final netlist                                    |
++------------+--------------------------------------------------+--------------------------------------------------+
+| V2         | V1 with the joins of block_beats[8] and          | no relation between the registers found within   |
+|            | block_beats[9] swapped in a copy of the edit     | the 600 s budget (exit 2), so the check fails    |
++------------+--------------------------------------------------+--------------------------------------------------+
 
 2 Function
 ==========
@@ -155,6 +162,8 @@ The own checks passed but one: the SLVT share (6.6%), outline and utilization (6
 
 F46 built release 1.6 alone from a clean clone of commit 8d4805c with an empty build folder and the lock folder beside it (``make spare-eco1-signoff``, 46 minutes). The spare layout came out as L23 (final DEF md5 2350be96...), and the change as K14 (md5 d0973f9f..., equal to the working build's), and the whole sign-off command passed 29 checks with figures equal to F45's, so runs/signoff.csv after the run equals the committed file. Of the own checks, the routed layout check stopped, since it compares the pins with release 1.0's floorplan, which a build of release 1.6 alone does not make. The own checks now build that floorplan first, and with it the check passed in the same clone. The others gave F45's results, the hold-cost miss included.
 
+The mapping joins each input of the cone to the layout's net by register name and relies on synthesis keeping each register's polarity (finding DR-67), and until V1 only the equivalence checks after routing tested the joins. ``scripts/spare_edit_netlist.py`` now applies the edit to L23's netlist as the stage applies it to the database: it takes the named spares, which must be free, moves their pins, returns unused inputs to their tie nets and fails on any line that it does not understand. ``make spare-eco1-equiv-edit`` proves that netlist, with the taken-over registers renamed, equal to the patched RTL, and the stage waits for it. In V1 the proof passed on K14's edit in 21.5 s, and a one-off comparison found the edited netlist's 456,116 instances and their connections equal to those of K14's final netlist. In V2 a copy of the edit with the joins of block_beats[8] and block_beats[9] swapped failed: no relation between the registers was found within the 600 s budget (exit 2). V1 and V2 ran in the working tree.
+
 5 Figures
 =========
 
@@ -214,6 +223,7 @@ The change's paths set neither worst slack. Shift mode's setup slack fell by 18 
 - The stage's held-layer check failed in K5, K6 and K8 to K10, each time naming the net and the shapes added and removed.
 - The abstract comparison (``scripts/lef_compare.py``) failed on a copy of L23's abstract with one pin moved and one M6 obstruction changed ("pin scan_en differs", "obstructions on held layer M6 differ").
 - ``make spare-eco1-equiv-final`` on L23's final netlist, with the five registers renamed as for the change, failed: no relation between the registers was found within the 600 s budget (exit 2), where K14's netlist was proved equal in 22 s.
+- ``make spare-eco1-equiv-edit`` failed on an edit with two joins swapped (V2).
 - ``scripts/rename_registers.py`` refuses a pair whose old name stands other than once in the netlist.
 - The bench's new check failed on the bad RTL of section 2.
 
@@ -222,7 +232,7 @@ The change's paths set neither worst slack. Shift mode's setup slack fell by 18 
 
 - The hold-cost check misses on K14 as on L23 (listed).
 - The clean-checkout ``make signoff`` of every release with release 1.6 in the last place has not been run. F45 ran in the working tree, and F46 built release 1.6 alone in a clean clone.
-- The mapping script joins the cone's inputs by name and relies on synthesis keeping every register's polarity. A wrong join is caught only by the equivalence checks after routing (finding DR-67).
+- A wrong join of the mapping (finding DR-67) now fails the equivalence of the edited netlist before routing (V1, V2). The proof decides on a swapped join only by its time budget (600 s, exit 2), not by a counterexample.
 - The change adds no register, so a register added by a metal-only change and stitched into a chain by metal has still not been run. Neither has a change with a crossing (DR-57) or a hold repair with spare hold cells (DR-56).
 - The router keeps a change below a layer only with per-net layer ranges and fixed neighbours (section 3). The global route's guides alone did not hold it.
 - The north-west corner has no free AOI21 left within about 40 um.

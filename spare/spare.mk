@@ -253,7 +253,7 @@ spare-eco1-map: spare-eco1-synth
 SPARE_ECO1_STAGE = SPARE_ECO_DIR=$(SPARE_ECO1_DIR) SPARE_ECO_CHANGE=$(SPARE_ECO1_CHANGE) \
                    SPARE_ECO_EDIT=$(SPARE_ECO1_MAP)/edit.tcl SPARE_ECO_SETTINGS=$(SPARE_ECO1_CHANGE)/settings.tcl
 
-spare-eco1: spare-eco1-map
+spare-eco1: spare-eco1-equiv-edit
 	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_ECO1_STAGE) spare-eco-stage
 
 # ------------------------------------------------------------------
@@ -310,25 +310,39 @@ spare-eco1-own-checks: $(SPARE_ECO1_LAYOUT)/scan_chains.rpt $(SPARE_ECO1_LAYOUT)
 	$(MAKE) --no-print-directory spare-eco1-clock-duty || status=1; \
 	exit $$status
 
-# The final netlist, without fill and taps, against the patched RTL, by
-# the base equivalence target with the change's RTL and synthesis. The
-# equivalence checker pairs registers by name, so the copy that it reads
-# gives the taken-over registers the names of the patched RTL.
-SPARE_ECO1_EQUIV_NETLIST = $(SPARE_ECO1_DIR)/equiv_netlist/$(TOP).v
-SPARE_ECO1_EQUIV_DIR     = $(SPARE_ECO1_DIR)/equiv_final
-
-.PHONY: spare-eco1-equiv-final
-
-spare-eco1-equiv-final: $(SPARE_ECO1_DESIGN)
-	@mkdir -p $(dir $(SPARE_ECO1_EQUIV_NETLIST))
+# A netlist of the changed layout, without fill and taps, against the
+# patched RTL, by the base equivalence target with the change's RTL and
+# synthesis. The equivalence checker pairs registers by name, so the
+# copy that it reads gives the taken-over registers the names of the
+# patched RTL. Arguments: netlist, work folder.
+define spare_eco1_equiv
+	@mkdir -p $(2)
 	grep -v -E '^[[:space:]]*(FILLER|TAPCELL)[A-Za-z0-9_]*[[:space:]]+[^[:space:]]+[[:space:]]*\(\);' \
-	  $(SPARE_ECO1_LAYOUT)/final.v > $(SPARE_ECO1_EQUIV_NETLIST).tmp
-	! grep -q -E '^[[:space:]]*(FILLER|TAPCELL)' $(SPARE_ECO1_EQUIV_NETLIST).tmp
+	  $(1) > $(2)/$(TOP).v.tmp
+	! grep -q -E '^[[:space:]]*(FILLER|TAPCELL)' $(2)/$(TOP).v.tmp
 	python3 scripts/rename_registers.py --pairs $(SPARE_ECO1_CHANGE)/registers.txt \
-	  --netlist $(SPARE_ECO1_EQUIV_NETLIST).tmp --out $(SPARE_ECO1_EQUIV_NETLIST)
-	rm $(SPARE_ECO1_EQUIV_NETLIST).tmp
+	  --netlist $(2)/$(TOP).v.tmp --out $(2)/$(TOP).v
+	rm $(2)/$(TOP).v.tmp
 	$(MAKE) --no-print-directory $(SPARE_VARS) SYNTH_DIR=$(SPARE_ECO1_SYNTH) RTL_FILES="$(SPARE_ECO1_RTL_FILES)" \
-	  EQUIV_DIR=$(shell realpath -m $(SPARE_ECO1_EQUIV_DIR)) EQUIV_NETLIST=$(SPARE_ECO1_EQUIV_NETLIST) equiv-netlist
+	  EQUIV_DIR=$(shell realpath -m $(2)/proof) EQUIV_NETLIST=$(2)/$(TOP).v equiv-netlist
+endef
+
+.PHONY: spare-eco1-equiv-edit spare-eco1-equiv-final
+
+# Before routing: the spare layout's netlist with the edit applied. A
+# wrong join, such as a cone input taken from a register that the
+# patched synthesis stores inverted, fails here, not after the route.
+SPARE_ECO1_EDIT_DIR = $(SPARE_ECO1_DIR)/equiv_edit
+
+spare-eco1-equiv-edit: spare-eco1-map
+	@mkdir -p $(SPARE_ECO1_EDIT_DIR)
+	python3 scripts/spare_edit_netlist.py --netlist $(SPARE_LAYOUT_DIR)/final.v --edit $(SPARE_ECO1_MAP)/edit.tcl \
+	  --out $(SPARE_ECO1_EDIT_DIR)/edited.v
+	$(call spare_eco1_equiv,$(SPARE_ECO1_EDIT_DIR)/edited.v,$(SPARE_ECO1_EDIT_DIR))
+
+# After routing: the final netlist
+spare-eco1-equiv-final: $(SPARE_ECO1_DESIGN)
+	$(call spare_eco1_equiv,$(SPARE_ECO1_LAYOUT)/final.v,$(SPARE_ECO1_DIR)/equiv_final)
 
 # The whole sign-off command with --record, then the project's own checks
 spare-eco1-signoff: spare-eco1
