@@ -205,10 +205,22 @@ Releases 1.0 to 1.4 came out as before: L8, K2, L10, L16 and L20 byte for byte (
 7 Release 1.6
 =============
 
-Release 1.6 is release 1.5 with the status field blocks_expanded made in the metal layers alone (Design Specification, section 21): 43 spares of L23 taken and 92 nets added or rerouted on M1 to M4, with every cell, tap and fill cell, the pins, the outline and the wires and vias of M5 to M9 kept, as layout K14. Its design and flow are those of commit 8bf9302, which records F45, and later commits change documents, the order of CI and the own checks' prerequisites. The change's folder is ``spare/eco1``. F45 ran the whole sign-off command with ``--record`` in the working tree and gave::
+Release 1.6 is release 1.5 with the status field blocks_expanded made in the metal layers alone (Design Specification, section 21): 43 spares of L23 taken and 92 nets added or rerouted on M1 to M4, with every cell, tap and fill cell, the pins, the outline and the wires and vias of M5 to M9 kept, as layout K14. Its design and flow are those of commit 8bf9302, which records F45. Later commits change documents, the order of CI and the own checks' prerequisites, and the release is commit d4ac984, from which F47 to F53 rebuilt every release. Commit f718d52 adds the equivalence of the edited netlist before routing (finding DR-67), which leaves the layout as it is. The change's folder is ``spare/eco1``. F45 ran the whole sign-off command with ``--record`` in the working tree and gave::
 
     F45  SIGNOFF PASS enargite_enc_spare_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every goal of the locked limits was met, with setup +106.0 ps and hold +10.1 ps over both modes and three corners, workload power 38.955 mW against 39.5 mW and leakage 1.2212 mW against 1.24 mW. The frozen check kept the base layers, pins, pin order and outline of L23 and each of the layers V4 to M9. The project's own checks passed but the hold-cost check, which misses on the same two hold cells as on L23. ``make spare-eco1-views`` wrote the hand-off views of K14 and read each back, and the abstract has L23's size and 142 pins unchanged, with obstructions that differ on M3 and M4 alone (``scripts/lef_compare.py``). runs/spare_eco1.rst gives the runs and the figures beside release 1.5's.
 
-F46 built release 1.6 alone in a clean clone of commit 8d4805c with an empty build folder (``make spare-eco1-signoff``, 46 minutes): L23 and K14 came out byte for byte (final DEF md5 2350be96... and d0973f9f...), the sign-off command passed 29 checks with F45's figures, and the own checks gave F45's results once release 1.0's floorplan, which the routed layout check reads, was built (commit d509fd8 makes the own checks build it). A ``make signoff`` from a clean checkout, which rebuilds releases 1.0 to 1.5 and ends with release 1.6 in place of the rehearsal, has not been run for release 1.6. The open items of release 1.6 are that run, the hold-cost check, the estimates that rest on the macros' typical-only views, the mapping's reliance on register polarity before the equivalence checks (finding DR-67), and the kinds of metal-only change that still have not been run (a new register stitched into a chain, a crossing, a hold repair with spare hold cells).
+F46 built release 1.6 alone in a clean clone of commit 8d4805c with an empty build folder (``make spare-eco1-signoff``, 46 minutes): L23 and K14 came out byte for byte (final DEF md5 2350be96... and d0973f9f...), the sign-off command passed 29 checks with F45's figures, and the own checks gave F45's results once release 1.0's floorplan, which the routed layout check reads, was built (commit d509fd8 makes the own checks build it). Runs F47 to F53 were one ``make signoff`` in a clean clone of commit d4ac984 with an empty build folder and a link to the lock folder beside it (250 minutes, against 229 for release 1.5's F37 to F43, with release 1.6 and its own checks in place of the rehearsal). The run gave these verdicts, as the make target lists them::
+
+    F47  SIGNOFF PASS enargite_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    F48  SIGNOFF PASS enargite_enc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F49  SIGNOFF PASS enargite_enc_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F50  SIGNOFF OPEN enargite_enc_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    F51  SIGNOFF PASS enargite_enc_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F52  SIGNOFF PASS enargite_enc_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    F53  SIGNOFF PASS enargite_enc_spare_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every layout came out byte for byte: L8, K2, L10, L16, L20, L23 and K14 (final DEF md5 e8b5e4c3..., 9e709127..., b88abe7f..., e94c078b..., de44d515..., 2350be96... and d0973f9f...). runs/signoff.csv was written by each run with ``--record`` and after the run equals the committed file, so every figure of F37 to F42 and of F45 came out again. The make target exits non-zero on the listed misses alone: the correlation targets of L8, L10, L16, L20 and L23 (F47, F49 to F52), release 1.3's power goal (F50, 53.808 against 53.7 mW) and the hold-cost check on L23 and K14 (F52, F53). Every other own check passed, on release 1.6 the SLVT share (6.6%), outline and utilization (66.1%, aspect 1.081), the clock tree in both modes at SS, TT and FF, the shift simulation through the eight chains (6,875 shifts), the four-state reset simulation, leakage at each corner, the routed layout check with the pin comparison, the equivalence of the final netlist with the patched RTL (1,758 of 1,758 points), the spare report (1,517 spares free, 43 used) and the macro clock duty check. In the same clone, after commit f718d52 was pulled, ``make spare-eco1`` proved the edited netlist before routing equal to the patched RTL (1,758 of 1,758 points, 22.7 s) and left K14 as it was.
+
+The open items of release 1.6 are the hold-cost check, the correlation targets of L23, which the change inherits, the estimates that rest on the macros' typical-only views, and the kinds of metal-only change that still have not been run (a new register stitched into a chain, a crossing, a hold repair with spare hold cells). The block is therefore not signed off against every target of the specification.

@@ -265,6 +265,25 @@ Each run is named by an id that the documents and the README cite. Timing is at 
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 | V2  | V1 with two joins swapped, failed  | 8             | \-        | \-      | \-    | \-       | \-  | \-        |
 +-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F47 | clean release 1.0 run (L8),        | 8             | +107.0    | 0       | +10.7 | 0        | 0   | 8,670     |
+|     | SIGNOFF PASS                       |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F48 | clean ECO run (K2), SIGNOFF PASS   | 8             | +107.2    | 0       | +10.6 | 0        | 0   | 8,705     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F49 | clean grade run (L10), SIGNOFF     | 8             | +107.9    | 0       | +10.9 | 0        | 0   | 8,714     |
+|     | PASS                               |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F50 | clean compact run (L16), OPEN      | 8             | +120.9    | 0       | +10.2 | 0        | 0   | 8,730     |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F51 | clean low-power run (L20), SIGNOFF | 8             | +114.0    | 0       | +10.3 | 0        | 0   | 8,679     |
+|     | PASS                               |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F52 | clean spare run (L23), SIGNOFF     | 8             | +106.0    | 0       | +10.1 | 0        | 0   | 8,928     |
+|     | PASS                               |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
+| F53 | clean release 1.6 run (K14),       | 8             | +106.0    | 0       | +10.1 | 0        | 0   | 8,928     |
+|     | SIGNOFF PASS                       |               |           |         |       |          |     |           |
++-----+------------------------------------+---------------+-----------+---------+-------+----------+-----+-----------+
 
 The bench runs are listed apart, since they time the RTL in cycles.
 
@@ -321,4 +340,4 @@ S6 is the synthesis of the frozen RTL with the layer table fitted to L2's extrac
 
 L5 and L6 were built from S6's netlist, as L4 was, to try the post-route ECO with sign-off's extractor (runs/post_route_eco.rst) and the hold repair of missed ends with the chain-end rule (runs/hold_and_chain_ends.rst). S7 is the synthesis of the RTL with the table fold, and L7, F9, L8 and the sign-off runs on L8 are recorded in runs/closure.rst. B3 to B6 are recorded in runs/bench.rst, R7 in runs/correlation.rst, and the layer residuals R8 and the stage-margin comparisons M1 to M4 in the flow documentation and plan section 7.
 
-S13 to F46 are release 1.6, the change in metal on L23, with B15 its bench runs, K4 to K14 the metal-only stage, F44 and F45 its sign-off runs in the working tree and F46 its build and sign-off alone in a clean clone, and V1 and V2 the equivalence of the edited netlist before routing, on the edit and on a copy with two joins swapped; runs/spare_eco1.rst records them. F37 to F43 are the seven parts of one ``make signoff`` from a clean checkout of commit 9147e82 (runs/release.rst, section 6), the last of them the rehearsal of a metal-only change on L23. P12 to F36 are the spare variant, with E3 its early check, T18 its clock probe, K3 the rehearsal change on L23 and F36 the frozen and equivalence checks on it; runs/spare.rst records them. F28 to F32 are the five parts of one ``make signoff`` from a clean checkout of commit 5939021 (runs/release.rst, section 5). S11 to F27 are the low-power variant, with Q2 and Q3 its power and leakage tables, T16 its tree trace, T17 its period at zero slack, D1 and D2 its macro clock duty runs, E2 a scratch power recovery, M8 its stage-margin comparison and B14 the bench's run in F32; runs/lp.rst records them. F22 to F25 are the four parts of one ``make signoff`` from a clean checkout of commit c3c03c9 (runs/release.rst, section 4). S10 to F21 are the compact variant at 800 MHz, with B13 the bench's run in F21, P7 to P11 scratch runs of the placement and tree stages, U1 and U2 its channel counts, T13 to T15 its timing and tree probes, M7 its stage-margin comparison and Q1 its leakage at each corner; runs/compact.rst records them. F19 is the whole sign-off command on L10 after the repair of the status-read test was locked into the grade's bench, with B12 the bench's run in it. Its row in runs/signoff.csv, under the name enargite_enc_900, replaces the row of F15 and F18, which was recorded under the name enargite_enc_900-locked of the locked bench. F16 to F18 are the three parts of one ``make signoff`` from a clean checkout of commit 867fcde (runs/release.rst), with B10 the stand-in bench's run in it, and B11 the stand-in bench on L10's netlists. S9 to F15 are the 900 MHz grade, timed at 1.111 ns, with B9 its stand-in bench run, T9 to T12 its timing probes, M5 and M6 its stage-margin comparisons and C1 a rebuild of L8 and K2 with the grade's flow changes; runs/grade_900.rst records them. T1 to T8 traced the timer difference on L8 and the hold buffer on its worst path (runs/timer_and_hold_buffer.rst). S8 is the synthesis of the RTL of release 1.1, from which the ECO of L8 was derived, and K1, K2, F11 to F13, B7 and B8 are recorded in runs/eco1.rst. F12 and F13 are the two parts of one ``make signoff`` from a clean checkout.
+F47 to F53 are the seven parts of one ``make signoff`` from a clean checkout of commit d4ac984 (runs/release.rst, section 7), the last of them release 1.6. S13 to F46 are release 1.6, the change in metal on L23, with B15 its bench runs, K4 to K14 the metal-only stage, F44 and F45 its sign-off runs in the working tree and F46 its build and sign-off alone in a clean clone, and V1 and V2 the equivalence of the edited netlist before routing, on the edit and on a copy with two joins swapped; runs/spare_eco1.rst records them. F37 to F43 are the seven parts of one ``make signoff`` from a clean checkout of commit 9147e82 (runs/release.rst, section 6), the last of them the rehearsal of a metal-only change on L23. P12 to F36 are the spare variant, with E3 its early check, T18 its clock probe, K3 the rehearsal change on L23 and F36 the frozen and equivalence checks on it; runs/spare.rst records them. F28 to F32 are the five parts of one ``make signoff`` from a clean checkout of commit 5939021 (runs/release.rst, section 5). S11 to F27 are the low-power variant, with Q2 and Q3 its power and leakage tables, T16 its tree trace, T17 its period at zero slack, D1 and D2 its macro clock duty runs, E2 a scratch power recovery, M8 its stage-margin comparison and B14 the bench's run in F32; runs/lp.rst records them. F22 to F25 are the four parts of one ``make signoff`` from a clean checkout of commit c3c03c9 (runs/release.rst, section 4). S10 to F21 are the compact variant at 800 MHz, with B13 the bench's run in F21, P7 to P11 scratch runs of the placement and tree stages, U1 and U2 its channel counts, T13 to T15 its timing and tree probes, M7 its stage-margin comparison and Q1 its leakage at each corner; runs/compact.rst records them. F19 is the whole sign-off command on L10 after the repair of the status-read test was locked into the grade's bench, with B12 the bench's run in it. Its row in runs/signoff.csv, under the name enargite_enc_900, replaces the row of F15 and F18, which was recorded under the name enargite_enc_900-locked of the locked bench. F16 to F18 are the three parts of one ``make signoff`` from a clean checkout of commit 867fcde (runs/release.rst), with B10 the stand-in bench's run in it, and B11 the stand-in bench on L10's netlists. S9 to F15 are the 900 MHz grade, timed at 1.111 ns, with B9 its stand-in bench run, T9 to T12 its timing probes, M5 and M6 its stage-margin comparisons and C1 a rebuild of L8 and K2 with the grade's flow changes; runs/grade_900.rst records them. T1 to T8 traced the timer difference on L8 and the hold buffer on its worst path (runs/timer_and_hold_buffer.rst). S8 is the synthesis of the RTL of release 1.1, from which the ECO of L8 was derived, and K1, K2, F11 to F13, B7 and B8 are recorded in runs/eco1.rst. F12 and F13 are the two parts of one ``make signoff`` from a clean checkout.

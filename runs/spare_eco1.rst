@@ -164,6 +164,8 @@ F46 built release 1.6 alone from a clean clone of commit 8d4805c with an empty b
 
 The mapping joins each input of the cone to the layout's net by register name and relies on synthesis keeping each register's polarity (finding DR-67), and until V1 only the equivalence checks after routing tested the joins. ``scripts/spare_edit_netlist.py`` now applies the edit to L23's netlist as the stage applies it to the database: it takes the named spares, which must be free, moves their pins, returns unused inputs to their tie nets and fails on any line that it does not understand. ``make spare-eco1-equiv-edit`` proves that netlist, with the taken-over registers renamed, equal to the patched RTL, and the stage waits for it. In V1 the proof passed on K14's edit in 21.5 s, and a one-off comparison found the edited netlist's 456,116 instances and their connections equal to those of K14's final netlist. In V2 a copy of the edit with the joins of block_beats[8] and block_beats[9] swapped failed: no relation between the registers was found within the 600 s budget (exit 2). V1 and V2 ran in the working tree.
 
+F53 is release 1.6's part of one ``make signoff`` from a clean checkout of commit d4ac984 (F47 to F53, runs/release.rst, section 7), which rebuilt every release byte for byte, K14 included, and gave F45's verdict and figures, with runs/signoff.csv unchanged and the own checks' results of F45. In the same clone, after the commit of V1 was pulled, the proof of the edited netlist passed again in 22.7 s and the stage was not run again.
+
 5 Figures
 =========
 
@@ -231,7 +233,6 @@ The change's paths set neither worst slack. Shift mode's setup slack fell by 18 
 ============
 
 - The hold-cost check misses on K14 as on L23 (listed).
-- The clean-checkout ``make signoff`` of every release with release 1.6 in the last place has not been run. F45 ran in the working tree, and F46 built release 1.6 alone in a clean clone.
 - A wrong join of the mapping (finding DR-67) now fails the equivalence of the edited netlist before routing (V1, V2). The proof decides on a swapped join only by its time budget (600 s, exit 2), not by a counterexample.
 - The change adds no register, so a register added by a metal-only change and stitched into a chain by metal has still not been run. Neither has a change with a crossing (DR-57) or a hold repair with spare hold cells (DR-56).
 - The router keeps a change below a layer only with per-net layer ranges and fixed neighbours (section 3). The global route's guides alone did not hold it.

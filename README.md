@@ -45,16 +45,17 @@ status-read test (`grade/bench.patch`), and release 1.6 that bench with its own 
 
 | Release | Commit | Layout | Sign-off run | Verdict |
 |---|---|---|---|---|
-| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12, F16, F22, F28 and F37 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.1 | f994334 | K2, the ECO of L8 | F13; F17, F23, F29 and F38 from clean checkouts | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
-| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F24, F30 and F39 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
-| 1.3 | c3c03c9 | L16, the compact variant | F21; F25, F31 and F40 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
-| 1.4 | 5939021 | L20, the low-power variant | F32 and F41 from clean checkouts | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
-| 1.5 | 9147e82 | L23, the spare variant | F42 from a clean checkout; rehearsal K3 and F43 | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW; correlation and hold-cost missed, so not signed off |
-| 1.6 | 8bf9302 | K14, the change in metal on L23 | F45 in the working tree; F46 building release 1.6 alone in a clean clone | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW, M5 to M9 held; correlation (L23's) and hold-cost missed, so not signed off |
+| 1.0 | 4ad2f91 (design and flow equal to 59612d7) | L8 | F10; F12, F16, F22, F28, F37 and F47 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.1 | f994334 | K2, the ECO of L8 | F13; F17, F23, F29, F38 and F48 from clean checkouts | SIGNOFF PASS; correlation (L8's) missed, so not signed off |
+| 1.2 | 12cbc53 (layout of 867fcde) | L10, the 900 MHz grade | F19; F24, F30, F39 and F49 from clean checkouts | SIGNOFF PASS; correlation missed, so not signed off |
+| 1.3 | c3c03c9 | L16, the compact variant | F21; F25, F31, F40 and F50 from clean checkouts | SIGNOFF OPEN: power 53.81 mW against the goal of 53.70 (listed); correlation missed; not signed off |
+| 1.4 | 5939021 | L20, the low-power variant | F32, F41 and F51 from clean checkouts | SIGNOFF PASS: 38.50 mW against 48.3, leakage 1.221 against 1.24 mW; correlation missed, so not signed off |
+| 1.5 | 9147e82 | L23, the spare variant | F42 and F52 from clean checkouts; rehearsal K3 and F43 | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW; correlation and hold-cost missed, so not signed off |
+| 1.6 | d4ac984 (design and flow of 8bf9302) | K14, the change in metal on L23 | F45; F53 from a clean checkout, F46 building release 1.6 alone | SIGNOFF PASS: 38.95 mW against 39.5, leakage 1.221 against 1.24 mW, M5 to M9 held; correlation (L23's) and hold-cost missed, so not signed off |
 
-One `make signoff` from a clean checkout of 9147e82 (F37 to F43, 229 minutes) rebuilt L8, K2, L10, L16 and
-L20 byte for byte, built L23 and the rehearsal change on it, with the verdicts of the table. The spare variant
+One `make signoff` from a clean checkout of d4ac984 (F47 to F53, 250 minutes) rebuilt all seven layouts, L8,
+K2, L10, L16, L20, L23 and K14, byte for byte, with the verdicts of the table and `runs/signoff.csv` unchanged.
+The one before it, of 9147e82 (F37 to F43), built the rehearsal change on L23 in release 1.6's place. The spare variant
 passes every check and goal of the sign-off command: 38.95 mW on the workload against 39.5 mW, of which 0.25
 mW is the clock pin power of its 260 spare registers, and 1.221 mW of leakage against 1.24 mW (runs/spare.rst).
 Its rehearsal change, a sticky status flag in two units 140 um apart made of eight spares, kept every cell,
@@ -68,8 +69,9 @@ are estimates. `runs/` records every run named below, and `runs/release.rst` giv
 Release 1.6 passed every check and goal of the sign-off command in the working tree (F45): it took 43 spares,
 added and rerouted 92 nets on M1 to M4, changed no cell and no wire or via from V4 up, and left the block's
 worst slacks and power as they were (runs/spare_eco1.rst). Its own checks pass but the hold-cost check, as on
-L23. Built alone in a clean clone (F46), L23 and K14 came out byte for byte with the same verdict; the
-`make signoff` of every release from a clean checkout with release 1.6 in it has not been run yet.
+L23. The clean-checkout run of every release (F53) gave the same verdict and figures. Before routing, the
+change's edit is applied to L23's netlist and proved equal to the patched RTL, so that a wrong join of the
+mapping fails there (`make spare-eco1-equiv-edit`, runs V1 and V2).
 
 The table gives each target against its measured figure for release 1.6, with releases 1.5 and 1.4 beside it.
 
@@ -172,7 +174,7 @@ spare-eco1-signoff`, `signoff/enargite_enc_spare_eco1.toml`), with the same own 
 and the spare report that lists the spares taken and left. The rehearsal change keeps its own target, `make
 spare-eco-signoff` (`signoff/enargite_enc_spare_eco.toml`, without `--record`). Each level's layout is built
 beside the sign-off run of the level before, and one whole run goes at a time, since each needs most of the
-memory: the last clean run, of release 1.5 with the rehearsal in the last place, took 229 minutes and up to 36
+memory: the last clean run, with release 1.6 in the last place, took 250 minutes and up to 36
 GB, since the seven whole runs of 27 to 37 minutes follow one another once the layouts are done. Each step's
 log and exit code stand in `build/signoff-status`. Commit `runs/signoff.csv` after it.
 `make eco-views`, `make g900-views`, `make cmp-views`, `make lp-views` and `make spare-views` write and read
