@@ -101,7 +101,7 @@ in_ready comes from a flop and does not depend on in_valid. It is a pulse one cy
 in_ready stays 0 in the following cases:
 
 - while the core is in reset, and after it until a configuration has arrived (section 8),
-- for the first beat of a block, while the pending configuration has enable at 0,
+- for the first beat of a block, while the pending configuration has enable at 0, except as section 3.3 gives,
 - while the encoder has no room for the next block.
 
 Beats that are discarded after a beat 1,024 without in_last (section 3.2) are taken even while enable is 0, because they belong to the block in progress.
@@ -132,7 +132,7 @@ A dropped fragment leaves no trace in the output and is not counted in blocks_do
 3.3 Configuration of a block
 ----------------------------
 
-The configuration fields enable, table_limit and threshold (section 6.2) are latched at the first beat of each block and apply to the whole block. The pending configuration is taken as it stood before the edge on which the first beat transfers. in_ready rises for the first beat of a block only while the pending configuration has enable at 1. Blocks leave the encoder in the order they arrived.
+The configuration fields enable, table_limit and threshold (section 6.2) are latched at the first beat of each block and apply to the whole block. The pending configuration is taken as it stood before the edge on which the first beat transfers. in_ready rises for the first beat of a block only while the pending configuration has enable at 1. A configuration that reaches the core on the edge on which in_ready rises still applies to a first beat that transfers on the next edge, even with enable at 0. Blocks leave the encoder in the order they arrived.
 
 4 Encoding
 ==========
@@ -351,13 +351,13 @@ The status fields are captured by an update and read by shifting.
 | 48      | config_pending   | A configuration taken by an update, or a resend after a reset, has |
 |         |                  | not yet completed its transfer to the core                         |
 +---------+------------------+--------------------------------------------------------------------+
-| 49      | busy             | A block or fragment is in the encoder                              |
+| 49      | busy             | A block, a fragment or the reset marker is in the encoder          |
 +---------+------------------+--------------------------------------------------------------------+
 | 63:50   | blocks_folded    | Folded blocks (section 4.2) among those counted in blocks_done,    |
 |         |                  | modulo 2^14. From release 1.1, zero in release 1.0.                |
 +---------+------------------+--------------------------------------------------------------------+
 
-The counters are kept on core_clk and reach the ring by the status transfer, which repeats continuously. busy is 1 from the first beat of a block or fragment until its last beat has been sent or it has been dropped. config_pending is kept on the ring side.
+The counters are kept on core_clk and reach the ring by the status transfer, which repeats continuously. busy is 1 from the first beat of a block or fragment until its last beat has been sent or it has been dropped, and while the reset marker waits to be sent. busy changes within 8 core_clk cycles of the transfer or drop that changes it. A framing error is counted when the intake reaches the beat that shows it, the in_last of a fragment or beat 1,024 without in_last, so a beat that waits in the port registers behind the block before it (section 3.1) is counted only once that block has passed to the sorter. config_pending is kept on the ring side.
 
 blocks_done, last_beats and blocks_folded count a block on the core_clk edge after the one on which its last beat transfers, so a folded block enters blocks_folded on the same edge as blocks_done. The three counters enter the snapshot on one core_clk edge, so in every snapshot blocks_folded equals the number of folded blocks among the blocks that blocks_done counts, modulo 2^14. A folded block that is still in the encoder is not yet counted, and a block that a core reset drops is counted in neither field. A dropped fragment is never counted, since it sends no last beat. The field exists from release 1.1. In release 1.0 bits 63:50 read as zero.
 
@@ -379,7 +379,9 @@ With both clocks running, each of the following completes within 16 ring_clk cyc
 
 - an update's configuration reaching the core's pending register, counted from the update when no transfer is in progress and otherwise from the end of the transfer in progress,
 - a change of any status field reaching the snapshot,
-- the configuration reaching the core after a core reset, counted from the rise of core_rst_n, and the defaults after a ring reset, counted from the rise of ring_rst_n.
+- the configuration reaching the core after a core reset, counted from the rise of core_rst_n, and the defaults after a ring reset, counted from the rise of ring_rst_n,
+- config_pending returning to 0, counted as for the configuration that it waits for,
+- the status after a ring reset, counted from the rise of ring_rst_n.
 
 7 Concurrent requests
 =====================
@@ -467,6 +469,8 @@ When the pin falls at least a setup time before an edge, that edge is edge 1, so
 
 For release, edge 1 is the first edge at which the synchronizer samples the pin high. The domain reset falls on edge 3, and the logic runs from edge 4. While the core is in reset, in_ready and out_valid are 0. While the ring is in reset, ring_out is 0 and ring_shift and ring_update are ignored.
 
+A reset whose pin falls again before edge 4 of its release is a new reset, numbered from its own edge 1, and each follows the rules of this section as if it were alone.
+
 8.2 Effect of each reset
 ------------------------
 
@@ -508,7 +512,7 @@ core_rst_n and ring_rst_n must each be held low for at least 4 ring_clk cycles (
 8.4 First access after a reset
 ------------------------------
 
-After a core reset the first output is the reset marker, and out_valid rises with it on edge 4 of the release or later. in_ready rises only after a configuration has arrived since the reset and only while its enable is 1. A beat offered in the first cycle after the reset therefore waits, and the first beat taken is beat 1 of a block. After a ring reset the first ring_shift or ring_update that acts is the one on edge 4 of the release. The segment then reads 0, and an update taken before the first status transfer has arrived captures 0 in the fields that the status transfer carries.
+After a core reset the first output is the reset marker, and out_valid rises with it on edge 4 of the release or later. in_ready rises only after a configuration has arrived since the reset and only while its enable is 1. It rises on the core_clk edge after that configuration arrives. A beat offered in the first cycle after the reset therefore waits, and the first beat taken is beat 1 of a block. After a ring reset the first ring_shift or ring_update that acts is the one on edge 4 of the release. The segment then reads 0, and an update taken before the first status transfer has arrived captures 0 in the fields that the status transfer carries.
 
 9 900 MHz speed grade
 =====================
